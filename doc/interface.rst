@@ -1,0 +1,314 @@
+Falaise-TCR interface specification
+===================================
+
+Falaise-TCR resolves clones among TPC track segments. You stream one window of
+segments into it over AXI4-Stream, it links each segment to its best mutual
+neighbour in the pad rows above and below, measures the chains those links
+form, and returns one result word per segment with a clone flag. Cuts and
+counters are reached over AHB-Lite.
+
+This document defines everything that can be seen at the ports and registers.
+A testbench or a reference model built from it must match the RTL bit for bit
+and cycle bounds as stated. Sizes are given for the parameter ``SLOTS`` (S, the
+slots per pad row), which is 8 in both builds. ``SW`` is the width of a slot
+index, 3 for S of 6 to 8 and 4 for S of 9 or 10.
+
+Ports
+-----
+
+=================  =====  ======  ===========================================
+Port               Dir    Width   Description
+=================  =====  ======  ===========================================
+``clk``            in     1       core clock
+``rst_n``          in     1       core reset, active low, asynchronous input
+``s_axis_tdata``   in     64      segment record
+``s_axis_tvalid``  in     1       record valid
+``s_axis_tlast``   in     1       last record of a window
+``s_axis_tready``  out    1       record accepted when high with tvalid
+``m_axis_tdata``   out    32      result word
+``m_axis_tvalid``  out    1       result valid
+``m_axis_tlast``   out    1       last result of a window
+``m_axis_tready``  in     1       result accepted when high with tvalid
+``hclk``           in     1       AHB-Lite clock, asynchronous to ``clk``
+``hresetn``        in     1       AHB-Lite reset, active low, released
+                                  synchronously to ``hclk``
+``hsel``           in     1       slave select
+``haddr``          in     12      byte address
+``htrans``         in     2       transfer type
+``hwrite``         in     1       write when high
+``hsize``          in     3       transfer size
+``hwdata``         in     32      write data
+``hready``         in     1       previous transfer complete
+``hreadyout``      out    1       transfer done
+``hrdata``         out    32      read data
+``hresp``          out    1       0 OKAY, 1 ERROR
+``scan_en``        in     1       scan shift enable
+``test_mode``      in     1       test mode, holds both resets inactive
+``scan_in``        in     8       scan chain inputs
+``scan_out``       out    8       scan chain outputs
+=================  =====  ======  ===========================================
+
+Every output is driven by a flip-flop. In functional mode ``scan_en`` and
+``test_mode`` are 0.
+
+Segment record
+--------------
+
+One record per beat on ``s_axis_tdata``:
+
+==========  ========  ===========================================
+Bits        Field     Encoding
+==========  ========  ===========================================
+``15:0``    position  unsigned
+``25:16``   slope     two's complement
+``35:26``   curve     two's complement (local curvature)
+``45:36``   cluster_a unsigned cluster ID
+``55:46``   cluster_b unsigned cluster ID
+``58:56``   row       pad row within the window, 0 to 7
+``63:59``   reserved  ignored
+==========  ========  ===========================================
+
+Windows and slots
+-----------------
+
+A window is the sequence of beats up to and including the beat with
+``s_axis_tlast`` high. Each record is placed in the next free slot of its row,
+in arrival order, so the first record of row r takes slot 0. A record that
+finds its row already holding S records is dropped and counted in
+``DROPPED``. A record that is kept is counted in ``RECORDS``. The kept record
+in row r, slot s has the index ``{r, s}``, which is r * 2^SW + s; lower
+indices come first in every order and tie rule below. Slots that are not
+filled are empty: they produce no result, never link and never match.
+
+Pair score and cuts
+-------------------
+
+For every kept record a in row r and every kept record b in row r + 1
+(r from 0 to 6):
+
+* ``dpos = |position(b) - position(a)|``
+* ``score = min(255, |slope(b) - slope(a)| + |curve(b) - curve(a)|)``
+* the pair is a candidate when ``dpos <= POS_CUT`` and ``score <= SCORE_CUT``.
+
+Best neighbours
+---------------
+
+For a record a in row r < 7, ``best_above`` is the candidate partner b in row
+r + 1 with the lowest score; among equal scores the lowest slot wins. For a
+record b in row r > 0, ``best_below`` is the candidate partner a in row r - 1
+with the lowest score, again with ties to the lowest slot. A record without a
+candidate in that direction has no best neighbour there (its valid bit is 0).
+Rows 7 and 0 have no best above and no best below.
+
+The link from a up to b is mutual when ``best_above(a) = b`` and
+``best_below(b) = a``. A record has at most one mutual link up and one down.
+
+Chain length
+------------
+
+Each kept record holds two counts, ``up`` and ``down``, both 0 at the start of
+the sweep phase. One sweep updates every record at once from the values
+before the sweep:
+
+* ``up(a) = up(b) + 1`` if a has a mutual link up to b, else 0
+* ``down(b) = down(a) + 1`` if b has a mutual link down to a, else 0
+
+Sweeps repeat until a sweep changes no count, or until ``MAX_SWEEPS`` sweeps
+have run, whichever comes first. The chain length is
+``up + down + 1`` (1 to 8). A chain over L rows settles after L - 1 sweeps.
+With ``MAX_SWEEPS`` below 7 the counts of a long chain can be partial, and its
+members can then flag each other as clones (with ``MAX_SWEEPS = 1``, a chain
+of three records has lengths 2, 3 and 2).
+
+Clone rule
+----------
+
+Two cluster IDs x and y match when ``((x ^ y) & ~CLUSTER_MASK) == 0``; a 1 in
+``CLUSTER_MASK`` makes that bit don't-care on both sides. Record i is a clone
+when some kept record j has a longer chain (``length(j) > length(i)``) and
+either cluster ID of i matches either cluster ID of j. The reported source is
+the lowest such index j. A record is never a clone of a chain of equal
+length, so it is never its own source.
+
+Result word
+-----------
+
+One result per kept record leaves on ``m_axis_tdata``, in ascending index
+order, with ``m_axis_tlast`` on the last result of the window. Fields are packed
+from bit 0 upward; unused high bits are 0. At S = 8:
+
+==========  ============  ==============================================
+Bits        Field         Meaning
+==========  ============  ==============================================
+``2:0``     row           row of this record
+``5:3``     slot          slot of this record
+``8:6``     above_slot    slot of best_above in row + 1 (0 if none)
+``9``       above_valid   best_above exists
+``10``      above_mutual  the link up is mutual
+``13:11``   below_slot    slot of best_below in row - 1 (0 if none)
+``14``      below_valid   best_below exists
+``15``      below_mutual  the link down is mutual
+``19:16``   length        chain length, 1 to 8
+``20``      clone         record is a clone
+``23:21``   source_row    row of the clone source (0 if not a clone)
+``26:24``   source_slot   slot of the clone source (0 if not a clone)
+``31:27``   reserved      0
+==========  ============  ==============================================
+
+For other S, each slot field is SW bits wide and the fields keep this order,
+so the word is 23 + 4 * SW bits (27 at S of 6 to 8, 31 at S of 9 or 10).
+
+Stream timing
+-------------
+
+``s_axis_tready`` is high while the core is collecting a window. It falls at
+the clock edge that accepts the beat with ``s_axis_tlast``, so no beat
+follows TLAST within the same handshake: the next window starts only when
+ready rises again. Ready rises in the cycle after the last result of the
+window has been accepted on ``m_axis``, once the core holds a configuration
+(see Resets). Beats presented while ready is low are not taken.
+
+The latency from the edge that accepts the last beat of a window to the edge
+after which ``m_axis_tvalid`` first shows that window's first result is at
+most 28 cycles when ``m_axis_tready`` is high.
+
+With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, full
+windows (8 x S kept records) follow each other every 16 * S + 32 cycles or
+less, counted between the first beats of successive windows.
+
+``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold steady while
+``m_axis_tready`` is low. ``m_axis_tready`` may change in any cycle. While
+``m_axis_tvalid`` is low, ``m_axis_tdata`` and ``m_axis_tlast`` keep the last
+result that was sent (0 after ``rst_n``).
+
+AHB-Lite
+--------
+
+The slave decodes ``haddr[11:2]``; ``haddr[1:0]`` are ignored. A transfer
+starts when ``hsel``, ``hready`` and ``htrans[1]`` are all high at a rising
+edge of ``hclk`` (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait
+OKAY. A read returns the whole word whatever ``hsize`` says.
+
+A transfer gets a two-cycle ERROR response (``hreadyout`` low with ``hresp``
+high, then both high) when its address is not in the map below, or when it
+is a write with ``hsize`` other than 3'b010. Such a write changes nothing.
+Every other transfer completes with zero wait states and OKAY; writes to
+read-only registers are ignored.
+
+Write data is taken in the data phase. ``hrdata`` is 0 except in the data
+phase of an OKAY read, and ``hresp`` is 0 except in an ERROR response. A read whose address phase follows a
+write to the same register returns the new value.
+
+==========  ================  ====  =========  ==================================
+Address     Register          Acc.  Reset      Fields
+==========  ================  ====  =========  ==================================
+``0x000``   ``INFO``          RO    see below  ``[7:0]`` S, ``[15:8]`` rows (8),
+                                               ``[31:16]`` 0x4654
+``0x004``   ``CTRL``          RW    0x8        ``[3:0]`` MAX_SWEEPS, 1 to 8
+``0x008``   ``POS_CUT``       RW    0x0200     ``[15:0]`` position cut
+``0x00C``   ``SCORE_CUT``     RW    0x40       ``[7:0]`` score cut
+``0x010``   ``CLUSTER_MASK``  RW    0x000      ``[9:0]`` don't-care bits
+``0x014``   ``STATUS``        RO    0x1        ``[0]`` CFG_PENDING
+``0x020``   ``WINDOWS``       RO    0          windows completed
+``0x024``   ``RECORDS``       RO    0          records kept
+``0x028``   ``DROPPED``       RO    0          records dropped
+``0x02C``   ``CLONES``        RO    0          results sent with clone = 1
+==========  ================  ====  =========  ==================================
+
+Unused bits read 0 and ignore writes. A write to ``MAX_SWEEPS`` of 0 stores
+1, and a write above 8 stores 8.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four RW registers form the configuration. A write updates the register
+at once, and the register reads back the new value. The configuration then
+moves to the core in a handshake that carries all four registers as one set.
+``CFG_PENDING`` is 1 from a configuration write (or from either reset) until
+the core has acknowledged a set that contains it. A write while a set is in
+flight is carried by the next set. The order of a write and an acknowledge in
+the same cycle is free: ``CFG_PENDING`` then stays 1 and another set follows.
+
+The core copies a received set into its working configuration only while no
+record of a window has been accepted. A window uses the working configuration
+in force at the edge that accepts its first record, for all of its phases.
+After ``CFG_PENDING`` reads 0, every window whose first beat is presented
+later uses the new set.
+
+Counters
+~~~~~~~~
+
+The four counters are 32 bits and wrap. ``RECORDS`` and ``DROPPED`` count at
+intake, ``CLONES`` when a result with clone = 1 is accepted, and ``WINDOWS``
+when the last result of a window is accepted. The registers hold a snapshot
+that the core refreshes continuously: all four values of one snapshot are
+taken at the same ``clk`` edge, and a new one is taken as soon as the
+previous one has been acknowledged. A snapshot reaches the registers within
+6 ``hclk`` plus 6 ``clk`` cycles. A read whose address phase ends at the edge
+where a snapshot is written returns the earlier snapshot.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each
+reset must be held low for at least four ``hclk`` periods plus four ``clk``
+periods (102.9 ns on IHP, 13.8 ns on ASAP7), so that both halves of the
+configuration and counter handshakes and their synchronizers are clear before
+either side restarts. While ``test_mode`` is 1, both resets are held inactive
+inside the block.
+
+``rst_n`` is synchronized to ``clk`` on both edges. ``s_axis_tready`` falls one
+cycle before the core's synchronous reset acts, so a beat accepted at that edge
+is taken by logic that is not in reset, and is then dropped with its window.
+No beat is accepted while the core is in reset, and ``m_axis_tvalid`` is low.
+
+``rst_n`` alone drops the window in flight and any result not yet accepted,
+clears the core's counters, and clears the counter registers and the
+``clk``-facing half of the handshakes in the ``hclk`` domain. The registers
+keep their values. After release, the ``hclk`` side sends the whole
+configuration once, and ``s_axis_tready`` stays low until the core has it.
+AHB-Lite accesses complete normally throughout.
+
+``hresetn`` alone returns the registers to their reset values, clears the
+counter registers until the next snapshot arrives, and, brought into the
+``clk`` domain, clears the core's half of both handshakes. The core finishes
+the window in flight with its working configuration, then takes no record of
+the next window until it has received the reset configuration. The first
+AHB-Lite transfer after ``hresetn`` rises is served; while ``hresetn`` is low
+no transfer is accepted and ``hreadyout`` is high.
+
+Both resets together give the state after power-up: registers at reset values,
+counters 0, no window in flight, ready low until the configuration has
+arrived.
+
+Where requests meet
+-------------------
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Write while a configuration set is in flight   Register updated at once; the next set
+                                               carries it; the set in flight is unchanged.
+Write and acknowledge at the same edge         ``CFG_PENDING`` stays 1; a further set follows.
+Received set while a window is in flight       Held until the window's last result is accepted.
+Read of a counter at a snapshot update          The earlier snapshot is returned.
+Read right after a write to the same register  The new value is returned.
+``rst_n`` during a configuration transfer      The set is discarded; the whole configuration
+                                               is sent again after release.
+``hresetn`` during a configuration transfer    The set is discarded; the reset configuration
+                                               is sent after release.
+Either reset during a counter snapshot          The snapshot is discarded; counters read 0
+                                               until the next one arrives.
+``rst_n`` in the cycle a beat is presented     A beat is accepted only while ready is high;
+                                               its window is dropped by the reset.
+=============================================  ==============================================
+
+Scan and test
+-------------
+
+With ``test_mode`` and ``scan_en`` high, the eight chains shift from
+``scan_in[n]`` to ``scan_out[n]`` on the rising edge of their clock: chains 0
+to 6 on ``clk`` and chain 7 on ``hclk``. Clock gates are transparent while
+``scan_en`` is high. The chains are stitched in the layout, so ``scan_out[n]``
+shows the last flip-flop of chain n; its value in functional mode is not
+defined, and ``scan_in`` is ignored there.

@@ -1,0 +1,146 @@
+Falaise-TCR design plan
+=======================
+
+Falaise-TCR resolves clones among TPC track segments. It takes one window of
+segments from eight adjacent pad rows, links each segment to its best mutual
+neighbour in the rows above and below, measures the chains those links form,
+and flags every segment that shares a cluster with a longer chain. The same
+RTL is hardened flat, with no macros, as two levels:
+
+==================  ==============  ==========  ==========  ============
+Level               Kit             ``clk``     ``hclk``    Planned size
+==================  ==============  ==========  ==========  ============
+``falaise_ihp``     IHP SG13G2      5.714 ns    20 ns       31,000 cells
+``falaise_asap7``   ASAP7           0.943 ns    2.5 ns      45,000 cells
+==================  ==============  ==========  ==========  ============
+
+What is seen at the ports and registers is specified in doc/interface.rst.
+This document explains how the block meets it.
+
+Data flow
+---------
+
+A window goes through four phases in one window store. No phase overlaps the
+next window, so the store needs no second bank.
+
+=========  ==============================================  =====================
+Phase      Work                                            Cycles at S slots
+=========  ==============================================  =====================
+Intake     one record per beat into the store               up to 8S
+Compare    row pairs (0,1) to (6,7), one per cycle, then    7 + P, P at most 4
+           the comparator and minimum-tree pipeline
+Sweep      link array, one sweep per cycle                  1 to 8
+Output     one result per kept record, match search ahead   up to 8S, M at most 3
+=========  ==============================================  =====================
+
+The latency from the edge that takes the last beat to the first result is at
+most 1 (input register) + 1 (close) + 7 + P + 8 + M + 1 (output register),
+which is 25 cycles with P = 4 and M = 3, against the specification's 28. A
+full window at S = 8 takes 64 intake cycles, at most 25 more to its first
+result and 63 to its last, and ready rises the cycle after the last result is
+accepted: about 16S + 27 cycles between first beats, within the 16S + 32
+(160 at S = 8) of the specification. The bench measures both figures.
+
+Units
+-----
+
+Each unit is one module in its own file under rtl/; rtl/README.rst maps
+modules to instance names.
+
+========================  ==========================================================
+Module                    Function
+========================  ==========================================================
+``falaise_tcr``           top: wiring, the comparator and tree arrays, wrappers
+``seg_ingest``            stream slave, input register, slot allocation, drops
+``window_store``          64 x 37 bits of compare fields, one clock gate per record
+``row_pair_net``          selects rows r and r + 1 and registers them at the array
+``pair_compare``          one cross-row pair: score, cuts, valid (S x S copies)
+``min_tree``              lowest score of S candidates, ties to the lower slot
+``link_array``            best links, mutual test, sweep of the chain counts
+``match_array``           128 cluster entries, ternary match of the output record
+``lowest_index_encoder``  lowest matching index, as in both reference documents
+``result_out``            result word, two-entry skid buffer, registered stream
+``window_ctrl``           phase sequencer, sweep counter, window counters
+``csr_ahb``               AHB-Lite slave and registers in the ``hclk`` domain
+``csr_cdc``               configuration and counter snapshot crossings
+``cell_clock_gate``       the kit's latch-based clock gate (rtl/ihp, rtl/asap7)
+``cell_sync``             two-flop synchronizer
+``cell_reset_sync``       reset synchronizer, both edges, overridden by ``test_mode``
+========================  ==========================================================
+
+The match array follows the flip-flop CAM of "CS161L Lab 07: Generic
+Flip-Flop CAM Design Space Exploration" (section "CAM Cell", ternary at the
+input): every entry is a register with its own comparator, and the don't-care
+bits come with the search word. The lowest-index encoder and the walk over
+kept records follow "Implementación simple de CAM pequeño en FPGA" (section
+"Arquitectura"), where a match register is cleared bit by bit so that the
+encoder moves to the next match.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``hclk`` are asynchronous. The only crossings are in ``csr_cdc``
+and the reset synchronizers. The configuration moves from ``hclk`` to ``clk``
+as held data qualified by a synchronized toggle, and the core applies it only
+between windows. Counter snapshots move from ``clk`` to ``hclk`` by the same
+scheme. Held data changes only while request equals acknowledge, so every
+bit of it is stable for at least two destination cycles before it is
+sampled. Each crossing path is bounded in the constraints by a maximum delay
+of one destination period.
+
+``rst_n`` enters the core through a two-flop synchronizer on both edges. Ready
+falls one cycle before the core's synchronous reset acts. ``hresetn`` is
+released synchronously by AHB-Lite, so it acts directly as the ``hclk``
+domain's synchronous reset and is timed as an AHB-Lite input. Each reset is
+also synchronized into the other domain to clear that domain's half of the
+handshakes. The minimum reset length of four periods of each clock covers two
+synchronizer stages, the clearing flop and one cycle of margin on each side.
+
+Modes, scan and clock gating
+----------------------------
+
+====================  ============  ==============  ==============
+Mode                  ``scan_en``   ``test_mode``   Clocks
+====================  ============  ==============  ==============
+``func``              0             0               as above
+``shift``             1             1               20 ns (IHP), 10 ns (ASAP7)
+====================  ============  ==============  ==============
+
+Scan is full, with eight chains stitched by location after global placement:
+chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, so no chain mixes clocks.
+Synchronizer stages stay out of the chains. Every functional flop resets
+synchronously, so each has a scan twin on both kits. The clock gates are the
+kits' latch-based cells with ``scan_en`` as test enable: one per store record,
+one per match entry, and one each for the comparator pipeline, the best-link
+registers and the link array counts, which idle outside their phase.
+
+Floorplan
+---------
+
+The die is 1.4 times as wide as it is high. Utilization is standard-cell area
+over the core less its keep-out.
+
+* IHP: a square keep-out of a quarter of the die width in the north-east
+  corner, for the sector's temperature and process monitor. Segments enter on
+  the west edge and results leave on the east edge below the keep-out. West
+  to east: the ingest, the network's region (store, row-pair network,
+  comparator array and minimum trees), the link and match arrays below the
+  keep-out, and the output at the east edge.
+* ASAP7: a square keep-out of a fifth of the die width, centred a third of
+  the width in from the west edge at half height, for the TSV field. The
+  network's region lies east of it. The ingest, link array, match array,
+  encoder and registers lie west of it and around it, which puts about half
+  the cell area on each side.
+
+Only narrow buses leave a region: records into the store and the match array
+(about 60 bits), best links from the trees to the link array (2S x 4 bits),
+keys and qualifiers between the link and match arrays, and results to the
+output (32 bits). The 2 x S x 37 operand bits stay between the store and the
+comparator array. The AHB-Lite pins and the register units sit on the south
+edge. The floorplan script creates the network's region by name, and
+global-route overflow is measured in it per layer.
+
+Keep-outs hold no cell, no signal wire and no grid. IHP routes signals on
+Metal1 to Metal5 with straps on TopMetal1 and TopMetal2. ASAP7 routes signals
+on M1 to M7 with straps on M8 and M9. Both grids leave out the keep-out.
+The static drop limit is 3% (IHP) and 2% (ASAP7) per rail.
