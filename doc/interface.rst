@@ -156,7 +156,7 @@ Bits        Field         Meaning
 ==========  ============  ==============================================
 
 For other S, each slot field is SW bits wide and the fields keep this order,
-so the word is 23 + 4 * SW bits (27 at S of 6 to 8, 31 at S of 9 or 10).
+so the word is 15 + 4 * SW bits (27 at S of 6 to 8, 31 at S of 9 or 10).
 
 Stream timing
 -------------
