@@ -1,0 +1,19 @@
+# Falaise-TCR constraints for the layout flow
+
+set constraints [file dirname [info script]]
+
+# Clocks
+set clk_period 5.714
+set hclk_period 20.0
+source [file join $constraints clocks.sdc]
+
+# Leave scan_en and test_mode free, so that the flow repairs shift paths with
+# the functional ones.
+
+# Ports
+set segment_budget 2.29
+set result_budget 2.86
+set ahb_budget 10.0
+source [file join $constraints ports.sdc]
+
+source [file join $constraints crossings.sdc]
