@@ -17,3 +17,9 @@ set ahb_budget 1250
 source [file join $constraints ports.sdc]
 
 source [file join $constraints crossings.sdc]
+
+# scan_en and test_mode keep one value through each mode, and the sign-off
+# modes fix them by case analysis. Leave their paths untimed here, because
+# the crossing bounds would otherwise make the flow repair paths that never
+# switch in any mode.
+set_false_path -from [get_ports {scan_en test_mode}]

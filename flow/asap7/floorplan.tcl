@@ -1,0 +1,74 @@
+# ASAP7 floorplan
+
+# Size the outline with the keep-out inside the core
+# Aim at the placed utilization, which the clock tree and repair raise later.
+set target_utilization 0.44
+set aspect 1.4
+set site_width 0.054
+set row_height 0.27
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set margin [expr {($margin_x + $margin_y) / 2}]
+set placement_growth 1.03
+set sized_area [expr {$scan_area * $placement_growth}]
+
+# Solve (W - 2m)(W / aspect - 2m) - (W / 5)^2 = sized area / target for the die width W
+set a [expr {1.0 / $aspect - 1.0 / 25}]
+set b [expr {-2 * $margin - 2 * $margin / $aspect}]
+set c [expr {4 * $margin * $margin - $sized_area / $target_utilization}]
+set width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set core_width [expr {ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {ceil(($width / $aspect - 2 * $margin_y) / (2 * $row_height)) * 2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Keep-out for the TSV field, a fifth of the die width, centered a third in from the west edge
+set keepout_side [expr {$die_width / 5}]
+set keepout_x [expr {$margin_x + round(($die_width / 3 - $keepout_side / 2 - $margin_x) / $site_width) * $site_width}]
+set keepout_y [expr {$margin_y + round(($die_height / 2 - $keepout_side / 2 - $margin_y) / (2 * $row_height)) * 2 * $row_height}]
+set keepout_x1 [expr {$keepout_x + round($keepout_side / $site_width) * $site_width}]
+set keepout_y1 [expr {$keepout_y + round($keepout_side / (2 * $row_height)) * 2 * $row_height}]
+make_keepout $keepout_x $keepout_y $keepout_x1 $keepout_y1
+set keepout_area [expr {($keepout_x1 - $keepout_x) * ($keepout_y1 - $keepout_y)}]
+
+# Core corners
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set density [expr {$scan_area / ($core_width * $core_height - $keepout_area)}]
+
+# Regions: the network east of the keep-out, the output at the east edge, and the ingest,
+# link and match arrays and the CSR west of and around the keep-out. Channels between them
+# hold the cells of no region, which the placer keeps out of every region.
+set channel 3.0
+set output_x0 [expr {$core_x1 - max(4.0, $unit_area(output) / $density / $core_height)}]
+set network_x1 [expr {$output_x0 - $channel}]
+set network_x0 [expr {$network_x1 - $unit_area(network) / $density / $core_height}]
+set network_x0 [expr {max($network_x0, $keepout_x1 + $channel)}]
+set west_x1 [expr {$network_x0 - $channel}]
+set ingest_x1 [expr {$core_x0 + max(4.0, $unit_area(ingest) / $density / $core_height)}]
+set match_x0 [expr {$ingest_x1 + $channel}]
+set csr_y1 [expr {$core_y0 + max(8 * $row_height, $unit_area(csr) / $density / ($west_x1 - $match_x0))}]
+set match_y0 [expr {$csr_y1 + $channel}]
+
+make_region ingest [list [list $core_x0 $core_y0 $ingest_x1 $core_y1]]
+make_region match [list [list $match_x0 $match_y0 $west_x1 $core_y1]]
+make_region csr [list [list $match_x0 $core_y0 $west_x1 $csr_y1]]
+make_region network [list [list $network_x0 $core_y0 $network_x1 $core_y1]]
+make_region output [list [list $output_x0 $core_y0 $core_x1 $core_y1]]
+
+# Pins: segments west, results east, AHB-Lite south by the CSR
+set middle [expr {$die_width / 2}]
+pin_side {s_axis_* scan_in*} left:*
+pin_side {m_axis_* scan_out*} right:*
+pin_side {clk rst_n} [format "bottom:%.2f-%.2f" [expr {$middle - 2}] [expr {$middle + 2}]]
+pin_side {scan_en test_mode} [format "bottom:%.2f-%.2f" [expr {$middle + 4}] [expr {$middle + 8}]]
+pin_side {h*} [format "bottom:%.2f-%.2f" $match_x0 [expr {min($west_x1, $middle - 4)}]]
+place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] \
+    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,70 @@
+# ASAP7 kit settings
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library_dir $platform/lib/NLDM
+
+# Libraries and views, LVT first so that it gives the flops and clock buffers
+set thresholds {L R SL}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set gds_files {}
+foreach vt $thresholds {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set layer_map $platform/KLayout/asap7.lyt
+set corners {slow fast}
+foreach {corner tag} {slow SS fast FF} {
+    set libraries($corner) {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO OA SIMPLE} {
+            lappend libraries($corner) $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        lappend libraries($corner) $library_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        lappend libraries($corner) $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+}
+set time_unit 1000.0
+
+# Cells
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+set scan_cells {SDF*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set port_buffer BUFx4_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set fill_cells {}
+foreach vt $thresholds {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set antenna_cell {}
+set max_fanout 24
+set slvt_share_limit 0.28
+
+# Scan twins: plain flop, scan flop, then the twin's data, scan-in, scan-enable and output pins
+set scan_twins {}
+foreach vt {L R SL} {
+    foreach size {1 2 3} {
+        lappend scan_twins DFFHQNx${size}_ASAP7_75t_$vt SDFHx${size}_ASAP7_75t_$vt
+    }
+}
+set scan_pins {data D scan_in SI scan_enable SE output QN reset {}}
+
+# Layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layers {horizontal M4 vertical M5}
+set all_routing_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set rc_script $platform/setRC.tcl
+set extraction_rules $platform/rcx_patterns.rules
+
+# The platform gives the grid layers no resistance, which stops the drop analysis.
+set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Hold margin for repair, in ps
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.15

@@ -1,0 +1,85 @@
+# IHP floorplan
+
+# Size the outline with the keep-out in the north-east corner
+# Aim at the placed utilization, which the clock tree and repair raise later.
+set target_utilization 0.42
+set aspect 1.4
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {16 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set margin [expr {($margin_x + $margin_y) / 2}]
+set placement_growth 1.03
+set sized_area [expr {$scan_area * $placement_growth}]
+
+# Solve (W - 2m)(W / aspect - 2m) - (W / 4 - m)^2 = sized area / target for the die width W
+set a [expr {1.0 / $aspect - 1.0 / 16}]
+set b [expr {-2 * $margin - 2 * $margin / $aspect + $margin / 2}]
+set c [expr {3 * $margin * $margin - $sized_area / $target_utilization}]
+set width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set core_width [expr {ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {ceil(($width / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# Tracks on the cells' grid, 0.48 across and 0.42 up
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Keep-out for the sector monitor, a quarter of the die width, on row and site edges
+set keepout_side [expr {$die_width / 4}]
+set keepout_x [expr {$margin_x + floor(($die_width - $keepout_side - $margin_x) / $site_width) * $site_width}]
+set keepout_y [expr {$margin_y + floor(($die_height - $keepout_side - $margin_y) / $row_height) * $row_height}]
+make_keepout $keepout_x $keepout_y $die_width $die_height
+set keepout_area [expr {($die_width - $margin_x - $keepout_x) * ($die_height - $margin_y - $keepout_y)}]
+
+# Core corners
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set density [expr {$scan_area / ($core_width * $core_height - $keepout_area)}]
+
+# Regions, west to east: ingest, network, then link and match over the CSR, and the output.
+# Channels between them hold the cells of no region, which the placer keeps out of every region.
+set channel 30.0
+set ingest_x1 [expr {$core_x0 + max(40.0, $unit_area(ingest) / $density / $core_height)}]
+set network_x0 [expr {$ingest_x1 + $channel}]
+set network_x1 [expr {$network_x0 + $unit_area(network) / $density / $core_height}]
+set match_x0 [expr {$network_x1 + $channel}]
+set lower_height [expr {$keepout_y - $core_y0}]
+set output_width [expr {max(40.0, $unit_area(output) / $density / $lower_height)}]
+set output_x0 [expr {$core_x1 - $output_width}]
+set match_x1 [expr {$output_x0 - $channel}]
+set csr_height [expr {max(8 * $row_height, $unit_area(csr) / $density / ($match_x1 - $match_x0))}]
+set csr_y1 [expr {$core_y0 + $csr_height}]
+set match_y0 [expr {$csr_y1 + $channel}]
+set match_boxes [list [list $match_x0 $match_y0 [expr {min($keepout_x, $match_x1)}] $core_y1]]
+if {$keepout_x < $match_x1} {
+    lappend match_boxes [list $keepout_x $match_y0 $match_x1 $keepout_y]
+}
+
+make_region ingest [list [list $core_x0 $core_y0 $ingest_x1 $core_y1]]
+make_region network [list [list $network_x0 $core_y0 $network_x1 $core_y1]]
+make_region match $match_boxes
+make_region csr [list [list $match_x0 $core_y0 $match_x1 $csr_y1]]
+make_region output [list [list $output_x0 $core_y0 $core_x1 $keepout_y]]
+
+# Pins: segments west, results east below the keep-out, AHB-Lite south by the CSR
+set middle [expr {$die_width / 2}]
+pin_side {s_axis_* scan_in*} left:*
+pin_side {m_axis_* scan_out*} [format "right:%.2f-%.2f" $core_y0 [expr {$keepout_y - 10}]]
+pin_side {clk rst_n} [format "bottom:%.2f-%.2f" [expr {$middle - 10}] [expr {$middle + 10}]]
+pin_side {scan_en test_mode} [format "bottom:%.2f-%.2f" [expr {$middle - 60}] [expr {$middle - 20}]]
+pin_side {h*} [format "bottom:%.2f-%.2f" [expr {max($match_x0, $middle + 20)}] $match_x1]
+place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] \
+    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks \
+    -exclude [format "top:%.2f-%.2f" $keepout_x $die_width] \
+    -exclude [format "right:%.2f-%.2f" $keepout_y $die_height]

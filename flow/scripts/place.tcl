@@ -1,0 +1,42 @@
+# Placement stage
+
+source [file join [file dirname [info script]] load.tcl]
+puts "place: $::env(LEVEL)"
+read_db $build/2_floorplan.odb
+read_constraints
+
+# Place once for wire length, then stitch the chains by location
+set place_density 0.6
+global_placement -density $place_density
+source $flow/scripts/scan_stitch.tcl
+
+# Place again with timing and routes, chains included
+global_placement -density $place_density -timing_driven -routability_driven -incremental
+
+# Buffer the ports and repair slew, capacitance and fanout, scan_en's tree among them
+estimate_parasitics -placement
+buffer_ports
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_tie_fanout -separation 1 [join $tie_high /]
+repair_tie_fanout -separation 1 [join $tie_low /]
+
+# Repair setup on placed wires, keeping every register and the reset gates, so that checks still pair them
+set_opt_config -copy_registers off -keep_reset_gates 1
+repair_timing -setup
+
+# Legalize
+adopt_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report and save
+estimate_parasitics -placement
+report_stage place
+write_db $build/3_place.odb
+write_def $build/3_place.def
+puts "place: wrote $build/3_place.odb and $build/3_place.def"
+
+# Time the functional mode alone, scan flops and clock gates included
+report_mode place func

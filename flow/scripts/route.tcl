@@ -1,0 +1,43 @@
+# Routing stage
+
+source [file join [file dirname [info script]] load.tcl]
+puts "route: $::env(LEVEL)"
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Route globally, and report congestion by layer
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
+report_overflow $reports/route_congestion.rpt first
+file copy -force $reports/route_congestion.rpt $reports/route_congestion_first.rpt
+
+# Repair timing and antennas on the global routes
+estimate_parasitics -global_routing
+set_opt_config -copy_registers off -keep_reset_gates 1
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+if {$antenna_cell ne ""} {
+    repair_antennas $antenna_cell -ratio_margin 30
+}
+adopt_cells
+detailed_placement
+global_route -end_incremental
+report_overflow $reports/route_congestion.rpt final
+check_placement -verbose
+
+# Route in detail
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -no_pin_feedthrough
+puts "route: [detailed_route_num_drvs] violations left by the router"
+check_antennas -report_file $reports/route_antennas.rpt
+
+# Report on extracted wires and save
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage route
+report_wire_length -summary -detailed_route
+write_db $build/5_route.odb
+write_def $build/5_route.def
+puts "route: wrote $build/5_route.odb and $build/5_route.def"
