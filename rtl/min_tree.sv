@@ -24,7 +24,9 @@ module min_tree
   // form the leaf keys
   for (genvar slot = 0; slot < SLOT_SPAN; slot++) begin : g_leaf
     if (slot < SLOTS) begin : g_used
-      assign node_key[SLOT_SPAN+slot] = {~candidate[slot], score[slot]};
+      // Mask the score of an absent candidate, so that an empty slot's
+      // unwritten fields never reach a comparison.
+      assign node_key[SLOT_SPAN+slot] = {~candidate[slot], score[slot] | {SCORE_WIDTH{~candidate[slot]}}};
     end else begin : g_unused
       assign node_key[SLOT_SPAN+slot] = '1;
     end

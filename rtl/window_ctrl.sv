@@ -58,6 +58,7 @@ module window_ctrl
   logic dropped_event;
   logic clone_event;
   logic window_event;
+  logic window_done;
 
   // delay the core reset by one cycle
   always_ff @(posedge clk) begin
@@ -106,7 +107,7 @@ module window_ctrl
         end
       end
       PHASE_OUTPUT: begin
-        if (last_accept) begin
+        if (window_done) begin
           phase_next = PHASE_IDLE;
         end
       end
@@ -124,11 +125,21 @@ module window_ctrl
     end
   end
 
+  // The last handshake is registered before it ends the window, so the
+  // downstream ready reaches no flop beyond the output stage in one cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      window_done <= 1'b0;
+    end else begin
+      window_done <= last_accept;
+    end
+  end
+
   // request ready
   assign ready_rise = config_ok && ((phase == PHASE_IDLE && !input_valid)
-                                    || (phase == PHASE_OUTPUT && last_accept));
+                                    || (phase == PHASE_OUTPUT && window_done));
   assign ready_hold = phase != PHASE_IDLE || input_valid || config_ok;
-  assign window_clear = phase == PHASE_OUTPUT && last_accept;
+  assign window_clear = phase == PHASE_OUTPUT && window_done;
 
   // track the row pairs in flight
   always_ff @(posedge clk) begin
