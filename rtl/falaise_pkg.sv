@@ -2,7 +2,7 @@
 package falaise_pkg;
 
   // window geometry
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 7;
   localparam int ROWS = 8;
   localparam int PAIRS = ROWS - 1;
   localparam int ROW_WIDTH = 3;
