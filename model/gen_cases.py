@@ -1,0 +1,589 @@
+#!/usr/bin/env python3
+# Testbench case files from the reference model
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from falaise_model import (RESET_CONFIG, ROWS, SLOTS, Config, clamp_sweeps,  # noqa: E402
+                           encode_record, run_window)
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+DEPTH = 8192
+
+TAG_CONFIG = 0x01
+TAG_CONFIG_DURING = 0x02
+TAG_WINDOW = 0x03
+TAG_CONFIG_NOWAIT = 0x04
+TAG_BEAT = 0x10
+TAG_RESULT = 0x20
+TAG_RESET = 0x30
+TAG_RESET_TRANSFER = 0x31
+TAG_END = 0x3F
+
+CORE = 1
+BUS = 2
+BOTH = 3
+
+PHASE_INTAKE = 0
+PHASE_AFTER_LAST = 1
+PHASE_OUTPUT = 2
+
+REGISTER_ADDRESS = {"ctrl": 0x004, "pos_cut": 0x008, "score_cut": 0x00C, "cluster_mask": 0x010}
+
+
+class Registers:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.ctrl = 8
+        self.pos_cut = RESET_CONFIG.pos_cut
+        self.score_cut = RESET_CONFIG.score_cut
+        self.cluster_mask = RESET_CONFIG.cluster_mask
+
+    def write(self, address, value):
+        if address == 0x004:
+            self.ctrl = clamp_sweeps(value)
+        elif address == 0x008:
+            self.pos_cut = value & 0xFFFF
+        elif address == 0x00C:
+            self.score_cut = value & 0xFF
+        elif address == 0x010:
+            self.cluster_mask = value & 0x3FF
+
+    def config(self):
+        return Config.from_registers(self.ctrl, self.pos_cut, self.score_cut, self.cluster_mask)
+
+
+def config_payload(ctrl, pos_cut, score_cut, cluster_mask):
+    return (ctrl & 0xFF) | (pos_cut & 0xFFFF) << 8 | (score_cut & 0xFF) << 24 \
+        | (cluster_mask & 0x3FF) << 32
+
+
+class CaseFile:
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.lines = []
+        self.registers = Registers()
+        self.config = RESET_CONFIG
+        self.after_next = None
+        self.windows = 0
+        self.records = 0
+        self.results = 0
+        self.clones = 0
+        self.dropped = 0
+        self.lengths = [0] * 9
+
+    def emit(self, tag, payload, comment=None):
+        line = f"{tag:02x}_{payload & (2**64 - 1):016x}"
+        if comment:
+            line += f" // {comment}"
+        self.lines.append(line)
+
+    def set_config(self, ctrl=8, pos_cut=0x200, score_cut=0x40, cluster_mask=0, during=False):
+        tag = TAG_CONFIG_DURING if during else TAG_CONFIG
+        self.emit(tag, config_payload(ctrl, pos_cut, score_cut, cluster_mask),
+                  f"config sweeps {ctrl} pos {pos_cut} score {score_cut} mask {cluster_mask:#x}")
+        self.registers.write(0x004, ctrl)
+        self.registers.write(0x008, pos_cut)
+        self.registers.write(0x00C, score_cut)
+        self.registers.write(0x010, cluster_mask)
+        if during:
+            self.after_next = self.registers.config()
+        else:
+            self.config = self.registers.config()
+
+    def window(self, beats, note=""):
+        result = run_window(beats, self.config)
+        words = result.words
+        header = (len(beats) & 0xFFFF) | (len(words) & 0xFFFF) << 16 \
+            | (result.dropped & 0xFFFF) << 32 | (result.clones & 0xFFFF) << 48
+        self.emit(TAG_WINDOW, header, f"window {self.windows} {note}".rstrip())
+        for number, (beat, kept) in enumerate(zip(beats, result.kept)):
+            flags = (0 if kept else 2) | (1 if number == len(beats) - 1 else 0)
+            self.emit(TAG_BEAT | flags, beat)
+        for number, word in enumerate(words):
+            self.emit(TAG_RESULT | (1 if number == len(words) - 1 else 0), word)
+        self.windows += 1
+        self.records += result.records
+        self.results += len(words)
+        self.dropped += result.dropped
+        self.clones += result.clones
+        for item in result.results:
+            self.lengths[item.length] += 1
+        if self.after_next is not None:
+            self.config = self.after_next
+            self.after_next = None
+        return result
+
+    def window_with_reset(self, beats, which, phase, offset, first_write=None, note="reset victim"):
+        registers = Registers()
+        if not which & BUS:
+            registers.__dict__.update(self.registers.__dict__)
+        payload = which | phase << 8 | (offset & 0xFF) << 16
+        if first_write:
+            address, value = first_write
+            registers.write(address, value)
+            payload |= (address >> 2) << 24 | (value & 0xFFFFFFFF) << 32
+        self.emit(TAG_RESET, payload, f"reset {which} phase {phase} offset {offset}")
+        self.window(beats, note)
+        self.registers = registers
+        self.config = registers.config()
+
+    def reset_in_transfer(self, which, kind, delay, write=None):
+        if write is not None:
+            self.emit(TAG_CONFIG_NOWAIT, config_payload(*write), "config, no wait")
+            for address, value in zip((0x004, 0x008, 0x00C, 0x010), write):
+                self.registers.write(address, value)
+        if which & BUS:
+            self.registers.reset()
+        payload = which | kind << 8 | (delay & 0xFF) << 16
+        self.emit(TAG_RESET_TRANSFER, payload, f"reset {which} in transfer {kind} delay {delay}")
+        self.config = self.registers.config()
+
+    def write(self):
+        self.emit(TAG_END, 0)
+        if len(self.lines) > DEPTH:
+            raise SystemExit(f"{self.name}: {len(self.lines)} entries, limit {DEPTH}")
+        path = os.path.join(CASE_DIR, self.name)
+        with open(path, "w") as handle:
+            handle.write(f"// Generated by model/gen_cases.py from fixed seeds, do not edit: {self.title}\n")
+            for line in self.lines:
+                handle.write(line + "\n")
+        histogram = " ".join(f"{length}:{count}" for length, count in enumerate(self.lengths)
+                             if count)
+        print(f"{self.name}: {self.windows} windows, {self.records} kept, {self.dropped} dropped, "
+              f"{self.clones} clones, lengths {histogram}, {len(self.lines)} entries")
+
+
+# record sources
+
+def noise_record(rng, row):
+    return encode_record(row, rng.randrange(0x10000), rng.randrange(-512, 512),
+                         rng.randrange(-512, 512), rng.randrange(1024), rng.randrange(1024),
+                         rng.randrange(32))
+
+
+def track_records(rng, first_row, length, spread=60, jitter=6):
+    position = rng.randrange(2000, 63000)
+    step = rng.randrange(-spread, spread + 1)
+    slope = rng.randrange(-400, 400)
+    curve = rng.randrange(-300, 300)
+    records = []
+    for row in range(first_row, first_row + length):
+        records.append([row, (position + (row - first_row) * step + rng.randrange(-4, 5)) & 0xFFFF,
+                        slope + rng.randrange(-jitter, jitter + 1),
+                        curve + rng.randrange(-jitter, jitter + 1),
+                        rng.randrange(1024), rng.randrange(1024)])
+    return records
+
+
+def encode(fields, rng):
+    row, position, slope, curve, cluster_a, cluster_b = fields
+    slope = max(-512, min(511, slope))
+    curve = max(-512, min(511, curve))
+    return encode_record(row, position, slope, curve, cluster_a, cluster_b, rng.randrange(32))
+
+
+def track_window(rng, counts, clone_share=0.3, noise_share=0.15, spread=60, order="shuffle",
+                 jitter=6):
+    """Fill each row to counts[row] with tracks, clones of them and noise."""
+    free = list(counts)
+    fields = []
+
+    # lay tracks over free rows
+    attempts = 0
+    while attempts < 200 and sum(free) > 0:
+        attempts += 1
+        first = rng.randrange(ROWS)
+        length = rng.randrange(2, ROWS + 1)
+        span = [row for row in range(first, min(ROWS, first + length))]
+        if len(span) < 2 or any(free[row] <= 0 for row in span):
+            continue
+        if rng.random() < noise_share * 2 and sum(free) < 8:
+            break
+        track = track_records(rng, first, len(span), spread, jitter)
+        for record in track:
+            free[record[0]] -= 1
+        fields.extend(track)
+
+    # clones share a cluster with a track and sit apart from it
+    for row in range(ROWS):
+        while free[row] > 0:
+            carriers = [record for record in fields if record[0] == row]
+            if carriers and rng.random() < clone_share / (clone_share + noise_share):
+                source = rng.choice(carriers)
+                clone = list(source)
+                clone[1] = (source[1] + rng.choice((-1, 1)) * rng.randrange(700, 3000)) & 0xFFFF
+                clone[4 if rng.random() < 0.5 else 5] = source[rng.choice((4, 5))]
+                clone[4 + rng.randrange(2)] = rng.randrange(1024) if rng.random() < 0.3 \
+                    else clone[4 + rng.randrange(2)]
+                fields.append(clone)
+            else:
+                fields.append([row, rng.randrange(0x10000), rng.randrange(-512, 512),
+                               rng.randrange(-512, 512), rng.randrange(1024), rng.randrange(1024)])
+            free[row] -= 1
+
+    beats = [encode(record, rng) for record in fields]
+    if order == "shuffle":
+        rng.shuffle(beats)
+    elif order == "rows":
+        beats.sort(key=lambda beat: (beat >> 56) & 7)
+    return beats
+
+
+def ghost_window(rng, counts, spread=40):
+    """Tracks with ghost copies: shorter chains that reuse the track's cluster IDs."""
+    free = list(counts)
+    fields = []
+    while True:
+        first = rng.randrange(ROWS - 1)
+        length = rng.randrange(3, ROWS + 1 - first) if ROWS - first > 3 else ROWS - first
+        span = list(range(first, first + length))
+        if any(free[row] < 2 for row in span):
+            break
+        track = track_records(rng, first, length, spread)
+        for record in track:
+            free[record[0]] -= 1
+        fields.extend(track)
+        ghost_first = rng.randrange(len(track) - 1)
+        ghost_length = rng.randrange(1, len(track) - ghost_first + 1)
+        offset = rng.choice((-1, 1)) * rng.randrange(900, 4000)
+        for record in track[ghost_first:ghost_first + ghost_length]:
+            ghost = list(record)
+            ghost[1] = (record[1] + offset) & 0xFFFF
+            if rng.random() < 0.5:
+                ghost[4], ghost[5] = record[5], rng.randrange(1024)
+            free[ghost[0]] -= 1
+            fields.append(ghost)
+    for row in range(ROWS):
+        for _ in range(max(0, free[row])):
+            fields.append([row, rng.randrange(0x10000), rng.randrange(-512, 512),
+                           rng.randrange(-512, 512), rng.randrange(1024), rng.randrange(1024)])
+    beats = [encode(record, rng) for record in fields]
+    rng.shuffle(beats)
+    return beats
+
+
+def partial_counts(rng, low=0, high=SLOTS):
+    counts = [rng.randrange(low, high + 1) for _ in range(ROWS)]
+    if sum(counts) == 0:
+        counts[rng.randrange(ROWS)] = 1
+    return counts
+
+
+def overflow_counts(rng):
+    counts = partial_counts(rng, 2, SLOTS)
+    for row in rng.sample(range(ROWS), rng.randrange(1, 4)):
+        counts[row] = SLOTS + rng.randrange(1, 7)
+    return counts
+
+
+def overflow_beats(rng, counts, **options):
+    """Window whose rows past S get extra records at random places in the stream."""
+    base = [min(count, SLOTS) for count in counts]
+    beats = track_window(rng, base, **options)
+    for row, count in enumerate(counts):
+        for _ in range(count - SLOTS):
+            beats.insert(rng.randrange(len(beats) + 1), noise_record(rng, row))
+    return beats
+
+
+def sensitive_window(rng, configs, counts=None, attempts=400):
+    """A small window whose results differ under every pair of the given configurations."""
+    for attempt in range(attempts):
+        window_counts = counts or partial_counts(rng, 1, 4 + attempt // 50)
+        beats = track_window(rng, window_counts, clone_share=0.5, spread=rng.randrange(40, 600),
+                             jitter=rng.randrange(4, 30))
+        words = [tuple(run_window(beats, config).words) for config in configs]
+        if len(set(words)) == len(words):
+            return beats
+    raise SystemExit("no window tells the configurations apart")
+
+
+# directed tie windows
+
+def record(row, position, slope=0, curve=0, cluster_a=0, cluster_b=0):
+    return encode_record(row, position, slope, curve, cluster_a, cluster_b)
+
+
+def tie_windows():
+    windows = []
+
+    # equal scores above and below, lowest slot wins
+    windows.append(("equal scores up", [
+        record(2, 1000, 10, 0, 1, 2), record(3, 1000, 14, 0, 3, 4), record(3, 1000, 6, 0, 5, 6),
+        record(3, 1000, 12, 2, 7, 8), record(3, 1000, 8, -2, 9, 10)]))
+    windows.append(("equal scores down", [
+        record(4, 700, 0, 5, 1, 2), record(4, 700, 0, -5, 3, 4), record(4, 701, 5, 0, 3, 4),
+        record(5, 700, 0, 0, 5, 6)]))
+    windows.append(("lower slot wins in every row", [
+        record(row, 3000 + slot, 0, 0, row * 8 + slot, 0x3FF - row * 8 - slot)
+        for row in range(ROWS) for slot in range(SLOTS)]))
+    windows.append(("better score in a higher slot", [
+        record(0, 100, 0, 0), record(1, 100, 9, 0), record(1, 100, 3, 0), record(1, 100, 3, 1),
+        record(1, 100, -3, 0)]))
+
+    # equal chains never clone each other
+    windows.append(("equal chains share clusters", [
+        record(0, 100, 0, 0, 5, 6), record(1, 100, 0, 0, 5, 6), record(2, 100, 0, 0, 5, 6),
+        record(0, 8000, 0, 0, 6, 5), record(1, 8000, 0, 0, 6, 5), record(2, 8000, 0, 0, 6, 5),
+        record(5, 20000, 0, 0, 5, 5), record(6, 20000, 0, 0, 5, 5), record(7, 20000, 0, 0, 6, 6)]))
+    windows.append(("singletons with one cluster", [
+        record(row, 10000 * (row % 2) + 100 * row, 0, 0, 77, 77) for row in range(ROWS)]))
+
+    # lowest source index among several longer chains
+    windows.append(("lowest source", [
+        record(5, 3000, 0, 0, 11, 12), record(6, 3000, 0, 0, 20, 21), record(7, 3000, 0, 0, 22, 23),
+        record(1, 100, 0, 0, 30, 12), record(2, 100, 0, 0, 31, 32), record(3, 100, 0, 0, 33, 34),
+        record(3, 60000, 0, 0, 12, 99), record(4, 60000, 0, 0, 98, 97),
+        record(0, 6000, 0, 0, 99, 12)]))
+    windows.append(("source by cluster b", [
+        record(0, 100, 0, 0, 1, 500), record(1, 100, 0, 0, 2, 501), record(2, 100, 0, 0, 3, 502),
+        record(3, 100, 0, 0, 4, 503), record(1, 9000, 0, 0, 5, 501), record(2, 9000, 0, 0, 502, 6),
+        record(6, 30000, 0, 0, 503, 503)]))
+    return windows
+
+
+def cut_windows(pos_cut, score_cut):
+    """Pairs exactly at and one past each cut."""
+    beats = []
+    base = 1000
+    for row in range(0, ROWS - 1, 2):
+        beats.append(record(row, base, 0, 0))
+        beats.append(record(row + 1, base + pos_cut, score_cut // 2, -(score_cut - score_cut // 2)))
+        beats.append(record(row, base + 20000, 0, 0))
+        beats.append(record(row + 1, base + 20000 - pos_cut - 1, 0, 0))
+        beats.append(record(row, base + 40000, 0, 0))
+        beats.append(record(row + 1, base + 40000, score_cut + 1, 0))
+        base += 3000
+    return beats
+
+
+def chain_window(rng, lengths, step=3, clusters=None):
+    """Straight chains of the given lengths, far apart, sharing clusters when asked."""
+    beats = []
+    position = 2000
+    for number, length in enumerate(lengths):
+        first = rng.randrange(ROWS - length + 1)
+        shared = clusters[number] if clusters else None
+        for row in range(first, first + length):
+            cluster_a = shared if shared is not None else rng.randrange(1024)
+            beats.append(record(row, position + row * step, 5, -5, cluster_a, rng.randrange(1024)))
+        position += 6000
+    rng.shuffle(beats)
+    return beats
+
+
+# case files
+
+def workload():
+    rng = random.Random(101)
+    case = CaseFile("workload.hex", "full back-to-back windows")
+    case.set_config(8, 0x200, 0x40, 0)
+    for number in range(32):
+        if number % 4 == 3:
+            beats = ghost_window(rng, [SLOTS] * ROWS)
+        else:
+            beats = track_window(rng, [SLOTS] * ROWS, order="rows" if number % 5 == 0 else "shuffle")
+        case.window(beats, "full")
+    case.write()
+
+
+def partial():
+    rng = random.Random(202)
+    case = CaseFile("partial.hex", "partial, overflowing and single-record windows")
+    case.set_config(8, 0x200, 0x40, 0)
+    for row in (0, 7, 3):
+        case.window([noise_record(rng, row)], "one record")
+    for _ in range(10):
+        case.window(track_window(rng, partial_counts(rng)), "partial")
+    for _ in range(8):
+        case.window(overflow_beats(rng, overflow_counts(rng)), "overflow")
+    case.window([noise_record(rng, 4) for _ in range(SLOTS + 5)], "one row overflowing")
+    case.window([record(row, 100, 0, 0, 1, 1) for row in (2, 2, 3)] * 5, "two rows overflowing")
+    case.set_config(5, 0x400, 0x60, 0x00F)
+    for _ in range(4):
+        case.window(ghost_window(rng, partial_counts(rng, 2, SLOTS)), "partial ghosts")
+    for _ in range(4):
+        case.window(overflow_beats(rng, overflow_counts(rng), clone_share=0.5), "overflow")
+    for row in (6, 1):
+        case.window([noise_record(rng, row)], "one record")
+    case.write()
+
+
+def backpressure():
+    rng = random.Random(303)
+    case = CaseFile("backpressure.hex", "mixed windows for stream backpressure")
+    case.set_config(8, 0x200, 0x40, 0)
+    for number in range(30):
+        kind = number % 5
+        if kind == 0:
+            beats = track_window(rng, [SLOTS] * ROWS)
+        elif kind == 1:
+            beats = track_window(rng, partial_counts(rng))
+        elif kind == 2:
+            beats = overflow_beats(rng, overflow_counts(rng))
+        elif kind == 3:
+            beats = ghost_window(rng, partial_counts(rng, 3, SLOTS))
+        else:
+            beats = [noise_record(rng, rng.randrange(ROWS))]
+        case.window(beats)
+        if number == 14:
+            case.set_config(6, 0x300, 0x50, 0x003)
+    case.write()
+
+
+def core_reset():
+    rng = random.Random(404)
+    case = CaseFile("core_reset.hex", "core reset in mid-traffic")
+    case.set_config(6, 0x380, 0x30, 0x001)
+    case.window(track_window(rng, [SLOTS] * ROWS))
+    plan = [
+        (PHASE_INTAKE, 0), (PHASE_INTAKE, 7), (PHASE_INTAKE, 40),
+        (PHASE_AFTER_LAST, 0), (PHASE_AFTER_LAST, 3), (PHASE_AFTER_LAST, 9),
+        (PHASE_AFTER_LAST, 15), (PHASE_AFTER_LAST, 21), (PHASE_AFTER_LAST, 26),
+        (PHASE_OUTPUT, 0), (PHASE_OUTPUT, 1), (PHASE_OUTPUT, 30), (PHASE_OUTPUT, 62),
+    ]
+    for number, (phase, offset) in enumerate(plan):
+        first_write = (0x00C, 0x38) if number == 5 else None
+        case.window_with_reset(track_window(rng, [SLOTS] * ROWS), CORE, phase, offset, first_write)
+        configs = [case.registers.config(), RESET_CONFIG]
+        case.window(sensitive_window(rng, configs), "after reset")
+    case.window(track_window(rng, partial_counts(rng)))
+    case.write()
+
+
+def bus_reset():
+    rng = random.Random(505)
+    case = CaseFile("bus_reset.hex", "bus reset in mid-traffic")
+    plan = [
+        (PHASE_INTAKE, 3, None), (PHASE_INTAKE, 50, None),
+        (PHASE_AFTER_LAST, 0, None), (PHASE_AFTER_LAST, 8, (0x010, 0x0F0)),
+        (PHASE_AFTER_LAST, 18, None), (PHASE_OUTPUT, 0, None),
+        (PHASE_OUTPUT, 20, (0x008, 0x1234)), (PHASE_OUTPUT, 60, None),
+    ]
+    for phase, offset, first_write in plan:
+        case.set_config(rng.choice((2, 3, 5)), rng.randrange(0x100, 0x800), rng.randrange(0x20, 0x70),
+                        rng.choice((0, 1, 3, 0x300)))
+        before = case.registers.config()
+        registers = Registers()
+        if first_write:
+            registers.write(*first_write)
+        configs = [before, registers.config()]
+        case.window(sensitive_window(rng, configs, [SLOTS] * ROWS), "before reset")
+        case.window_with_reset(track_window(rng, partial_counts(rng, 4, SLOTS)), BUS, phase,
+                               offset, first_write)
+        case.window(sensitive_window(rng, configs), "after reset")
+    case.write()
+
+
+def both_resets():
+    rng = random.Random(606)
+    case = CaseFile("both_resets.hex", "both resets, and each reset during a transfer")
+    case.set_config(4, 0x280, 0x38, 0x002)
+    case.window(track_window(rng, [SLOTS] * ROWS))
+    for phase, offset in ((PHASE_INTAKE, 20), (PHASE_AFTER_LAST, 5), (PHASE_OUTPUT, 10)):
+        case.window_with_reset(track_window(rng, [SLOTS] * ROWS), BOTH, phase, offset)
+        case.window(track_window(rng, partial_counts(rng)), "reset configuration")
+        case.set_config(4, 0x280, 0x38, 0x002)
+
+    # each reset in each cycle of a configuration transfer
+    for which, delays in ((CORE, range(16)), (BUS, range(8)), (BOTH, range(8))):
+        for delay in delays:
+            case.set_config(7, 0x300, 0x50, 0x000)
+            old = case.registers.config()
+            written = (7, 0x300, 0x18, 0x000) if delay % 2 else (3, 0x150, 0x28, 0x004)
+            new = Config.from_registers(*written)
+            case.reset_in_transfer(which, 0, delay, write=written)
+            case.window(sensitive_window(rng, [old, new, RESET_CONFIG]), "config in force")
+
+    # each reset in each cycle of a counter snapshot
+    for which, delays in ((CORE, range(16)), (BUS, range(8)), (BOTH, range(8))):
+        for delay in delays:
+            case.window(track_window(rng, partial_counts(rng, 0, 2)), "counted")
+            case.reset_in_transfer(which, 1, delay)
+    case.window(track_window(rng, partial_counts(rng)))
+    case.write()
+
+
+def ahb():
+    rng = random.Random(707)
+    case = CaseFile("ahb.hex", "windows around the register tests")
+    case.set_config(8, 0x200, 0x40, 0)
+    for _ in range(4):
+        case.window(track_window(rng, [SLOTS] * ROWS))
+    case.set_config(0, 0xFFFF, 0xFF, 0x3FF)
+    case.window(track_window(rng, partial_counts(rng)), "one sweep, everything matches")
+    case.set_config(12, 0x000, 0x00, 0x000)
+    case.window(track_window(rng, [SLOTS] * ROWS), "no position spread")
+    case.window(chain_window(rng, [8, 8, 1]), "exact positions")
+    case.write()
+
+
+def config_changes():
+    rng = random.Random(808)
+    case = CaseFile("config.hex", "configuration written during windows")
+    case.set_config(8, 0x200, 0x40, 0)
+    sets = [(3, 0x100, 0x20, 0x001), (8, 0x600, 0x70, 0x000), (1, 0x200, 0x40, 0x3F0),
+            (15, 0x050, 0x10, 0x000), (0, 0x200, 0x40, 0x000), (6, 0x800, 0x90, 0x00C)]
+    for number, values in enumerate(sets):
+        old = case.registers.config()
+        new = Config.from_registers(*values)
+        case.set_config(*values, during=True)
+        case.window(sensitive_window(rng, [old, new], [SLOTS] * ROWS), "old set")
+        case.window(sensitive_window(rng, [old, new], partial_counts(rng, 2, SLOTS)), "new set")
+        if number % 2:
+            case.set_config(*sets[number - 1])
+            case.window(track_window(rng, partial_counts(rng)), "between windows")
+    case.write()
+
+
+def sweeps():
+    rng = random.Random(909)
+    case = CaseFile("sweeps.hex", "MAX_SWEEPS below and at the chain lengths")
+    for setting in (1, 2, 3, 4, 5, 6, 7, 8):
+        case.set_config(setting, 0x200, 0x40, 0)
+        case.window(chain_window(rng, [8, 7, 5, 3, 2, 6]), "long chains")
+        case.window(chain_window(rng, [8, 4, 3, 8], clusters=[5, 5, 5, None]), "shared clusters")
+        if setting <= 3:
+            case.window(track_window(rng, [SLOTS] * ROWS, spread=30), "tracks")
+            case.window(ghost_window(rng, [SLOTS] * ROWS), "ghosts")
+    case.write()
+
+
+def ties():
+    rng = random.Random(1010)
+    case = CaseFile("ties.hex", "tie rules and cuts at the limit")
+    case.set_config(8, 0x200, 0x40, 0)
+    for note, beats in tie_windows():
+        case.window(beats, note)
+    for pos_cut, score_cut in ((0x200, 0x40), (0x001, 0x00), (0x7FFF, 0xFE), (0x000, 0x01)):
+        case.set_config(8, pos_cut, score_cut, 0)
+        case.window(cut_windows(pos_cut, score_cut), "cuts at the limit")
+    case.set_config(8, 0xFFFF, 0xFF, 0)
+    case.window([record(0, 0, -512, -512), record(1, 0xFFFF, 511, 511),
+                 record(2, 0, -512, -512, 1, 1), record(3, 0, 511, -512)], "saturated score")
+    case.set_config(8, 0x200, 0x40, 0x3FF)
+    case.window(chain_window(rng, [3, 2, 1]), "mask matches every cluster")
+    case.set_config(8, 0x200, 0x40, 0x200)
+    case.window([record(0, 100, 0, 0, 0x001, 0x002), record(1, 100, 0, 0, 0x003, 0x004),
+                 record(4, 9000, 0, 0, 0x201, 0x3FF), record(5, 20000, 0, 0, 0x3FE, 0x203)],
+                "mask on the top bit")
+    case.write()
+
+
+def main():
+    os.makedirs(CASE_DIR, exist_ok=True)
+    for build in (workload, partial, backpressure, core_reset, bus_reset, both_resets, ahb,
+                  config_changes, sweeps, ties):
+        print(f"writing {build.__name__}")
+        build()
+
+
+if __name__ == "__main__":
+    main()

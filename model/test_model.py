@@ -1,0 +1,218 @@
+# Directed checks of the reference model
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from falaise_model import (Config, RESET_CONFIG, clamp_sweeps, decode_record,  # noqa: E402
+                           encode_record, run_window, SLOTS)
+
+
+def record(row, position, slope=0, curve=0, cluster_a=0, cluster_b=0, reserved=0):
+    return encode_record(row, position, slope, curve, cluster_a, cluster_b, reserved)
+
+
+def by_index(window):
+    return {(result.row, result.slot): result for result in window.results}
+
+
+def test_record_fields():
+    word = record(5, 0xBEEF, -3, 511, 0x3FF, 0x155, reserved=0x1F)
+    decoded = decode_record(word)
+    assert (decoded.row, decoded.position, decoded.slope, decoded.curve) == (5, 0xBEEF, -3, 511)
+    assert (decoded.cluster_a, decoded.cluster_b) == (0x3FF, 0x155)
+    assert word >> 59 == 0x1F
+
+
+def test_result_word_packing():
+    # a clone in row 1 slot 2, linked up to slot 0 and down to slot 3
+    beats = [
+        record(0, 100, 0, 0, 7, 7),
+        record(0, 100, 0, 0, 7, 7),
+        record(0, 100, 0, 0, 7, 7),
+        record(0, 100, 5, 0, 1, 2),
+        record(1, 9000, 0, 0, 40, 41),
+        record(1, 9000, 0, 0, 42, 43),
+        record(1, 100, 5, 0, 1, 2),
+        record(2, 100, 5, 0, 60, 61),
+        record(4, 2000, 0, 0, 1, 3),
+        record(5, 2000, 0, 0, 3, 3),
+        record(6, 2000, 0, 0, 3, 3),
+        record(7, 2000, 0, 0, 3, 3),
+    ]
+    window = run_window(beats)
+    results = by_index(window)
+    target = results[(1, 2)]
+    assert target.length == 3
+    assert (target.above_slot, target.above_valid, target.above_mutual) == (0, True, True)
+    assert (target.below_slot, target.below_valid, target.below_mutual) == (3, True, True)
+    assert (target.clone, target.source_row, target.source_slot) == (True, 4, 0)
+    expected = (1 | 2 << 3 | 0 << 6 | 1 << 9 | 1 << 10 | 3 << 11 | 1 << 14 | 1 << 15
+                | 3 << 16 | 1 << 20 | 4 << 21 | 0 << 24)
+    assert target.word() == expected
+    assert results[(4, 0)].length == 4 and not results[(4, 0)].clone
+
+
+def test_equal_scores_go_to_lower_slot():
+    beats = [
+        record(3, 1000, 10, 0),
+        record(4, 1000, 14, 0),
+        record(4, 1000, 6, 0),
+        record(4, 1000, 12, 2),
+    ]
+    results = by_index(run_window(beats))
+    assert results[(3, 0)].above_slot == 0 and results[(3, 0)].above_valid
+    for slot in range(3):
+        assert results[(4, slot)].below_valid and results[(4, slot)].below_slot == 0
+    assert results[(3, 0)].above_mutual
+    assert results[(4, 0)].below_mutual
+    assert not results[(4, 1)].below_mutual and not results[(4, 2)].below_mutual
+
+    beats = [
+        record(2, 500, 0, 5),
+        record(2, 500, 0, -5),
+        record(3, 500, 0, 0),
+    ]
+    results = by_index(run_window(beats))
+    assert results[(3, 0)].below_slot == 0 and results[(3, 0)].below_mutual
+    assert results[(2, 1)].above_valid and not results[(2, 1)].above_mutual
+
+
+def test_cuts_exactly_at_limit():
+    config = Config(pos_cut=100, score_cut=20)
+    beats = [
+        record(0, 1000, 0, 0),
+        record(1, 1100, 10, -10),
+        record(0, 5000, 0, 0),
+        record(1, 4900, 10, -11),
+        record(0, 9000, 0, 0),
+        record(1, 9101, 0, 0),
+    ]
+    results = by_index(run_window(beats, config))
+    assert results[(0, 0)].above_valid and results[(0, 0)].above_slot == 0
+    assert not results[(0, 1)].above_valid
+    assert not results[(1, 1)].below_valid
+    assert not results[(0, 2)].above_valid
+    assert not results[(1, 2)].below_valid
+    assert results[(0, 0)].length == 2
+
+
+def test_score_saturates():
+    config = Config(pos_cut=0xFFFF, score_cut=255)
+    beats = [record(0, 0, -512, -512), record(1, 0xFFFF, 511, 511)]
+    results = by_index(run_window(beats, config))
+    assert results[(0, 0)].above_valid and results[(0, 0)].above_mutual
+    config = Config(pos_cut=0xFFFF, score_cut=254)
+    results = by_index(run_window(beats, config))
+    assert not results[(0, 0)].above_valid
+
+
+def test_equal_chains_never_clone():
+    beats = [
+        record(0, 100, 0, 0, 5, 6),
+        record(1, 100, 0, 0, 5, 6),
+        record(2, 100, 0, 0, 5, 6),
+        record(0, 8000, 0, 0, 5, 9),
+        record(1, 8000, 0, 0, 9, 9),
+        record(2, 8000, 0, 0, 9, 9),
+    ]
+    window = run_window(beats)
+    assert [result.length for result in window.results] == [3] * 6
+    assert window.clones == 0
+
+
+def test_lowest_source_index():
+    beats = [
+        record(5, 3000, 0, 0, 11, 12),
+        record(6, 3000, 0, 0, 20, 21),
+        record(7, 3000, 0, 0, 22, 23),
+        record(1, 100, 0, 0, 30, 12),
+        record(2, 100, 0, 0, 31, 32),
+        record(3, 100, 0, 0, 33, 34),
+        record(0, 6000, 0, 0, 99, 12),
+    ]
+    results = by_index(run_window(beats))
+    assert results[(1, 0)].length == 3 and results[(5, 0)].length == 3
+    lone = results[(0, 0)]
+    assert lone.length == 1
+    assert (lone.clone, lone.source_row, lone.source_slot) == (True, 1, 0)
+
+
+def test_single_sweep_three_chain():
+    beats = [record(2, 400, 1, 1), record(3, 410, 2, 1), record(4, 420, 3, 1, 9, 0)]
+    window = run_window(beats, Config(max_sweeps=1))
+    assert [result.length for result in window.results] == [2, 3, 2]
+    assert window.results[0].clone and (window.results[0].source_row,
+                                        window.results[0].source_slot) == (3, 0)
+    assert window.results[2].clone
+    window = run_window(beats, Config(max_sweeps=2))
+    assert [result.length for result in window.results] == [3, 3, 3]
+    assert window.clones == 0
+
+
+def test_long_chain_settles_only_with_enough_sweeps():
+    beats = [record(row, 100 + row, 0, 0, row, row) for row in range(8)]
+    lengths = {}
+    for sweeps in range(1, 9):
+        window = run_window(beats, Config(max_sweeps=sweeps))
+        lengths[sweeps] = [result.length for result in window.results]
+    assert lengths[7] == [8] * 8 and lengths[8] == [8] * 8
+    assert lengths[1] == [2, 3, 3, 3, 3, 3, 3, 2]
+    assert lengths[3] == [4, 5, 6, 7, 7, 6, 5, 4]
+    assert run_window(beats, Config(max_sweeps=8)).sweeps == 8
+    short = [record(row, 100, 0, 0) for row in range(3)]
+    assert run_window(short).sweeps == 3
+
+
+def test_cluster_mask():
+    beats = [
+        record(0, 100, 0, 0, 0x100, 0x200),
+        record(1, 100, 0, 0, 0x300, 0x300),
+        record(6, 9000, 0, 0, 0x101, 0x3FF),
+    ]
+    window = run_window(beats)
+    assert window.results[2].length == 1 and not window.results[2].clone
+    window = run_window(beats, Config(cluster_mask=0x001))
+    assert window.results[2].clone
+    assert (window.results[2].source_row, window.results[2].source_slot) == (0, 0)
+    window = run_window(beats, Config(cluster_mask=0x3FF))
+    assert window.results[2].clone
+
+
+def test_partial_and_overflowing_rows():
+    beats = [record(3, position) for position in range(0, 11 * 4000, 4000)]
+    beats.insert(4, record(0, 60000))
+    window = run_window(beats)
+    assert window.records == SLOTS + 1 and window.dropped == 11 - SLOTS
+    assert window.kept == [True] * (SLOTS + 1) + [False] * (11 - SLOTS)
+    assert [(result.row, result.slot) for result in window.results] == \
+        [(0, 0)] + [(3, slot) for slot in range(SLOTS)]
+    lone = run_window([record(7, 5)])
+    assert lone.words == [7 | 1 << 16]
+
+
+def test_reset_config_and_clamp():
+    assert RESET_CONFIG == Config(8, 0x200, 0x40, 0)
+    assert [clamp_sweeps(value) for value in (0, 1, 7, 8, 9, 15, 0x13)] == [1, 1, 7, 8, 8, 8, 3]
+
+
+def main():
+    tests = [(name, value) for name, value in globals().items()
+             if name.startswith("test_") and callable(value)]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {name} {error}")
+        else:
+            passed += 1
+            print(f"ok   {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
