@@ -26,8 +26,11 @@ File                Contents
 Each mode file sets the periods and budgets of its mode and then sources the
 shared files from its own folder, so you can read it from any working folder.
 Sign-off times ``func`` and ``shift``. The flow reads ``flow.sdc``, in which
-the scan enable switches freely, so that hold repair also covers the shift
-paths.
+no case analysis fixes the scan enable, so that the scan multiplexers stay
+sensitized and hold repair also covers the shift paths. Paths that start at
+``scan_en`` and ``test_mode`` themselves are left untimed there, because both
+hold one value through each mode and would otherwise be repaired against the
+crossing bounds.
 
 Clocks
 ------

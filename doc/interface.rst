@@ -255,7 +255,9 @@ reset must be held low for at least four ``hclk`` periods plus four ``clk``
 periods (102.9 ns on IHP, 13.8 ns on ASAP7), so that both halves of the
 configuration and counter handshakes and their synchronizers are clear before
 either side restarts. While ``test_mode`` is 1, both resets are held inactive
-inside the block.
+inside the block. A reset pulsed while ``test_mode`` is 1 has no effect if
+``test_mode`` stays 1 until both resets have been high for at least two rising
+edges of ``clk`` and of ``hclk``.
 
 ``rst_n`` is synchronized to ``clk`` on both edges. ``s_axis_tready`` falls one
 cycle before the core's synchronous reset acts, so a beat accepted at that edge

@@ -3,10 +3,14 @@
 include = "signoff/falaise_asap7.limits.toml"
 design = "designs/falaise_asap7.json"
 
+# The layout under judgement; a copy elsewhere is named with -D layout=DIR
+[vars]
+layout = "build/falaise_asap7"
+
 [files]
-synth = "build/falaise_asap7/1_synth.v"
-def = "build/falaise_asap7/6_final.def"
-gds = "build/falaise_asap7/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes
 [[mode]]
@@ -77,3 +81,9 @@ reason = "result bits 31:27 are reserved and 0 at eight slots per row"
 
 [power]
 workload = "+test=workload +hclk_ns=2.5"
+
+# Coverage
+[[coverage.exclude]]
+module = "window_ctrl"
+text = ["default: begin"]
+reason = "phase is written only with the five codes of phase_t, so codes 5 to 7 never occur and no input reaches the default item"
