@@ -66,7 +66,8 @@
       "+test=ahb +hclk_ns=2.5",
       "+test=config +hclk_ns=2.5",
       "+test=sweeps +hclk_ns=2.5",
-      "+test=ties +hclk_ns=2.5"
+      "+test=ties +hclk_ns=2.5",
+      "+test=clusters +hclk_ns=2.5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -66,7 +66,8 @@
       "+test=ahb +hclk_ns=20",
       "+test=config +hclk_ns=20",
       "+test=sweeps +hclk_ns=20",
-      "+test=ties +hclk_ns=20"
+      "+test=ties +hclk_ns=20",
+      "+test=clusters +hclk_ns=20"
     ]
   },
   "spec": "doc/interface.rst",

@@ -139,8 +139,9 @@ Second round
      - The ready flop clears at the edge that accepts TLAST, from ``tvalid``
        and ``tlast`` directly. No beat follows TLAST, and the hold register
        and its rule are removed.
-     - Workload and partial-window runs with one-record windows following
-       full ones, latency measured on every window.
+     - Workload run, windows 32 to 34: a full window, a one-record window
+       and another full window with ``tvalid`` held high, latency measured
+       on every window.
    * - R2-2
      - An asynchronous assertion of ``rst_n`` changed ``s_axis_tready`` and
        the synchronously reset flops at any time, inside the sender's setup
@@ -149,8 +150,10 @@ Second round
      - ``rst_n`` is synchronized to ``clk`` on both edges. Ready is lowered
        through its D input one cycle before the core's synchronous reset
        acts, and is an ordinary scan flop.
-     - Reset run asserting ``rst_n`` at several phases; the crossing check of
-       sign-off on the reset synchronizers.
+     - Core reset run, ``rst_n`` falling at eight points within the clock
+       cycle, with a check that the ``clk`` outputs change only just after a
+       rising edge; the crossing check of sign-off on the reset
+       synchronizers.
    * - R2-3
      - A reset held just long enough for one ``hclk`` edge let the core
        restart about 20 ns before the ``hclk`` half of the handshake was
@@ -159,4 +162,5 @@ Second round
      - Each reset must be held for at least four ``hclk`` plus four ``clk``
        periods, so both halves and their synchronizers are clear before
        either side restarts.
-     - Reset runs at exactly the minimum length, in each cycle of a transfer.
+     - Both-resets run, each reset at its minimum length in each cycle of a
+       configuration transfer with a second write waiting.

@@ -10,7 +10,7 @@ counters are reached over AHB-Lite.
 This document defines everything that can be seen at the ports and registers.
 A testbench or a reference model built from it must match the RTL bit for bit
 and cycle bounds as stated. Sizes are given for the parameter ``SLOTS`` (S, the
-slots per pad row), which is 8 in both builds. ``SW`` is the width of a slot
+slots per pad row), which is 7 in both builds. ``SW`` is the width of a slot
 index, 3 for S of 6 to 8 and 4 for S of 9 or 10.
 
 Ports

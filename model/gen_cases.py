@@ -17,6 +17,7 @@ TAG_CONFIG = 0x01
 TAG_CONFIG_DURING = 0x02
 TAG_WINDOW = 0x03
 TAG_CONFIG_NOWAIT = 0x04
+TAG_CONFIG_SETTLE = 0x05
 TAG_BEAT = 0x10
 TAG_RESULT = 0x20
 TAG_RESET = 0x30
@@ -26,6 +27,7 @@ TAG_END = 0x3F
 CORE = 1
 BUS = 2
 BOTH = 3
+UNDER_TEST = 4
 
 PHASE_INTAKE = 0
 PHASE_AFTER_LAST = 1
@@ -134,11 +136,26 @@ class CaseFile:
         self.registers = registers
         self.config = registers.config()
 
-    def reset_in_transfer(self, which, kind, delay, write=None):
+    def write_later(self, write, delay=0):
+        self.emit(TAG_CONFIG_NOWAIT, config_payload(*write) | (delay & 0xFF) << 48,
+                  f"config, no wait, after {delay} hclk")
+        for address, value in zip((0x004, 0x008, 0x00C, 0x010), write):
+            self.registers.write(address, value)
+
+    def settle_config(self):
+        self.emit(TAG_CONFIG_SETTLE, 0, "wait for CFG_PENDING 0")
+        self.config = self.registers.config()
+
+    def window_with_test_reset(self, beats, which, phase, offset):
+        self.emit(TAG_RESET, which | UNDER_TEST | phase << 8 | (offset & 0xFF) << 16,
+                  f"reset {which} under test_mode, phase {phase} offset {offset}")
+        self.window(beats, "resets held off by test_mode")
+
+    def reset_in_transfer(self, which, kind, delay, write=None, writes=()):
         if write is not None:
-            self.emit(TAG_CONFIG_NOWAIT, config_payload(*write), "config, no wait")
-            for address, value in zip((0x004, 0x008, 0x00C, 0x010), write):
-                self.registers.write(address, value)
+            writes = (write,) + tuple(writes)
+        for values in writes:
+            self.write_later(values)
         if which & BUS:
             self.registers.reset()
         payload = which | kind << 8 | (delay & 0xFF) << 16
@@ -364,6 +381,56 @@ def cut_windows(pos_cut, score_cut):
     return beats
 
 
+def edge_window(pos_cut):
+    """Every slot of four row pairs at the ends of the position field, at and one past each cut."""
+    placements = ((0xFFFF - pos_cut, 0xFFFF), (pos_cut, 0), (0, pos_cut + 1),
+                  (0xFFFF, 0xFFFF - pos_cut - 1))
+    beats = []
+    for pair, (lower, upper) in enumerate(placements):
+        for slot in range(SLOTS):
+            beats.append(record(2 * pair, lower, 7, -7, pair, slot))
+            beats.append(record(2 * pair + 1, upper, 7, -7, pair + 8, slot + 8))
+    return beats
+
+
+def stale_windows(rng):
+    """Full windows, each followed by one with every other row empty, so that the empty rows
+    keep records of the window before that would be the best partners if they counted."""
+    windows = []
+    for empty in (1, 0):
+        full = [record(row, 5000, 0, 0, rng.randrange(1024), rng.randrange(1024))
+                for row in range(ROWS) for _ in range(SLOTS)]
+        windows.append(("full, before empty rows", full))
+        windows.append((f"rows {empty}, {empty + 2}, {empty + 4} and {empty + 6} empty", [
+            record(row, 5000, 0, 0, rng.randrange(1024), rng.randrange(1024))
+            for row in range(ROWS) if row % 2 != empty for _ in range(SLOTS)]))
+    return windows
+
+
+def wrap_window(field):
+    """Differences of 260 between rows in slope or curvature, whose low bits alone score 4."""
+    beats = []
+    for row in range(ROWS):
+        value = -200 if row % 2 else 60
+        slope, curve = (value, 0) if field == "slope" else (0, value)
+        for slot in range(SLOTS):
+            beats.append(record(row, 7000, slope, curve, row * 8 + slot, 0x200 + row * 8 + slot))
+    return beats
+
+
+def dense_window(rng, spread):
+    """Every record a candidate of every neighbour, with scores close together around a base."""
+    beats = []
+    for row in range(ROWS):
+        slope = rng.randrange(-spread, spread + 1)
+        curve = rng.randrange(-spread // 2, spread // 2 + 1)
+        for _ in range(SLOTS):
+            beats.append(record(row, 1000 + rng.randrange(0x40), slope + rng.randrange(-3, 4),
+                                curve + rng.randrange(-3, 4), rng.randrange(1024), rng.randrange(1024)))
+    rng.shuffle(beats)
+    return beats
+
+
 def chain_window(rng, lengths, step=3, clusters=None):
     """Straight chains of the given lengths, far apart, sharing clusters when asked."""
     beats = []
@@ -375,6 +442,18 @@ def chain_window(rng, lengths, step=3, clusters=None):
             cluster_a = shared if shared is not None else rng.randrange(1024)
             beats.append(record(row, position + row * step, 5, -5, cluster_a, rng.randrange(1024)))
         position += 6000
+    rng.shuffle(beats)
+    return beats
+
+
+def clone_window(rng):
+    """A chain of two and a lone record that shares its cluster, so that every counter moves."""
+    row = rng.randrange(ROWS - 1)
+    position = rng.randrange(0x1000, 0x7000)
+    cluster = rng.randrange(1024)
+    beats = [record(row, position, 5, 5, cluster, rng.randrange(1024)),
+             record(row + 1, position + 3, 5, 5, rng.randrange(1024), rng.randrange(1024)),
+             record(rng.randrange(ROWS), position + 0x8000, -200, 100, rng.randrange(1024), cluster)]
     rng.shuffle(beats)
     return beats
 
@@ -391,6 +470,11 @@ def workload():
         else:
             beats = track_window(rng, [SLOTS] * ROWS, order="rows" if number % 5 == 0 else "shuffle")
         case.window(beats, "full")
+
+    # full window, one record, full window, with TVALID high across both TLASTs
+    case.window(track_window(rng, [SLOTS] * ROWS), "full before one record")
+    case.window([noise_record(rng, 3)], "one record between full windows")
+    case.window(track_window(rng, [SLOTS] * ROWS), "full after one record")
     case.write()
 
 
@@ -454,6 +538,8 @@ def core_reset():
         case.window_with_reset(track_window(rng, [SLOTS] * ROWS), CORE, phase, offset, first_write)
         configs = [case.registers.config(), RESET_CONFIG]
         case.window(sensitive_window(rng, configs), "after reset")
+    for phase, offset in ((PHASE_INTAKE, 10), (PHASE_AFTER_LAST, 2), (PHASE_OUTPUT, 5)):
+        case.window_with_test_reset(track_window(rng, [SLOTS] * ROWS), CORE, phase, offset)
     case.window(track_window(rng, partial_counts(rng)))
     case.write()
 
@@ -479,6 +565,12 @@ def bus_reset():
         case.window_with_reset(track_window(rng, partial_counts(rng, 4, SLOTS)), BUS, phase,
                                offset, first_write)
         case.window(sensitive_window(rng, configs), "after reset")
+    for which, phase, offset in ((BUS, PHASE_INTAKE, 12), (BOTH, PHASE_OUTPUT, 3)):
+        case.set_config(3, 0x300, 0x30, 0x001)
+        configs = [case.registers.config(), RESET_CONFIG]
+        case.window_with_test_reset(sensitive_window(rng, configs, [SLOTS] * ROWS), which, phase,
+                                    offset)
+        case.window(sensitive_window(rng, configs), "registers kept")
     case.write()
 
 
@@ -502,6 +594,18 @@ def both_resets():
             case.reset_in_transfer(which, 0, delay, write=written)
             case.window(sensitive_window(rng, [old, new, RESET_CONFIG]), "config in force")
 
+    # each reset in each cycle of a transfer while a second write waits behind it
+    for which, delays in ((CORE, range(16)), (BUS, range(8)), (BOTH, range(8))):
+        for delay in delays:
+            case.set_config(7, 0x300, 0x50, 0x000)
+            old = case.registers.config()
+            first = (7, 0x300, 0x20, 0x000)
+            second = (7, 0x0C0, 0x20, 0x000)
+            case.reset_in_transfer(which, 0, delay, writes=(first, second))
+            configs = [old, Config.from_registers(*first), Config.from_registers(*second),
+                       RESET_CONFIG]
+            case.window(sensitive_window(rng, configs), "config in force after two writes")
+
     # each reset in each cycle of a counter snapshot
     for which, delays in ((CORE, range(16)), (BUS, range(8)), (BOTH, range(8))):
         for delay in delays:
@@ -522,6 +626,11 @@ def ahb():
     case.set_config(12, 0x000, 0x00, 0x000)
     case.window(track_window(rng, [SLOTS] * ROWS), "no position spread")
     case.window(chain_window(rng, [8, 8, 1]), "exact positions")
+
+    # short windows, so that all four counters move between the reads of one sequence
+    case.set_config(8, 0x200, 0x40, 0)
+    for _ in range(40):
+        case.window(clone_window(rng), "short, with a clone")
     case.write()
 
 
@@ -540,6 +649,18 @@ def config_changes():
         if number % 2:
             case.set_config(*sets[number - 1])
             case.window(track_window(rng, partial_counts(rng)), "between windows")
+
+    # a second write in each cycle of the first one's handshake, so that one meets the acknowledge
+    for delay in range(14):
+        case.set_config(8, 0x200, 0x40, 0)
+        old = case.registers.config()
+        first = (8, 0x200, 0x28, 0)
+        second = (8, 0x0C0, 0x28, 0)
+        case.write_later(first)
+        case.write_later(second, delay)
+        case.settle_config()
+        configs = [old, Config.from_registers(*first), Config.from_registers(*second)]
+        case.window(sensitive_window(rng, configs), f"second write after {delay} hclk")
     case.write()
 
 
@@ -568,6 +689,17 @@ def ties():
     case.set_config(8, 0xFFFF, 0xFF, 0)
     case.window([record(0, 0, -512, -512), record(1, 0xFFFF, 511, 511),
                  record(2, 0, -512, -512, 1, 1), record(3, 0, 511, -512)], "saturated score")
+    case.set_config(8, 0x200, 0x40, 0)
+    for field in ("slope", "curve"):
+        case.window(wrap_window(field), f"{field} differences beyond the score field")
+    for note, beats in stale_windows(rng):
+        case.window(beats, note)
+    for pos_cut in (0x0000, 0x5A5A, 0x0123):
+        case.set_config(8, pos_cut, 0x40, 0)
+        case.window(edge_window(pos_cut), "position window at the field ends, every slot")
+    case.set_config(8, 0x0020, 0xFF, 0)
+    for number in range(16):
+        case.window(dense_window(rng, 0 if number < 6 else 240), "near ties in every tree")
     case.set_config(8, 0x200, 0x40, 0x3FF)
     case.window(chain_window(rng, [3, 2, 1]), "mask matches every cluster")
     case.set_config(8, 0x200, 0x40, 0x200)
@@ -577,10 +709,114 @@ def ties():
     case.write()
 
 
+def match_layout(chain_slots):
+    """Positions of a window of chains of two (slots in chain_slots) and lone records."""
+    places = {}
+    position = 0x100
+    for pair in range(ROWS // 2):
+        for slot in range(SLOTS):
+            if slot in chain_slots:
+                places[(2 * pair, slot)] = position
+                places[(2 * pair + 1, slot)] = position
+                position += 0x400
+            else:
+                places[(2 * pair, slot)] = position
+                places[(2 * pair + 1, slot)] = position + 0x400
+                position += 0x800
+    return places
+
+
+def match_window(rng, chain_slots, ids):
+    """Beats for the layout, each row in slot order, the rows interleaved at random."""
+    places = match_layout(chain_slots)
+    queues = [[record(row, places[(row, slot)], 5, -5, *ids[(row, slot)]) for slot in range(SLOTS)]
+              for row in range(ROWS)]
+    beats = []
+    while any(queues):
+        row = rng.choice([row for row in range(ROWS) if queues[row]])
+        beats.append(queues[row].pop(0))
+    return beats
+
+
+def clusters():
+    rng = random.Random(1111)
+    case = CaseFile("clusters.hex", "every match line, every pairing of IDs, each bit both ways")
+    case.set_config(8, 0x200, 0x40, 0)
+    layouts = ((0, 2, 4, 6), (1, 3, 5))
+
+    # near misses: every chain member one bit from a lone record, on each bit and pairing
+    for chain_slots in layouts:
+        entries = [(row, slot) for row in range(ROWS) for slot in chain_slots]
+        keys = [(row, slot) for row in range(ROWS) for slot in range(SLOTS) if slot not in chain_slots]
+        x = rng.randrange(1024)
+        y = x ^ 0x2D3
+        for flip in (0, 0x3FF):
+            for crossed in (False, True):
+                near_a, near_b = (y, x) if crossed else (x, y)
+                near_a ^= flip
+                near_b ^= flip
+                used = {x ^ flip, y ^ flip}
+                ids = {entry: (x ^ flip, y ^ flip) for entry in entries}
+                for number, key in enumerate(keys):
+                    far = rng.choice([value for value in range(1024) if value not in used
+                                      and bin(value ^ x ^ flip).count("1") > 1
+                                      and bin(value ^ y ^ flip).count("1") > 1])
+                    if number < 10:
+                        ids[key] = (near_a ^ 1 << number, far)
+                    elif number < 20:
+                        ids[key] = (far, near_b ^ 1 << (number - 10))
+                    else:
+                        ids[key] = (far, far ^ 0x155)
+                window = case.window(match_window(rng, chain_slots, ids), "near misses")
+                assert window.clones == 0
+
+    # true matches: each entry and pairing with a value and its complement
+    for chain_slots in layouts:
+        entries = [(row, slot) for row in range(ROWS) for slot in chain_slots]
+        keys = [(row, slot) for row in range(ROWS) for slot in range(SLOTS) if slot not in chain_slots]
+        jobs = []
+        for entry in entries:
+            for side in range(2):
+                for key_side in range(2):
+                    value = rng.randrange(1024)
+                    jobs += [(entry, side, key_side, value), (entry, side, key_side, value ^ 0x3FF)]
+        rng.shuffle(jobs)
+        while jobs:
+            taken = []
+            sides = set()
+            values = set()
+            for job in jobs:
+                entry, side, key_side, value = job
+                if len(taken) < len(keys) and (entry, side) not in sides and value not in values:
+                    taken.append(job)
+                    sides.add((entry, side))
+                    values.add(value)
+            for job in taken:
+                jobs.remove(job)
+            free = [value for value in range(1024) if value not in values]
+            rng.shuffle(free)
+            ids = {entry: [free.pop(), free.pop()] for entry in entries}
+            sources = {}
+            for key, (entry, side, key_side, value) in zip(keys, taken):
+                ids[entry][side] = value
+                pair = [free.pop(), free.pop()]
+                pair[key_side] = value
+                ids[key] = pair
+                sources[key] = entry
+            for key in keys[len(taken):]:
+                ids[key] = [free.pop(), free.pop()]
+            window = case.window(match_window(rng, chain_slots, {k: tuple(v) for k, v in ids.items()}),
+                                 "true matches")
+            for result in window.results:
+                if (result.row, result.slot) in sources:
+                    assert (result.source_row, result.source_slot) == sources[(result.row, result.slot)]
+    case.write()
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     for build in (workload, partial, backpressure, core_reset, bus_reset, both_resets, ahb,
-                  config_changes, sweeps, ties):
+                  config_changes, sweeps, ties, clusters):
         print(f"writing {build.__name__}")
         build()
 

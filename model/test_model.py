@@ -197,6 +197,23 @@ def test_reset_config_and_clamp():
     assert [clamp_sweeps(value) for value in (0, 1, 7, 8, 9, 15, 0x13)] == [1, 1, 7, 8, 8, 8, 3]
 
 
+def test_position_window_at_field_ends():
+    from gen_cases import edge_window
+    for pos_cut in (0x0000, 0x0123):
+        window = run_window(edge_window(pos_cut), Config(8, pos_cut, 0x40, 0))
+        found = {(result.row, result.slot): result.above_valid for result in window.results}
+        for slot in range(SLOTS):
+            assert found[(0, slot)] and found[(2, slot)]
+            assert not found[(4, slot)] and not found[(6, slot)]
+
+
+def test_differences_beyond_score_field_saturate():
+    from gen_cases import wrap_window
+    for field in ("slope", "curve"):
+        window = run_window(wrap_window(field))
+        assert not any(result.above_valid or result.below_valid for result in window.results)
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith("test_") and callable(value)]

@@ -77,7 +77,7 @@ reason = "the slave ignores haddr[1:0], htrans[1] alone tells a transfer from ID
 [[allow]]
 what = "constant_output"
 names = ["m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
-reason = "result bits 31:27 are reserved and 0 at eight slots per row"
+reason = "result bits 31:27 are reserved and 0 at seven slots per row"
 
 [power]
 workload = "+test=workload +hclk_ns=2.5"

@@ -1,0 +1,316 @@
+Falaise-TCR verification
+========================
+
+Falaise-TCR is verified against the interface specification from its ports
+and registers alone. A Python reference model computes every result word, a
+generator turns directed and random windows into case files, and a
+self-checking testbench plays the case files through one RTL, checking the
+stream and AHB-Lite rules in every cycle. The same testbench runs on both
+levels (``falaise_ihp`` and ``falaise_asap7``), in Verilator and in the
+four-state simulator, and the sign-off command uses it for its testbench,
+gate-level, coverage and mutant checks. Two scripts of the project cover
+what the sign-off command does not: a scan shift simulation of each final
+netlist and a four-state check that no control output is unknown after
+reset.
+
+Reference model
+---------------
+
+``model/falaise_model.py`` implements the specification's rules for one
+window: slot placement and drops, pair scores and both cuts, best neighbours
+with ties to the lower slot, mutual links, the sweeps up to ``MAX_SWEEPS``,
+and the clone search with the lowest source. It has no notion of time.
+``python3 model/test_model.py`` runs its directed checks, twelve cases worked
+out by hand from the specification and two that confirm the intent of
+generated windows.
+
+``python3 model/gen_cases.py`` writes one case file per run into
+``tests/cases/``. Each file is generated from a fixed seed, so it changes only
+when the model or the generator changes, and its first line says so. A case
+file holds configuration writes, windows with their beats and expected
+results, and reset entries. Its format is given in the testbench guide
+(Falaise-TCR testbench, section Case files).
+
+Testbench runs
+--------------
+
+Each run loads its case file, applies both resets together, and plays the
+file. At the end it compares the four counters exactly with its own counts
+and expects ``STATUS`` to read 0. A run passes when its last line is
+``BENCH PASS``. The sign-off command takes the runs from the level's design
+file, which lists eleven of them.
+
+================  ===========================================================
+Run               What it covers
+================  ===========================================================
+``workload``      34 full windows back to back with ``s_axis_tvalid`` high
+                  across TLAST and a window of one record between the last
+                  two, the throughput and latency figures, and register reads
+                  in the background
+``partial``       rows with fewer than S records, overflowing rows with drops
+                  anywhere in the stream, windows of one record
+``backpressure``  five kinds of flow on both streams, changing per window,
+                  and register reads in the background
+``core_reset``    ``rst_n`` alone in each phase of a window, falling at eight
+                  points of the ``clk`` cycle, and ``rst_n`` under
+                  ``test_mode``
+``bus_reset``     ``hresetn`` alone in each phase, transfers refused while it
+                  is low, the first transfer after it, and ``hresetn`` under
+                  ``test_mode``
+``both_resets``   both resets together, each reset in each cycle of a
+                  configuration transfer (also with a second write waiting)
+                  and of a counter snapshot
+``ahb``           every register rule, errors, clamping, and counter reads
+                  while short windows move all four counters
+``config``        configurations written during and between windows, and a
+                  second write in each cycle of the first one's handshake
+``sweeps``        ``MAX_SWEEPS`` from 1 to 8 on chains of up to eight rows
+``ties``          tie rules, both cuts at the limit, the position window at
+                  both ends of the field, close scores in every tree,
+                  differences beyond the score field, records left in empty
+                  rows, and cluster masks
+``clusters``      every match line against every pairing of the two cluster
+                  IDs, with true matches and misses by one bit
+================  ===========================================================
+
+The checks made in every cycle are listed in the testbench guide. The ones
+that answer cases which are easy to get wrong are these:
+
+* ``s_axis_tready`` and the ``m_axis`` outputs change only in the quarter
+  cycle after a rising edge of ``clk``, also while ``rst_n`` falls between
+  edges.
+* From six ``clk`` cycles after ``rst_n`` falls until it rises, no beat is
+  taken and ``m_axis_tvalid`` is low.
+* Counter reads during traffic read the four counters in one order and then
+  in the reverse order, and each value must come from a snapshot no older
+  than that of the read before it.
+* ``STATUS`` reads 1 right after a configuration write, and the next window
+  runs with the configuration that the specification puts in force.
+
+The review cases of the specification are placed as follows.
+
+=============================================  ================================
+Case                                           Run and entry
+=============================================  ================================
+Full window, then a one-record window with     ``workload``, windows 32 to 34
+TLAST, then a third, ``tvalid`` high
+``rst_n`` falling between ``clk`` edges        ``core_reset``, every reset
+Each reset at its minimum length during a      ``both_resets``, second group
+transfer with a second write waiting
+Write and acknowledge in the same cycle        ``config``, last 14 windows
+All four counters of one read sequence         ``ahb``, ``workload``,
+                                               ``backpressure``
+=============================================  ================================
+
+``rst_n`` is held for exactly four ``hclk`` plus four ``clk`` periods.
+``hresetn`` is released at an ``hclk`` edge, so it is held for the smallest
+whole number of ``hclk`` periods that reaches that length (six on both kits).
+
+In the write and acknowledge sweep, the second write falls 0 to 13 ``hclk``
+cycles after the first. A probe in a copy of the RTL showed that exactly one
+of these delays puts the write in the cycle in which the acknowledge arrives,
+on each kit.
+
+Running
+-------
+
+=====================================  =======================================
+Command                                What it does
+=====================================  =======================================
+``make bench``                         the IHP runs in the four-state
+                                       simulator
+``make bench-asap7``                   the ASAP7 runs in the four-state
+                                       simulator
+``make bench-verilator``               the IHP runs in Verilator
+``make bench-verilator-asap7``         the ASAP7 runs in Verilator
+``make scan-shift LEVEL=L``            scan shift through the eight chains of
+                                       ``build/L/final.v``
+``make scan-shift-fault LEVEL=L``      the same on a copy with one scan
+                                       connection cut, which must fail
+``make reset-x LEVEL=L``               four-state reset check on the RTL
+``make reset-x-netlist LEVEL=L``       the same on ``build/L/final.v``
+``make reset-x-fault LEVEL=L``         the same on an RTL copy with a lost
+                                       reset, which must fail
+=====================================  =======================================
+
+All eleven runs of one level take about 1.3 s in Verilator after a build of
+about 30 s, well inside the 40 s that the sign-off command allows. Every run
+also passes with the testbench seeds 2 to 9 on both levels, and the sign-off
+command's gate-level check (``--only gatesim``) passes all 22 items of each
+level with this testbench.
+
+Figures
+-------
+
+The ``workload`` run prints the figures below, the same on both kits because
+they count ``clk`` cycles. The limits are the specification's: 28 cycles of
+latency and 16 * S + 32 cycles per full window.
+
+==================  =====  ======  =========================================
+Figure              Value  Limit   Printed by
+==================  =====  ======  =========================================
+``slots``           7              ``workload``
+``window_cycles``   137    144     ``workload``
+``latency_cycles``  24     28      ``workload``, the largest over its windows
+==================  =====  ======  =========================================
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and the testbench must catch 26 and 14 of them. The draw depends on
+the text of the RTL alone, so both levels draw the same mutants. Each round
+below is a run of ``signoff run signoff/<level>.toml --only
+lock,design,bench,mutants``.
+
+=====  ================================  ==========  ==========  ============
+Round  Testbench                         All         Control     Level
+=====  ================================  ==========  ==========  ============
+1      as first written                  27 of 30    17 of 20    both
+2      position window, near ties,       30 of 30    18 of 20    both
+       match lines, ``test_mode``
+3      also wrapped differences and      30 of 30    18 of 20    both
+       empty rows
+=====  ================================  ==========  ==========  ============
+
+The survivors of round 1 and the tests that answered them:
+
+* ``row_pair_net``, bit 3 of the position ceiling of slot 2 stuck at 0. No
+  window had a pair exactly at the ceiling in that slot. The ``ties`` run now
+  places every slot at both ends of the position field, exactly at and one
+  past each cut.
+* ``min_tree``, bit 0 of a right-hand key stuck at 0 in a best-below tree.
+  It shows only when two candidates differ by one. The ``ties`` run now has
+  windows in which every record is a candidate of every neighbour with close
+  scores.
+* ``match_array``, one inverted bit in the comparison of an entry's second ID
+  with the key's first. The ``clusters`` run now tests every match line and
+  pairing, each bit in both directions.
+* ``cell_reset_sync``, ``test_mode`` no longer holding the core reset off.
+  ``core_reset`` and ``bus_reset`` now pulse the resets under ``test_mode``.
+
+Two control mutants survive every round, and no test at the ports can reach
+them:
+
+* ``csr_cdc``, the load of the held counter snapshot inverted. The held
+  snapshot is then reloaded while its request crosses to ``hclk``, so the
+  registers take all four counters from a later edge. Every value read is
+  still one consistent snapshot within the specification's bound. What is
+  wrong is that the bus changes while ``hclk`` samples it, a crossing fault
+  that zero-delay simulation cannot show.
+* ``link_array``, bit 2 of the upward count of row 5 stuck at 0. Row 5 has
+  only rows 6 and 7 above it, so its count never exceeds 2 and that bit is
+  never set.
+
+A second draw (``--seed 2``) was run on the IHP level as a review of the
+testbench. On the round 2 testbench it caught 26 of 30 and 18 of 20, and on
+the round 3 testbench 28 of 30 and 18 of 20. Round 3 added its tests for two
+of the survivors, a valid bit of an empty slot stuck at 1 and a curvature
+difference beyond the score field that no longer saturates. The other four
+survivors cannot be reached by any test at the ports: an inverted clock at one record's clock gate (the record
+is then written at the falling edge with the same data), a reset value of the
+pair pipeline that seven link writes flush, the snapshot load of ``csr_cdc``
+stuck on, and the sweep's change flag stuck at 1. The last one runs every
+window for ``MAX_SWEEPS`` sweeps instead of stopping early, which changes no
+result and keeps latency and throughput within the specification's bounds.
+
+Coverage
+--------
+
+Each figure is from ``signoff run signoff/<level>.toml --only coverage`` over
+all eleven runs. The limit is 90 % of lines and of branches.
+
+=============  ==============================  ======================  ======================
+Level          Testbench                       Lines                   Branches
+=============  ==============================  ======================  ======================
+falaise_ihp    as first written, ten runs      99.6 % (454 of 456)     99.4 % (166 of 167)
+falaise_ihp    eleven runs, one exclusion      100 % (454 of 454)      100 % (166 of 166)
+falaise_asap7  eleven runs, one exclusion      100 % (454 of 454)      100 % (166 of 166)
+=============  ==============================  ======================  ======================
+
+The one item that no run reaches is the default branch of the phase state
+machine in ``window_ctrl``, with its two lines. The phase register is written
+only with the five codes of its type, so no input reaches that branch, and
+the sign-off configuration of each level excludes it with that reason.
+
+Scan shift
+----------
+
+``make scan-shift LEVEL=L`` checks that a pattern passes through each of the
+eight chains of the final netlist. It needs ``build/L/final.v`` and
+``build/L/6_final.def``. If they are missing, run ``make finish LEVEL=L``
+first.
+
+``scripts/scan_chains.tcl`` reads the chain order from the layout. It follows
+each chain from ``scan_in[n]`` through buffers and inverters to the scan input
+of each flip-flop in turn, until it reaches ``scan_out[n]``, and counts the
+flip-flops and the inversions. It fails on a branch, a loop, a chain that
+ends anywhere else, or a scan flip-flop on no chain. ASAP7's scan flip-flops
+have only an inverted output, so a chain of odd length inverts.
+
+``scripts/scan_shift_tb.sv`` then holds ``scan_en`` and ``test_mode`` high,
+drives both clocks at the shift period (20 ns on IHP, 10 ns on ASAP7), shifts
+a pseudo-random sequence into every chain for the longest chain's length plus
+300 cycles, and compares each ``scan_out[n]`` with the bit sent that chain's
+length in cycles before, with the derived polarity. Every chain must show at
+least 300 compared bits, none wrong and none unknown. The cell models are the
+kits' own, and ``scripts/sim_cells.tcl`` adds ASAP7's RVT models under their
+LVT and SLVT names, since the kit ships models of the RVT cells alone.
+
+====================  =============================  ===========  =========
+Level                 Chains (flip-flops)            Bits         Result
+====================  =============================  ===========  =========
+falaise_ihp           0 to 4: 1063, 5 and 6: 1064,   3,225        pass
+                      7 (``hclk``): 252
+falaise_asap7         the same, chains 0 to 4        3,225        pass
+                      invert
+====================  =============================  ===========  =========
+
+``make scan-shift-fault LEVEL=L`` writes a copy of the netlist in which
+``scripts/scan_break.tcl`` ties the scan input of the thousandth scan
+flip-flop low, and runs the shift on it. On IHP chain 1 then shows 145 wrong
+bits of 302 and the check fails, as it must. The chain order still comes from
+the unbroken layout.
+
+Four-state reset check
+----------------------
+
+``make reset-x LEVEL=L`` simulates the RTL in four states with every
+flip-flop and every input unknown at the start. Both resets fall with the
+other inputs still unknown. Once both have been held for their minimum
+length, ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are sampled
+at every falling edge of ``clk``, and ``hreadyout`` and ``hresp`` at every
+falling edge of ``hclk``. None may be unknown from then on, through the
+release, a configuration write, the ``STATUS`` polls, one window of three
+records with stalls on the result stream, and a counter read. Data inputs
+are unknown whenever they are not qualified, and ``scan_in`` is unknown
+throughout. ``make reset-x-netlist LEVEL=L`` runs the same on the final
+netlist with the kit's cell models.
+
+Both levels pass on the RTL and on their final netlists. ``make reset-x-fault
+LEVEL=L`` runs the check on a copy of ``window_ctrl`` in which the flag that
+records a received configuration keeps its value through the reset.
+``s_axis_tready`` is then unknown after release, and the check fails on both
+levels, as it must.
+
+What is not covered
+-------------------
+
+* A read whose address phase ends at the edge where a snapshot is written
+  must return the earlier snapshot. The edge at which the registers take a
+  snapshot cannot be seen at the ports, and a read that returned the new
+  value would look the same as a snapshot that arrived one edge earlier, so
+  no port test can tell the two apart.
+* The counter read check finds a counter taken at another edge only where
+  the counters move faster than the snapshot period. With ``CLONES`` read
+  from the live count instead of the snapshot, a probe passed every run,
+  because ``CLONES`` and ``WINDOWS`` move at nearly the same edge. The same
+  probe on ``RECORDS`` failed the ``ahb`` run.
+* The sweep phase's early stop is not checked, because it changes no result
+  and the specification bounds latency and throughput only.
+* The scan check covers shift alone, without capture, in zero-delay
+  simulation. Shift timing is the sign-off command's timing check in the
+  shift mode.
+* The four-state check is one short sequence from one unknown start. The
+  testbench's runs on netlists from random and all-ones starts are the
+  sign-off command's gate-level check.
