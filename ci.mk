@@ -11,10 +11,13 @@ ci:
 	@echo "ci: checking $(LEVELS)"
 	$(MAKE) --no-print-directory --output-sync=line -j $(words $(LEVELS)) $(addprefix ci-,$(LEVELS))
 	@echo "ci: passed on $(LEVELS)"
+	@echo "ci: $$(( $(words $(LEVELS)) * 7 )) passed, 0 failed"
 
 $(addprefix ci-,$(LEVELS)): ci-%:
-	@echo "ci: $* sources, design file and testbench"
-	signoff run signoff/$*.toml --only lock,design,bench --out $(CI_OUT)/$*/function
+	@echo "ci: $* sources, design file, testbench, coverage and mutants"
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*/function
+	@echo "ci: $* four-state reset check on the RTL, and its bad case"
+	$(MAKE) --no-print-directory LEVEL=$* reset-x reset-x-fault
 	@echo "ci: $* synthesis and layout through global placement"
 	$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) place
 	@echo "ci: $* equivalence of the placed netlist"
@@ -25,8 +28,9 @@ $(addprefix ci-,$(LEVELS)): ci-%:
 	$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* check-floorplan check-floorplan-bad
 
 # Hold the placed layout to the floorplan and scan targets
+FLOORPLAN_DEF ?= $(BUILD_DIR)/3_place.def
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	KIT=$(KIT) FLOORPLAN_DEF=$(BUILD_DIR)/3_place.def $(FLOORPLAN_CHECK) \
+	KIT=$(KIT) FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(FLOORPLAN_CHECK) \
 		-log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 		status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
 

@@ -363,6 +363,23 @@ if {[catch {
     }
     item macros [expr {[llength $macros] == 0}] "[llength $macros] macros"
 
+    # SLVT share of the ASAP7 cells
+    if {$kit eq "asap7"} {
+        set counted 0
+        set slvt 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] ne "CORE"} continue
+            incr counted
+            if {[string match *_SL [$master getName]]} {
+                incr slvt
+            }
+        }
+        set share [expr {$counted ? double($slvt) / $counted : 1.0}]
+        item slvt_share [expr {$counted > 0 && $share <= 0.28}] \
+            [format "%d of %d cells are SLVT (%.1f%%, at most 28%%)" $slvt $counted [expr {100 * $share}]]
+    }
+
     # Network region
     set region [$block findRegion network]
     if {$region eq "NULL"} {

@@ -1,0 +1,34 @@
+# Sign-off of every level
+
+SIGNOFF_THREADS ?= 8
+SIGNOFF_MISSES := build/signoff_misses.txt
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+
+# Run the levels one after the other, since a whole sign-off run takes most of
+# the machine, and report every failed step at the end rather than stopping
+signoff:
+	@rm -f $(SIGNOFF_MISSES)
+	@for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory signoff-$$level; \
+	done
+	@if [ -s $(SIGNOFF_MISSES) ]; then \
+		echo "signoff: failed steps:"; cat $(SIGNOFF_MISSES); exit 1; \
+	fi
+	@echo "signoff: every step passed on $(LEVELS)"
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@echo "signoff: $* rebuilt from RTL to GDS"
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) all views \
+		|| { echo "$* layout" >> $(SIGNOFF_MISSES); exit 1; }
+	@echo "signoff: $* sign-off command"
+	@signoff run signoff/$*.toml || echo "$* signoff" >> $(SIGNOFF_MISSES)
+	@echo "signoff: $* own checks"
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* FLOORPLAN_DEF=build/$*/6_final.def check-floorplan \
+		|| echo "$* check_floorplan" >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) network-overflow \
+		|| echo "$* network_overflow" >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* scan-shift scan-shift-fault \
+		|| echo "$* scan_shift" >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* reset-x-netlist \
+		|| echo "$* reset_x" >> $(SIGNOFF_MISSES)
