@@ -14,12 +14,13 @@ $(error unknown LEVEL $(LEVEL), expected one of $(LEVELS))
 endif
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route finish picture
+.PHONY: all synth floorplan place cts route eco finish picture views network-overflow
 
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include ci.mk
+-include signoff.mk
 
 all: finish picture $(BUILD_DIR)/final.png
 synth: $(BUILD_DIR)/1_synth.v
@@ -27,5 +28,6 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 picture: $(BUILD_DIR)/place.png $(if $(wildcard $(BUILD_DIR)/6_final.def),$(BUILD_DIR)/final.png)

@@ -1,24 +1,16 @@
 # ASAP7 floorplan
 
-# Size the outline with the keep-out inside the core
-# Aim at the placed utilization, which the clock tree and repair raise later.
-set target_utilization 0.44
+# Outline, fixed at RTL freeze. The first full pass routed 5,944 um2 of cells, and this die
+# gives them the target share of the core less its keep-out.
+set target_utilization 0.52
 set aspect 1.4
+set die_width 132.84
 set site_width 0.054
 set row_height 0.27
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set margin [expr {($margin_x + $margin_y) / 2}]
-set placement_growth 1.03
-set sized_area [expr {$scan_area * $placement_growth}]
-
-# Solve (W - 2m)(W / aspect - 2m) - (W / 5)^2 = sized area / target for the die width W
-set a [expr {1.0 / $aspect - 1.0 / 25}]
-set b [expr {-2 * $margin - 2 * $margin / $aspect}]
-set c [expr {4 * $margin * $margin - $sized_area / $target_utilization}]
-set width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_width [expr {ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($width / $aspect - 2 * $margin_y) / (2 * $row_height)) * 2 * $row_height}]
+set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($die_width / $aspect - 2 * $margin_y) / (2 * $row_height)) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -27,12 +19,14 @@ initialize_floorplan -site $site \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Keep-out for the TSV field, a fifth of the die width, centered a third in from the west edge
+# Keep-out for the TSV field, a fifth of the die width, centered a third in from the west edge.
+# Round its corners outward to sites and row pairs, so that the blockage covers the whole square.
 set keepout_side [expr {$die_width / 5}]
-set keepout_x [expr {$margin_x + round(($die_width / 3 - $keepout_side / 2 - $margin_x) / $site_width) * $site_width}]
-set keepout_y [expr {$margin_y + round(($die_height / 2 - $keepout_side / 2 - $margin_y) / (2 * $row_height)) * 2 * $row_height}]
-set keepout_x1 [expr {$keepout_x + round($keepout_side / $site_width) * $site_width}]
-set keepout_y1 [expr {$keepout_y + round($keepout_side / (2 * $row_height)) * 2 * $row_height}]
+set row_pair [expr {2 * $row_height}]
+set keepout_x [expr {$margin_x + floor(($die_width / 3 - $keepout_side / 2 - $margin_x) / $site_width + 1e-6) * $site_width}]
+set keepout_y [expr {$margin_y + floor(($die_height / 2 - $keepout_side / 2 - $margin_y) / $row_pair + 1e-6) * $row_pair}]
+set keepout_x1 [expr {$margin_x + ceil(($die_width / 3 + $keepout_side / 2 - $margin_x) / $site_width - 1e-6) * $site_width}]
+set keepout_y1 [expr {$margin_y + ceil(($die_height / 2 + $keepout_side / 2 - $margin_y) / $row_pair - 1e-6) * $row_pair}]
 make_keepout $keepout_x $keepout_y $keepout_x1 $keepout_y1
 set keepout_area [expr {($keepout_x1 - $keepout_x) * ($keepout_y1 - $keepout_y)}]
 

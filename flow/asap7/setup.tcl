@@ -14,7 +14,7 @@ foreach vt $thresholds {
 }
 set layer_map $platform/KLayout/asap7.lyt
 set corners {slow fast}
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} {slow SS fast FF typical TT} {
     set libraries($corner) {}
     foreach vt {LVT RVT SLVT} {
         foreach group {AO OA SIMPLE} {
@@ -60,11 +60,25 @@ set all_routing_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set rc_script $platform/setRC.tcl
 set extraction_rules $platform/rcx_patterns.rules
 
+# Price clock wires by M5, which carries the trunks, not by the platform's mean of all layers
+set clock_wire_layer M5
+
+# The kit has one set of extraction rules for every corner
+set parasitic_scale {slow 1.0 typical 1.0 fast 1.0}
+
 # The platform gives the grid layers no resistance, which stops the drop analysis.
 set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # Hold margin for repair, in ps
 set hold_margin 10
+
+# Setup margin for repair before routing, in ps. The extracted wires of the routed layout,
+# at the slow corner's capacitance, come out slower than the estimates of placement and
+# global routing.
+set setup_margin 10
+
+# Placement density of the bins, over the regions' own density of about half
+set place_density 0.6
 
 # Routing
 set route_adjustment 0.15

@@ -1,24 +1,16 @@
 # IHP floorplan
 
-# Size the outline with the keep-out in the north-east corner
-# Aim at the placed utilization, which the clock tree and repair raise later.
-set target_utilization 0.42
+# Outline, fixed at RTL freeze. The first full pass routed 983,100 um2 of cells, and this die
+# gives them the target share of the core less its keep-out.
+set target_utilization 0.50
 set aspect 1.4
+set die_width 1754.40
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set margin [expr {($margin_x + $margin_y) / 2}]
-set placement_growth 1.03
-set sized_area [expr {$scan_area * $placement_growth}]
-
-# Solve (W - 2m)(W / aspect - 2m) - (W / 4 - m)^2 = sized area / target for the die width W
-set a [expr {1.0 / $aspect - 1.0 / 16}]
-set b [expr {-2 * $margin - 2 * $margin / $aspect + $margin / 2}]
-set c [expr {3 * $margin * $margin - $sized_area / $target_utilization}]
-set width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_width [expr {ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($width / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
+set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($die_width / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

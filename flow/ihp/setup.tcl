@@ -10,6 +10,7 @@ set layer_map $platform/sg13g2.lyt
 set corners {slow fast}
 set libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set libraries(typical) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set time_unit 1.0
 
 # Cells
@@ -42,8 +43,23 @@ set all_routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set rc_script $platform/setRC.tcl
 set extraction_rules $platform/rcx_patterns.rules
 
+# The platform's wire values give a via 2 ohms, a tenth of the kit's own 20 ohms a cut, which
+# sign-off extracts. Give every via the kit's value, in kohm, for estimates and extraction.
+set via_resistance {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022}
+
+# Extracted capacitance at each corner, max RC at slow and min RC at fast
+set parasitic_scale {slow 1.12 typical 1.0 fast 0.88}
+
 # Hold margin for repair, in ns
 set hold_margin 0.02
+
+# Setup margin for repair before routing, in ns. The extracted wires of the routed layout,
+# at the slow corner's capacitance, come out slower than the estimates of placement and
+# global routing.
+set setup_margin 0.1
+
+# Placement density of the bins, over the regions' own density of about half
+set place_density 0.6
 
 # Routing
 set route_adjustment 0.1

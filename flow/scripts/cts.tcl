@@ -7,6 +7,8 @@ read_constraints
 
 # Build the trees of clk and hclk, through the clock gates
 source $flow/$kit/clock.tcl
+hook clock_tree
+clock_tree_synthesis {*}$clock_options
 set_propagated_clock [all_clocks]
 
 # Count port budgets from the built tree's mean arrival
@@ -16,8 +18,8 @@ set_propagated_clock [all_clocks]
 
 # Repair setup at the slow corner, then hold at the fast one, shift paths included
 estimate_parasitics -placement
-set_opt_config -copy_registers off -keep_reset_gates 1
-repair_timing -setup -skip_last_gasp
+hook repair
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 puts "finish: $::env(LEVEL)"
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -15,15 +15,14 @@ if {[info exists fill_rules]} {
 global_connect
 check_placement -verbose
 
-# Report on extracted wires
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-report_stage finish
-
 # Save the layout and the netlist without fill
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/final.v
+
+# Report on extracted wires
+read_extraction finish
+report_stage finish
 
 # List the views that the stream merge needs
 set views [open $build/gds_views.txt w]

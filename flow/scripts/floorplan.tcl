@@ -132,7 +132,9 @@ proc make_keepout {x0 y0 x1 y1} {
             odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right $step
         }
     }
-    foreach name $all_routing_layers {
+    # Block every routing layer but the rails' own. The cut rows keep rails and cells out, and an
+    # obstruction there would trim the rails that run along the keep-out's edges.
+    foreach name [lrange $all_routing_layers 1 end] {
         set layer [[ord::get_db_tech] findLayer $name]
         odb::dbObstruction_create $block $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     }
@@ -157,15 +159,14 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set free_area [expr {$core_area - $keepout_area}]
 puts [format "floorplan: die %.2f x %.2f um, core %.1f um2, keep-out %.1f um2" \
     [microns [[$block getDieArea] dx]] [microns [[$block getDieArea] dy]] $core_area $keepout_area]
-puts [format "floorplan: utilization %.1f%% with scan flops, %.1f%% aimed at placement (cell area over the core less its keep-out)" \
-    [expr {100.0 * $scan_area / $free_area}] [expr {100.0 * $sized_area / $free_area}]]
+puts [format "floorplan: utilization %.1f%% with scan flops, target %.0f%% in the final layout (cell area over the core less its keep-out)" \
+    [expr {100.0 * $scan_area / $free_area}] [expr {100.0 * $target_utilization}]]
 
 # Taps and grid
 if {$tap_cell ne ""} {
     tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25
 }
 source $flow/$kit/pdn.tcl
-pdngen
 
 write_db $build/2_floorplan.odb
 puts "floorplan: wrote $build/2_floorplan.odb"

@@ -7,6 +7,15 @@ set reports $build/reports
 file mkdir $reports
 source $flow/$kit/setup.tcl
 
+# Run a hook of the tool in use, from the folder that the make include names
+proc hook {name} {
+    set file [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}
+source $flow/scripts/overflow.tcl
+
 # Read libraries by corner
 define_corners {*}$corners
 foreach corner $corners {
@@ -17,7 +26,7 @@ foreach corner $corners {
 
 # Constraints, derates, wire values and layers, once the design is in
 proc read_constraints {} {
-    global rc_script extra_layer_rc dont_use clock_wire_layer
+    global rc_script extra_layer_rc via_resistance dont_use clock_wire_layer
     read_sdc $::env(FLOW_SDC)
 
     # Derate 5% early and late on cells and nets
@@ -32,11 +41,103 @@ proc read_constraints {} {
             set_layer_rc -layer $layer -resistance $resistance
         }
     }
+    if {[info exists via_resistance]} {
+        foreach {via resistance} $via_resistance {
+            set_layer_rc -via $via -resistance $resistance
+        }
+    }
     if {[info exists clock_wire_layer]} {
         set_wire_rc -clock -layer $clock_wire_layer
     }
     set_dont_use $dont_use
     set_layers
+    hook load
+}
+
+# Copy of a SPEF file with its capacitance unit scaled
+proc scaled_spef {source target scale} {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\*C_UNIT ([0-9.eE+-]+) (\w+)$} $text line value unit]} {
+        error "$source has no capacitance unit"
+    }
+    set text [string map [list $line "*C_UNIT [expr {$value * $scale}] $unit"] $text]
+    set channel [open $target w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# Extract the routed wires, and write a SPEF for each corner with the capacitance of that corner
+proc write_extraction {stage} {
+    global build extraction_rules parasitic_scale
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build/$stage.spef
+    foreach corner [dict keys $parasitic_scale] {
+        scaled_spef $build/$stage.spef $build/${stage}_$corner.spef [dict get $parasitic_scale $corner]
+    }
+}
+
+# Extract the routed wires and give each corner its SPEF
+proc read_extraction {stage} {
+    global build corners
+    write_extraction $stage
+    foreach corner $corners {
+        read_spef -corner $corner $build/${stage}_$corner.spef
+    }
+}
+
+# Time the sign-off modes, each at both corners, on the SPEF files of a stage. The func mode
+# takes over the scenes of the corners, and shift gets scenes of its own.
+proc read_modes {stage} {
+    global build corners libraries max_fanout
+    set folder [file dirname $::env(FLOW_SDC)]
+    foreach mode {func shift} {
+        set_mode $mode
+        read_sdc $folder/$mode.sdc
+        set_propagated_clock [all_clocks]
+        set_max_fanout $max_fanout [current_design]
+    }
+    foreach corner $corners {
+        read_spef -name $corner $build/${stage}_$corner.spef
+        define_scene $corner -mode func -liberty $libraries($corner) -spef $corner
+        define_scene shift_$corner -mode shift -liberty $libraries($corner) -spef $corner
+    }
+    set_mode func
+}
+
+# Worst slack and total negative slack of one scene
+proc scene_slack {scene side} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0 -sort_by_slack]
+    set total 0.0
+    foreach path_end $paths {
+        set total [expr {$total + [$path_end slack]}]
+    }
+    if {[llength $paths] == 0} {
+        set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+        return [list [expr {$worst eq "" ? "none" : [format %.3f [expr {[$worst slack] * 1e9}]]}] 0.000 0]
+    }
+    return [list [format %.3f [expr {[[lindex $paths 0] slack] * 1e9}]] [format %.3f [expr {$total * 1e9}]] [llength $paths]]
+}
+
+# Setup and hold of both modes at both corners, as sign-off times them
+proc report_modes {stage label} {
+    global corners reports
+    set file [open $reports/${stage}_modes_$label.txt w]
+    foreach mode {func shift} {
+        foreach corner $corners {
+            set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
+            foreach side {max min} check {setup hold} {
+                lassign [scene_slack $scene $side] worst total count
+                set line [format "%s: %s %-5s %-5s %-5s WNS %8s ns, TNS %9s ns, %5d ends" \
+                    $stage $label $mode $corner $check $worst $total $count]
+                puts $line
+                puts $file $line
+            }
+        }
+    }
+    close $file
 }
 
 # Routing layers, once the floorplan has made tracks
@@ -133,11 +234,20 @@ proc report_density {} {
 
 # Worst setup paths at the slow corner: slack, clock, logic levels, start and end
 proc report_worst_paths {file count} {
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
     set report [open $file w]
-    puts $report [format "%10s  %-8s  %6s  %s" "slack(ns)" group levels "start -> end"]
+    puts $report [format "%10s  %-8s  %6s  %s" "slack(ns)" clock levels "start -> end"]
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        # Find the start of the data path, a register's clock pin or an input port, past the clock network
         set pins [[$path_end path] pins]
-        set start [$path_end startpoint]
+        set start [lindex $pins end]
+        foreach pin [lreverse $pins] {
+            if {[get_property $pin is_register_clock] \
+                    || ([get_property $pin is_port] && [get_full_name $pin] ni $clock_ports)} {
+                set start $pin
+                break
+            }
+        }
         set start_cell [expr {[get_property $start is_port] ? "" : [get_full_name [$start instance]]}]
         set levels 0
         foreach pin $pins {
@@ -146,7 +256,8 @@ proc report_worst_paths {file count} {
             if {[get_full_name [$pin instance]] eq $start_cell} continue
             incr levels
         }
-        set clock [$path_end path_group_name]
+        set target [$path_end target_clk]
+        set clock [expr {$target eq "NULL" ? "none" : [get_name $target]}]
         puts $report [format "%10.3f  %-8s  %6d  %s -> %s" [expr {[$path_end slack] * 1e9}] $clock $levels \
             [get_full_name $start] [get_full_name [lindex $pins 0]]]
     }
@@ -185,10 +296,11 @@ proc report_stage {stage} {
     }
 
     # Slack by clock, setup at the slow corner and hold at the fast one
+    # Read each slack before the next search, which may free the paths of the last one
     foreach clock {clk hclk} {
         set setup [find_timing_paths -path_delay max -scenes slow -path_group $clock -group_path_count 1]
-        set hold [find_timing_paths -path_delay min -scenes fast -path_group $clock -group_path_count 1]
         set setup_slack [expr {[llength $setup] ? [format %.3f [expr {[[lindex $setup 0] slack] * 1e9}]] : "none"}]
+        set hold [find_timing_paths -path_delay min -scenes fast -path_group $clock -group_path_count 1]
         set hold_slack [expr {[llength $hold] ? [format %.3f [expr {[[lindex $hold 0] slack] * 1e9}]] : "none"}]
         puts "$stage: $clock setup WNS $setup_slack ns (slow), hold WNS $hold_slack ns (fast)"
     }
@@ -221,8 +333,8 @@ proc adopt_cells {} {
     foreach inst [$block getInsts] {
         if {[$inst getRegion] ne "NULL" || ![$inst isPlaced] || [[$inst getMaster] getType] ne "CORE"} continue
         set bbox [$inst getBBox]
-        set x [$bbox xCenter]
-        set y [$bbox yCenter]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
         foreach entry $boxes {
             lassign $entry region x0 y0 x1 y1
             if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
@@ -235,49 +347,22 @@ proc adopt_cells {} {
     puts "regions: $adopted new cells joined the region they stand in"
 }
 
-# Overflow from the global router's report, over the die and in the network region, by direction.
-# The report gives no layer, so the layers' own totals come from the router's table in the log.
-proc report_overflow {file label} {
-    set block [ord::get_db_block]
-    set boxes {}
-    foreach box [[$block findRegion network] getBoundaries] {
-        lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    }
-    foreach where {die network} {
-        foreach direction {Horizontal Vertical} {
-            set overflow($where,$direction) 0
-            set edges($where,$direction) 0
+# Overflow of the global routes by layer, over the die and in the network region
+proc report_overflow {stage label} {
+    global reports signal_layers
+    set die [[ord::get_db_block] getDieArea]
+    set layers [layer_range $signal_layers]
+    set areas [list die [list [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]] \
+        network [region_boxes network]]
+    set file [open $reports/${stage}_overflow_$label.txt w]
+    foreach {where boxes} $areas {
+        foreach {layer tracks gcells} [layer_overflow $boxes $layers] {
+            set line [format "%s: %s overflow %-8s %-10s %4d tracks on %4d gcells" $stage $label $where $layer $tracks $gcells]
+            puts $line
+            puts $file $line
         }
     }
-    if {[file exists $file]} {
-        set report [open $file]
-        foreach line [split [read $report] \n] {
-            if {[regexp {violation type: (\w+)} $line -> direction]} continue
-            if {[regexp {congestion:(\d+)} $line -> amount]} continue
-            if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} continue
-            set x [expr {($x0 + $x1) / 2}]
-            set y [expr {($y0 + $y1) / 2}]
-            set places die
-            foreach box $boxes {
-                lassign $box b0 c0 b1 c1
-                if {$x >= $b0 && $x < $b1 && $y >= $c0 && $y < $c1} {
-                    lappend places network
-                    break
-                }
-            }
-            foreach where $places {
-                incr overflow($where,$direction) $amount
-                incr edges($where,$direction)
-            }
-        }
-        close $report
-    }
-    foreach where {die network} {
-        foreach direction {Horizontal Vertical} {
-            puts [format "route: %s overflow %-8s %-10s %4d tracks on %4d gcell edges" $label $where $direction \
-                $overflow($where,$direction) $edges($where,$direction)]
-        }
-    }
+    close $file
 }
 
 # Setup slack in one mode, from that mode's constraints beside the flow's, at the slow corner

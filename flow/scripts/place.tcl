@@ -6,7 +6,6 @@ read_db $build/2_floorplan.odb
 read_constraints
 
 # Place once for wire length, then stitch the chains by location
-set place_density 0.6
 global_placement -density $place_density
 source $flow/scripts/scan_stitch.tcl
 
@@ -22,8 +21,8 @@ repair_tie_fanout -separation 1 [join $tie_high /]
 repair_tie_fanout -separation 1 [join $tie_low /]
 
 # Repair setup on placed wires, keeping every register and the reset gates, so that checks still pair them
-set_opt_config -copy_registers off -keep_reset_gates 1
-repair_timing -setup
+hook repair
+repair_timing -setup -setup_margin $setup_margin
 
 # Legalize
 adopt_cells

@@ -7,17 +7,16 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Route globally, and report congestion by layer
+# Route globally, and report overflow by layer
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
-report_overflow $reports/route_congestion.rpt first
-file copy -force $reports/route_congestion.rpt $reports/route_congestion_first.rpt
+report_overflow route first
 
 # Repair timing and antennas on the global routes
 estimate_parasitics -global_routing
-set_opt_config -copy_registers off -keep_reset_gates 1
+hook repair
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 if {$antenna_cell ne ""} {
     repair_antennas $antenna_cell -ratio_margin 30
@@ -25,19 +24,18 @@ if {$antenna_cell ne ""} {
 adopt_cells
 detailed_placement
 global_route -end_incremental
-report_overflow $reports/route_congestion.rpt final
+report_overflow route final
 check_placement -verbose
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -no_pin_feedthrough
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
 puts "route: [detailed_route_num_drvs] violations left by the router"
 check_antennas -report_file $reports/route_antennas.rpt
 
-# Report on extracted wires and save
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-report_stage route
-report_wire_length -summary -detailed_route
+# Save, then report on extracted wires
 write_db $build/5_route.odb
 write_def $build/5_route.def
+read_extraction route
+report_stage route
+report_wire_length -summary -detailed_route
 puts "route: wrote $build/5_route.odb and $build/5_route.def"

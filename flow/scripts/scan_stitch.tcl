@@ -21,7 +21,9 @@ foreach inst [$block getInsts] {
         error "scan: $name is clocked by neither clk nor hclk"
     }
     set box [$inst getBBox]
-    lappend flops([dict get $domain $name]) [list $inst [$box xCenter] [$box yCenter]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend flops([dict get $domain $name]) [list $inst $x $y]
 }
 puts "scan: [llength $flops(clk)] flops on clk, [llength $flops(hclk)] on hclk"
 
@@ -80,7 +82,7 @@ proc drive_scan_out {name net} {
         set tie_net $port_net
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "${name}_buffer"]
         set out_net [odb::dbNet_create $block "${name}_out"]
-        $port_net destroy
+        odb::dbNet_destroy $port_net
         [$block findBTerm $name] connect $out_net
         foreach iterm [$buffer getITerms] {
             set io [[$iterm getMTerm] getIoType]

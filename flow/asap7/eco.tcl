@@ -1,0 +1,12 @@
+# ASAP7 ECO settings
+
+# Margins in ps, kept in hand against the sign-off's own extraction
+set eco_setup_margin 3
+set eco_hold_margin 4
+set eco_rounds 4
+
+# Clock pin slew at the slow corner above which the driving clock buffer is upsized, in ps
+set eco_clock_slew 70
+
+# Registers whose clock pin the ECO delays, with the buffer for each; none on ASAP7
+set eco_clock_delays {}
