@@ -19,20 +19,25 @@ export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.lo
 export RTL_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc", [])))' $(DESIGN_FILE) 2>/dev/null)
 export FLOW_HOME
 
+# Hooks that the layout scripts source for the router's own settings and options
+export FLOW_HOOKS := tools/hooks
+
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -threads $(THREADS)
+OVERFLOW_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -threads $(THREADS)
 
 # Inputs of each stage, besides the previous stage's result
 SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/$(KIT)/*.sdc))
-KIT_FILES = $(KIT_SETUP) flow/scripts/load.tcl $(SDC_FILES)
+KIT_FILES = $(KIT_SETUP) flow/scripts/load.tcl flow/scripts/overflow.tcl $(SDC_FILES) $(wildcard $(FLOW_HOOKS)/*.tcl)
 SYNTH_INPUTS = tools/synth.tcl $(KIT_SETUP) $(SDC_FILES) $(DESIGN_FILE) $(RTL_FILES)
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(KIT_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
 	flow/$(KIT)/floorplan.tcl flow/$(KIT)/pdn.tcl
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(KIT_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(KIT_FILES) flow/scripts/cts.tcl flow/$(KIT)/clock.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(KIT_FILES) flow/scripts/route.tcl
-FINISH_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/finish.tcl flow/scripts/merge_gds.py
+ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/eco.tcl flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl
+FINISH_INPUTS = $(BUILD_DIR)/5_eco.odb $(KIT_FILES) flow/scripts/finish.tcl flow/scripts/merge_gds.py
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that changes,
 # so that stages follow content and not file dates.
@@ -51,6 +56,8 @@ $(STAMPS)/place: $(PLACE_INPUTS) FORCE
 $(STAMPS)/cts: $(CTS_INPUTS) FORCE
 	$(stamp)
 $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+$(STAMPS)/eco: $(ECO_INPUTS) FORCE
 	$(stamp)
 $(STAMPS)/finish: $(FINISH_INPUTS) FORCE
 	$(stamp)
@@ -81,8 +88,12 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(PNR_RUN) -log $(LOGS)/route.log flow/scripts/route.tcl > /dev/null 2>&1 \
 		|| { tail -30 $(LOGS)/route.log; exit 1; }
-	@grep -A 12 "GRT-0096" $(LOGS)/route.log > $(BUILD_DIR)/reports/route_layers.txt || true
 	@grep -E "^route:" $(LOGS)/route.log || true
+
+$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco
+	$(PNR_RUN) -log $(LOGS)/eco.log flow/scripts/eco.tcl > /dev/null 2>&1 \
+		|| { tail -30 $(LOGS)/eco.log; exit 1; }
+	@grep -E "^eco:" $(LOGS)/eco.log | grep -v "density" || true
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
 	$(PNR_RUN) -log $(LOGS)/finish.log flow/scripts/finish.tcl > /dev/null 2>&1 \
@@ -101,6 +112,33 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/scripts/picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE=$@ $(PICTURE_RUN) -log $(LOGS)/picture_final.log \
 		flow/scripts/picture.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 	@test -s $@ && echo "picture: $@"
+
+# Hand-off views: the layout, abstract, netlist, parasitics and constraints in one session, then
+# each corner's timing model in a session of its own
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = slow typical fast
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+$(VIEWS_DIR)/$(TOP).lef: $(BUILD_DIR)/6_final.odb flow/scripts/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=layout $(PNR_RUN) -log $(LOGS)/views_layout.log flow/scripts/views.tcl > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/views_layout.log; exit 1; }
+	@grep -E "^views:" $(LOGS)/views_layout.log
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).lef
+	VIEW_STEP=$* $(PNR_RUN) -log $(LOGS)/views_$*.log flow/scripts/views.tcl > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	@grep -E "^views:" $(LOGS)/views_$*.log
+
+# Overflow by layer in the network region, from the open global router on the routed DEF
+.PHONY: network-overflow
+network-overflow: $(BUILD_DIR)/5_eco.odb flow/scripts/network_overflow.tcl flow/scripts/overflow.tcl
+	OVERFLOW_DEF=$(BUILD_DIR)/5_eco.def OVERFLOW_PICTURE=$(BUILD_DIR)/congestion.png \
+		$(OVERFLOW_RUN) -log $(LOGS)/network_overflow.log \
+		flow/scripts/network_overflow.tcl > /dev/null 2>&1; \
+		status=$$?; grep -E "^network_overflow:" $(LOGS)/network_overflow.log; exit $$status
 
 FORCE:
 .PHONY: FORCE

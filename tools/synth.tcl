@@ -20,9 +20,6 @@ foreach lef $cell_lefs {
 # Bar flops without a scan twin, and the scan flops, which the floorplan swaps in
 set_dont_use [concat $dont_use $scan_cells]
 
-# Share each tie cell among a few tied pins through buffers, since IHP's flops tie their resets high
-set_tie_cells -group 8
-
 # Keep every register of the source, so that registers pair by name in the checks
 set_register_policy keep
 set_keep_registers
