@@ -1,7 +1,7 @@
 # Continuous integration
 
 CI_OUT := build/ci
-CI_THREADS ?= 7
+CI_THREADS ?= 4
 FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
 .PHONY: ci $(addprefix ci-,$(LEVELS)) check-floorplan check-floorplan-bad

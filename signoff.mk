@@ -1,6 +1,6 @@
 # Sign-off of every level
 
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 4
 SIGNOFF_MISSES := build/signoff_misses.txt
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
@@ -32,3 +32,13 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 		|| echo "$* scan_shift" >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* reset-x-netlist \
 		|| echo "$* reset_x" >> $(SIGNOFF_MISSES)
+
+# Reduce the final layout pictures and congestion maps for the documents
+.PHONY: doc-images
+doc-images:
+	@mkdir -p doc/images runs/images
+	@for level in $(LEVELS); do \
+		convert build/$$level/final.png -resize 640x -colors 64 doc/images/$$level.png || exit 1; \
+		convert build/$$level/congestion.png -resize 640x -colors 64 runs/images/congestion_$$level.png || exit 1; \
+		echo "doc-images: $$level"; \
+	done

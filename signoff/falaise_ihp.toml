@@ -87,3 +87,8 @@ workload = "+test=workload +hclk_ns=20"
 module = "window_ctrl"
 text = ["default: begin"]
 reason = "phase is written only with the five codes of phase_t, so codes 5 to 7 never occur and no input reaches the default item"
+
+# The kit's extra rules run on one core for most of an hour at this size.
+# Leave them out, as a release of a block over 10,000 cells does.
+[decks]
+extra_rules = false

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are the sign-off
+command's where the stage is ``signoff``, else the flow's own at its stage
+(slow corner for setup, fast for hold, ``func`` mode). Overflow is the
+global-route overflow inside the ``network`` region, by the flow's router,
+in tracks. DRC counts the sign-off deck's markers. Area is standard-cell area.
+
+=====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
+Run                    Commit      Level    Stage        WNS (ns)    TNS (ns)   Hold (ns)   Overflow  DRC           Area (um2)
+=====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
+synthesis, 8 slots     6cad222     IHP      synthesis    met         0          n/a         n/a       n/a           814,392
+synthesis, 8 slots     6cad222     ASAP7    synthesis    met         0          n/a         n/a       n/a           5,455
+pass 0, 8 slots        763f266     IHP      placement    -0.294      -0.91      +0.07       n/a       n/a           1,038,009
+pass 0, 8 slots        763f266     IHP      routing      -0.415      n/a        +0.045      0         n/a           1,118,599
+pass 0, 8 slots        763f266     ASAP7    placement    +0.029      0          +0.002      n/a       n/a           6,490
+pass 0, 8 slots        763f266     ASAP7    routing      -0.035      -0.83      +0.005      14        n/a           6,987
+pass 1, 7 slots        ffdc1b6     IHP      signoff      -0.141      -0.44      -0.106      not read  0 (main)      not read
+pass 1, 7 slots        ffdc1b6     ASAP7    signoff      +0.042      0          +0.003      not read  27,502        5,904
+pass 2, 7 slots        7097d0a     ASAP7    signoff      +0.019      0          +0.003      17        1,217         5,925
+=====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
+
+Records
+-------
+
+* ``slots.rst``: the choice of seven slots from the first synthesis.
+* ``pass1.rst``: the first whole sign-off of both levels, and what it led to.
+* ``mutants.rst``: mutant rounds and coverage.
+* ``pass2.rst``: sign-off after the ECO stage, the new grid and the fixed
+  outline.
+
+The sign-off command compares its main figures with ``signoff.csv``, which a
+run with ``--record`` writes.
