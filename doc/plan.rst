@@ -144,3 +144,36 @@ Keep-outs hold no cell, no signal wire and no grid. IHP routes signals on
 Metal1 to Metal5 with straps on TopMetal1 and TopMetal2. ASAP7 routes signals
 on M1 to M7 with straps on M8 and M9. Both grids leave out the keep-out.
 The static drop limit is 3% (IHP) and 2% (ASAP7) per rail.
+
+Sizes and margins
+-----------------
+
+``SLOTS`` is 7, chosen from the cell counts of the first synthesis (see
+runs/slots.rst). The window period is then at most 16 x 7 + 32 = 144 cycles,
+and the testbench measures 137. The latency budget of 28 cycles holds 24.
+
+The outline was fixed from the routed cell area of the first full pass. The
+die is W wide and W / 1.4 high, the core is inset by the rows' margin, and the
+keep-out covers (W / 4)^2 on IHP and (W / 5)^2 on ASAP7, so W follows from::
+
+    cell area = utilization x (core area - keep-out area)
+
+=====================  ====================  ==================
+Figure                 IHP SG13G2            ASAP7
+=====================  ====================  ==================
+Routed cell area       977,417 um2           5,925 um2
+Utilization target     50%                   52%
+Die                    1754.40 x 1254.96 um  132.84 x 95.04 um
+Keep-out               438.6 um square       26.6 um square
+Core less keep-out     1,963,761 um2         11,432 um2
+Utilization reached    49.6%                 51.8%
+=====================  ====================  ==================
+
+Timing margins are those of the specification, applied by the constraints:
+setup uncertainty 170 ps and 28 ps, hold uncertainty 50 ps and 8 ps, and 5%
+derates on cells and nets at both edges. After uncertainty and the 5% late
+derate, a path between flops has about 5.26 ns of the 5.714 ns IHP cycle and
+about 0.87 ns of the 0.943 ns ASAP7 cycle for clock-to-output, logic, wires
+and setup. The ASAP7 figure sets the depth of every stage of the compare and
+match pipelines. The sign-off runs of commit 7097d0a left 0.259 ns and
+0.019 ns of setup slack.
