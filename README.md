@@ -81,6 +81,7 @@ Build results go to `build/`, which you can make a link to a cache folder.
 | `doc/interface.rst` | ports, formats, register map, resets, and the outcome wherever requests meet |
 | `doc/plan.rst` | the design plan: units, pipeline, clocking, floorplan |
 | `doc/constraints.rst` | clocks, budgets and exceptions by mode |
+| `doc/integration.rst` | views, pins, grid, resets and scan for the top level |
 | `doc/design_review.rst` | the review findings and what covers each |
 | `doc/verification.rst` | model, testbench, mutants, coverage and own checks |
 | `flow/README.rst` | the layout flow |
