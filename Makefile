@@ -3,7 +3,7 @@
 LEVEL ?= falaise_ihp
 LEVELS := falaise_ihp falaise_asap7
 TOP := falaise_tcr
-THREADS ?= 8
+THREADS ?= 4
 
 # Levels
 KIT_falaise_ihp := ihp

@@ -25,12 +25,12 @@ $(addprefix ci-,$(LEVELS)): ci-%:
 	@echo "ci: $* constraints on the placed layout"
 	signoff run signoff/$*.toml --early build/$*/3_place.def --out $(CI_OUT)/$*/early
 	@echo "ci: $* floorplan and scan targets"
-	$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) check-floorplan check-floorplan-bad
 
 # Hold the placed layout to the floorplan and scan targets
 FLOORPLAN_DEF ?= $(BUILD_DIR)/3_place.def
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	KIT=$(KIT) FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(FLOORPLAN_CHECK) \
+	KIT=$(KIT) FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_FINAL=$(FLOORPLAN_FINAL) $(FLOORPLAN_CHECK) \
 		-log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 		status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
 

@@ -24,13 +24,13 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 	@echo "signoff: $* sign-off command"
 	@signoff run signoff/$*.toml || echo "$* signoff" >> $(SIGNOFF_MISSES)
 	@echo "signoff: $* own checks"
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* FLOORPLAN_DEF=build/$*/6_final.def check-floorplan \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) FLOORPLAN_DEF=build/$*/6_final.def FLOORPLAN_FINAL=1 check-floorplan \
 		|| echo "$* check_floorplan" >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) network-overflow \
 		|| echo "$* network_overflow" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* scan-shift scan-shift-fault \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) scan-shift scan-shift-fault \
 		|| echo "$* scan_shift" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* reset-x-netlist \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) reset-x-netlist \
 		|| echo "$* reset_x" >> $(SIGNOFF_MISSES)
 
 # Reduce the final layout pictures and congestion maps for the documents

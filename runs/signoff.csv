@@ -2,20 +2,20 @@ name,figure,value
 falaise_asap7,bench_latency_cycles,24
 falaise_asap7,bench_slots,7
 falaise_asap7,bench_window_cycles,137
-falaise_asap7,cell_area_um2,5925.37
+falaise_asap7,cell_area_um2,5949.73
 falaise_asap7,core_area_um2,12137.6
 falaise_asap7,die_area_um2,12625.1
 falaise_asap7,excepted_endpoints,696
 falaise_asap7,exceptions,12
-falaise_asap7,hold_slack_ns,0.003054
+falaise_asap7,hold_slack_ns,0.001496
 falaise_asap7,max_delays_ns,13.443
 falaise_asap7,period_ns,0.943
-falaise_asap7,power_mw,4.67886
-falaise_asap7,setup_slack_ns,0.018914
+falaise_asap7,power_mw,4.83391
+falaise_asap7,setup_slack_ns,0.043263
 falaise_asap7,synth_cells,29824
 falaise_asap7,timed_endpoints,31181
 falaise_asap7,window_cycles_per_budget,0.951389
-falaise_asap7,wire_length_um,315971
+falaise_asap7,wire_length_um,314694
 falaise_ihp,bench_latency_cycles,24
 falaise_ihp,bench_slots,7
 falaise_ihp,bench_window_cycles,137

@@ -231,8 +231,15 @@ if {[catch {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
     set utilization [expr {$cell_area / $free_area}]
-    item utilization [expr {$utilization <= $utilization_limit}] \
-        [format "%.1f%% of the core less its keep-out, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+    # A placed layout must leave room for the tree and repair, and a final
+    # layout must land on the specification's figure within one point.
+    if {[info exists ::env(FLOORPLAN_FINAL)] && $::env(FLOORPLAN_FINAL)} {
+        item utilization [expr {abs($utilization - $utilization_limit) <= 0.01}] \
+            [format "%.2f%% of the core less its keep-out, %.0f%% within one point" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+    } else {
+        item utilization [expr {$utilization <= $utilization_limit}] \
+            [format "%.1f%% of the core less its keep-out, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+    }
     item util_set [expr {$setting(target_utilization) <= $utilization_limit}] \
         [format "flow setting target_utilization %s, at most %.2f" $setting(target_utilization) $utilization_limit]
 
