@@ -56,17 +56,17 @@ Segment record
 
 One record per beat on ``s_axis_tdata``:
 
-==========  ========  ===========================================
-Bits        Field     Encoding
-==========  ========  ===========================================
-``15:0``    position  unsigned
-``25:16``   slope     two's complement
-``35:26``   curve     two's complement (local curvature)
-``45:36``   cluster_a unsigned cluster ID
-``55:46``   cluster_b unsigned cluster ID
-``58:56``   row       pad row within the window, 0 to 7
-``63:59``   reserved  ignored
-==========  ========  ===========================================
+==========  ==========  ===========================================
+Bits        Field       Encoding
+==========  ==========  ===========================================
+``15:0``    position    unsigned
+``25:16``   slope       two's complement
+``35:26``   curve       two's complement (local curvature)
+``45:36``   cluster_a   unsigned cluster ID
+``55:46``   cluster_b   unsigned cluster ID
+``58:56``   row         pad row within the window, 0 to 7
+``63:59``   reserved    ignored
+==========  ==========  ===========================================
 
 Windows and slots
 -----------------
@@ -293,13 +293,13 @@ Write while a configuration set is in flight   Register updated at once; the nex
                                                carries it; the set in flight is unchanged.
 Write and acknowledge at the same edge         ``CFG_PENDING`` stays 1; a further set follows.
 Received set while a window is in flight       Held until the window's last result is accepted.
-Read of a counter at a snapshot update          The earlier snapshot is returned.
+Read of a counter at a snapshot update         The earlier snapshot is returned.
 Read right after a write to the same register  The new value is returned.
 ``rst_n`` during a configuration transfer      The set is discarded; the whole configuration
                                                is sent again after release.
 ``hresetn`` during a configuration transfer    The set is discarded; the reset configuration
                                                is sent after release.
-Either reset during a counter snapshot          The snapshot is discarded; counters read 0
+Either reset during a counter snapshot         The snapshot is discarded; counters read 0
                                                until the next one arrives.
 ``rst_n`` in the cycle a beat is presented     A beat is accepted only while ready is high;
                                                its window is dropped by the reset.

@@ -19,6 +19,8 @@ pass 0, 8 slots        763f266     ASAP7    routing      -0.035      -0.83      
 pass 1, 7 slots        ffdc1b6     IHP      signoff      -0.141      -0.44      -0.106      not read  0 (main)      not read
 pass 1, 7 slots        ffdc1b6     ASAP7    signoff      +0.042      0          +0.003      not read  27,502        5,904
 pass 2, 7 slots        7097d0a     ASAP7    signoff      +0.019      0          +0.003      17        1,217         5,925
+pass 2, 7 slots        7097d0a     IHP      signoff      +0.259      0          +0.024      0         0             977,417
+pass 3, 7 slots        0af7390     ASAP7    signoff      +0.043      0          +0.0015     0         0             5,950
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 Records
@@ -27,8 +29,8 @@ Records
 * ``slots.rst``: the choice of seven slots from the first synthesis.
 * ``pass1.rst``: the first whole sign-off of both levels, and what it led to.
 * ``mutants.rst``: mutant rounds and coverage.
-* ``pass2.rst``: sign-off after the ECO stage, the new grid and the fixed
-  outline.
+* ``pass2.rst``: sign-off after the ECO stage, the new ASAP7 grid and the
+  fixed outline.
 
 The sign-off command compares its main figures with ``signoff.csv``, which a
 run with ``--record`` writes.

@@ -13,49 +13,48 @@ no macros, as two levels: `falaise_ihp` on IHP SG13G2 at 175 MHz and
 
 ## Targets and results
 
-Figures from the whole sign-off runs of commit 7097d0a (`signoff run
-signoff/LEVEL.toml --record`), the testbench's own figures, and the project's
-own checks on the same layouts. Records are in `runs/`.
+Figures from the whole sign-off runs of the layouts of commit 7097d0a (IHP)
+and 0af7390 (ASAP7), made with `signoff run signoff/LEVEL.toml --record`, the
+testbench's own figures, and the project's own checks on the same layouts.
+Records are in `runs/`.
 
 | Target | IHP SG13G2 | measured | ASAP7 | measured |
 |---|---|---|---|---|
-| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.259 ns | 1.06 GHz | +0.019 ns |
-| Hold slack, every corner and mode | 0 | +0.024 ns | 0 | +0.003 ns |
+| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.259 ns | 1.06 GHz | +0.043 ns |
+| Hold slack, every corner and mode | 0 | +0.024 ns | 0 | +0.0015 ns |
 | AHB-Lite clock, scan shift clock | 50 MHz, 50 MHz | met in both modes | 400 MHz, 100 MHz | met in both modes |
 | Latency, last beat to first result | 28 cycles | 24 | 28 cycles | 24 |
 | Window period at 7 slots | 144 cycles | 137 | 144 cycles | 137 |
 | Planned cells | 31,000 | 39,320 synthesized | 45,000 | 29,824 synthesized |
-| Utilization over the core less its keep-out | 50% | 49.6% | 52% | 51.8% (flow) |
+| Utilization over the core less its keep-out | 50% | 49.6% | 52% | 52.04% |
 | Outline, die area | 1.4:1 | 1754.40 x 1254.96 um | 1.4:1 | 132.84 x 95.04 um |
-| Keep-out empty, pin sides, layers, scan chains | as specified | pass | as specified | pass (placed layout) |
-| SLVT share of cells | n/a | n/a | at most 28% | 5.4% (flow) |
-| Static IR drop per rail | 3% | 0.18% | 2% | **3.09% on VSS** |
-| Global-route overflow in the network region | 0 on every layer | 0 | 0 on every layer | **17 tracks (router)**, 0 (open router) |
-| DRC, LVS | clean | clean (main rules) | no class beyond a stock block's | **M7.W.2 and V1.S.3 in the grid**, LVS clean |
+| Keep-out empty, pin sides, layers, scan chains | as specified | pass | as specified | pass |
+| SLVT share of cells | n/a | n/a | at most 28% | 4.5% |
+| Static IR drop per rail | 3% | 0.18% | 2% | 0.63% |
+| Global-route overflow in the network region | 0 on every layer | 0 | 0 on every layer | 0 |
+| DRC, LVS | clean | clean (main rules) | no class beyond a stock block's | clean |
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%, 30 and 18 | same | 100%, 30 and 18 |
-| Sign-off | SIGNOFF PASS | **PASS** | SIGNOFF PASS | **FAIL** (ir, drc) |
+| Sign-off | SIGNOFF PASS | **PASS** | SIGNOFF PASS | **PASS** |
 
+The overflow is zero both by the router's own global route and by the open
+global router of `make network-overflow`; the congestion maps are in
+`runs/images/`.
 
 ## Status
 
-`falaise_ihp` is signed off: the whole sign-off run of commit 7097d0a gave
-SIGNOFF PASS, with the kit's extra DRC rules left out as a release of a block
-over 10,000 cells does, and the floorplan, overflow, scan shift and four-state
-reset checks pass on its final layout.
+Both levels are signed off: the whole sign-off runs gave SIGNOFF PASS on each,
+and the floorplan, overflow, scan shift and four-state reset checks pass on
+their final layouts. On IHP the kit's extra DRC rules are left out, as a
+release of a block over 10,000 cells does; the kit's main rules find nothing.
 
-`falaise_asap7` is not signed off. Its timing, equivalence, gate-level
-simulation, LVS and every other check pass, but the power grid still breaks two
-DRC rules and drops 3.09% on VSS against 2%, and the router's own global route
-leaves scattered overflow under the M9 straps in the network region. Each miss
-stands in `signoff/pending` with its figure. The RTL is frozen at commit
-6c847c1 plus the testbench and flow changes since; no RTL change followed the
-first full pass.
+The RTL is frozen at commit 6c847c1; no RTL change followed the first full
+pass. The outlines are fixed from the routed area of that pass.
 
-The locked planned sizes (62,000 and 90,000 cells) are twice the
-specification's 31,000 and 45,000 cells, so they are listed in
-`signoff/pending` as well. Flat timing across levels does not apply, since
-each level is one flat block.
-
+Open: the locked planned sizes (62,000 and 90,000 cells) are twice the
+specification's 31,000 and 45,000 cells, which is listed in `signoff/pending`.
+The ASAP7 hold slack of 1.5 ps and the IHP port skew of 290 ps against 300 ps
+leave little margin. Flat timing across levels does not apply, since each
+level is one flat block.
 
 ## Using the repository
 
