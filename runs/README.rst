@@ -21,6 +21,8 @@ pass 1, 7 slots        ffdc1b6     ASAP7    signoff      +0.042      0          
 pass 2, 7 slots        7097d0a     ASAP7    signoff      +0.019      0          +0.003      17        1,217         5,925
 pass 2, 7 slots        7097d0a     IHP      signoff      +0.259      0          +0.024      0         0             977,417
 pass 3, 7 slots        0af7390     ASAP7    signoff      +0.043      0          +0.0015     0         0             5,950
+clean make signoff     07c4da9     IHP      signoff      +0.259      0          +0.024      0         0             977,417
+clean make signoff     07c4da9     ASAP7    signoff      +0.043      0          +0.0015     0         0             5,950
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 Records

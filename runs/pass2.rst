@@ -58,7 +58,9 @@ Verdict, IHP and ASAP7                      FAIL, FAIL       PASS, PASS
 ==========================================  ===============  ===============
 
 The IHP run was made on the layout of commit 7097d0a and the ASAP7 run on
-that of commit 0af7390. The ASAP7 hold slack is thin, and any change of the
+that of commit 0af7390. ``make signoff`` on a clean checkout of commit
+07c4da9 then rebuilt both levels and gave the same figures and SIGNOFF PASS on
+each, with every own check passing. The ASAP7 hold slack is thin, and any change of the
 clock tree should be judged against it. The IHP run left out the kit's extra
 DRC rules, as a release of a block over 10,000 cells does.
 

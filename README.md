@@ -13,10 +13,10 @@ no macros, as two levels: `falaise_ihp` on IHP SG13G2 at 175 MHz and
 
 ## Targets and results
 
-Figures from the whole sign-off runs of the layouts of commit 7097d0a (IHP)
-and 0af7390 (ASAP7), made with `signoff run signoff/LEVEL.toml --record`, the
-testbench's own figures, and the project's own checks on the same layouts.
-Records are in `runs/`.
+Figures from `make signoff` on a clean checkout of commit 07c4da9, which
+rebuilt both levels from RTL to GDS and gave SIGNOFF PASS on each, with the
+testbench's own figures and the project's own checks on the same layouts.
+Later commits change documents only. Records are in `runs/`.
 
 | Target | IHP SG13G2 | measured | ASAP7 | measured |
 |---|---|---|---|---|
@@ -42,9 +42,10 @@ global router of `make network-overflow`; the congestion maps are in
 
 ## Status
 
-Both levels are signed off: the whole sign-off runs gave SIGNOFF PASS on each,
-and the floorplan, overflow, scan shift and four-state reset checks pass on
-their final layouts. On IHP the kit's extra DRC rules are left out, as a
+Both levels are signed off: `make signoff` on a clean checkout of commit
+07c4da9 gave SIGNOFF PASS on each, with every figure within 2% of
+`runs/signoff.csv`, and the floorplan, overflow, scan shift and four-state
+reset checks pass on their final layouts. On IHP the kit's extra DRC rules are left out, as a
 release of a block over 10,000 cells does; the kit's main rules find nothing.
 
 The RTL is frozen at commit 6c847c1; no RTL change followed the first full
