@@ -16,7 +16,8 @@ no macros, as two levels: `falaise_ihp` on IHP SG13G2 at 175 MHz and
 Figures from `make signoff` on a clean checkout of commit 07c4da9, which
 rebuilt both levels from RTL to GDS and gave SIGNOFF PASS on each, with the
 testbench's own figures and the project's own checks on the same layouts.
-Later commits change documents only. Records are in `runs/`.
+Later commits change documents and mend how the floorplan check reads its
+switch for a placed layout in CI. Records are in `runs/`.
 
 | Target | IHP SG13G2 | measured | ASAP7 | measured |
 |---|---|---|---|---|
