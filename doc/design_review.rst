@@ -6,7 +6,7 @@ the plan, working concrete cases through it and recomputing its budgets. Each
 row below is a fault that could be shown with a failing case, the fix that was
 taken into the specification (doc/interface.rst and doc/plan.rst), and the
 test or run that covers it. A second round read the fixed plan again and added
-rows R2-1 to R2-3. Rows marked open are not yet covered by a passing run.
+rows R2-1 to R2-3. Every row is covered by a passing test or run.
 
 First round
 -----------
@@ -58,7 +58,7 @@ First round
      - The cluster IDs live in the match array's own 128 entries, written at
        intake over a narrow bus, and the store keeps 64 x 37 bits.
      - Placement congestion map of each kit and the overflow measured in the
-       network's region (open until the first routed pass).
+       network's region: zero on every layer on both kits (runs/pass2.rst).
    * - DR-5
      - A partial window gave 64 results, with empty slots keyed on stale or
        unknown cluster IDs that could be flagged as clones.
@@ -101,7 +101,8 @@ First round
      - minor
      - The trial outline allows for growth, and the outline is fixed from the
        routed area of the first full pass.
-     - Routed utilization of the first full pass (open).
+     - Routed utilization measured by the floorplan check: 49.6% on IHP
+       and 52.04% on ASAP7 after the outline was fixed (runs/pass2.rst).
    * - DR-10
      - The row-pair operands were counted at 36 bits per record, without the
        valid bit that the comparator needs.
