@@ -56,7 +56,7 @@ First round
        1,280 stored ID bits every output cycle, across the network's region.
      - serious
      - The cluster IDs live in the match array's own 128 entries, written at
-       intake over a narrow bus, and the store keeps 64 x 37 bits.
+       intake over a narrow bus, and the store keeps only the 36 compare bits of each record.
      - Placement congestion map of each kit and the overflow measured in the
        network's region: zero on every layer on both kits (runs/pass2.rst).
    * - DR-5
@@ -107,7 +107,10 @@ First round
      - The row-pair operands were counted at 36 bits per record, without the
        valid bit that the comparator needs.
      - minor
-     - 37 bits per record, 2 x S x 37 bits per pair.
+     - The valid bit of each record comes from its row's slot counter and
+       travels with the operands: 37 bits for the upper row, and for the
+       lower row its slope, curvature, valid bit and a precomputed position
+       window (53 bits).
      - Synthesis and placement of the trial netlist.
    * - DR-11
      - With ``MAX_SWEEPS`` below 7, a three-record chain ends with lengths 2,

@@ -52,7 +52,7 @@ Module                    Function
 ========================  ==========================================================
 ``falaise_tcr``           top: wiring, the comparator and tree arrays, wrappers
 ``seg_ingest``            stream slave, input register, slot allocation, drops
-``window_store``          64 x 37 bits of compare fields, one clock gate per record
+``window_store``          36 compare bits per record, one clock gate per record
 ``row_pair_net``          selects rows r and r + 1 and registers them at the array
 ``pair_compare``          one cross-row pair: score, cuts, valid (S x S copies)
 ``min_tree``              lowest score of S candidates, ties to the lower slot
@@ -135,7 +135,7 @@ over the core less its keep-out.
 Only narrow buses leave a region: records into the store and the match array
 (about 60 bits), best links from the trees to the link array (2S x 4 bits),
 keys and qualifiers between the link and match arrays, and results to the
-output (32 bits). The 2 x S x 37 operand bits stay between the store and the
+output (32 bits). The S x 90 operand bits stay between the store and the
 comparator array. The AHB-Lite pins and the register units sit on the south
 edge. The floorplan script creates the network's region by name, and
 global-route overflow is measured in it per layer.
