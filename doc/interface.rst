@@ -120,6 +120,11 @@ With ``MAX_SWEEPS`` below 7 the counts of a long chain can be partial, and its
 members can then flag each other as clones (with ``MAX_SWEEPS = 1``, a chain
 of three records has lengths 2, 3 and 2).
 
+The number of sweeps that run is the window's sweep count n. If the longest
+chain of the window spans L rows (L is 1 when no link is mutual), sweep L is
+the first that changes no count, and n is the smaller of ``MAX_SWEEPS`` and
+L. The sweep count sets the window's latency (see Stream timing).
+
 Clone rule
 ----------
 
@@ -171,6 +176,21 @@ window has been accepted on ``m_axis``, once the core holds a configuration
 The latency from the edge that accepts the last beat of a window to the edge
 after which ``m_axis_tvalid`` first shows that window's first result is at
 most 28 cycles when ``m_axis_tready`` is high.
+
+The early stop of the sweeps is seen in that latency. A window with sweep
+count n has exactly the latency below, with ``MAX_SWEEPS`` taken from the
+window's working configuration.
+
+=================================  =========================
+Sweep count                        Latency in ``clk`` cycles
+=================================  =========================
+n below ``MAX_SWEEPS``             17 + n
+n equal to ``MAX_SWEEPS``          16 + ``MAX_SWEEPS``
+=================================  =========================
+
+The latency therefore lies between 17 and 24 cycles. It does not depend on
+``m_axis_tready``, because every result of the previous window has been
+accepted before the window's first beat is taken.
 
 With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, full
 windows (8 x S kept records) follow each other every 16 * S + 32 cycles or

@@ -19,10 +19,14 @@ Reference model
 ``model/falaise_model.py`` implements the specification's rules for one
 window: slot placement and drops, pair scores and both cuts, best neighbours
 with ties to the lower slot, mutual links, the sweeps up to ``MAX_SWEEPS``,
-and the clone search with the lowest source. It has no notion of time.
-``python3 model/test_model.py`` runs its directed checks, twelve cases worked
-out by hand from the specification and two that confirm the intent of
-generated windows.
+and the clone search with the lowest source. Its one notion of time is the
+latency of each window, which it gives in ``clk`` cycles from the window's
+sweep count by the rule of the specification (Falaise-TCR interface
+specification, section Stream timing). ``python3 model/test_model.py`` runs
+its directed checks, thirteen cases worked out by hand from the
+specification and three that confirm the intent of generated windows. One of
+these holds the sweep count of 200 generated windows, at every
+``MAX_SWEEPS``, to the length of the window's longest chain.
 
 ``python3 model/gen_cases.py`` writes one case file per run into
 ``tests/cases/``. Each file is generated from a fixed seed, so it changes only
@@ -64,7 +68,9 @@ Run               What it covers
                   while short windows move all four counters
 ``config``        configurations written during and between windows, and a
                   second write in each cycle of the first one's handshake
-``sweeps``        ``MAX_SWEEPS`` from 1 to 8 on chains of up to eight rows
+``sweeps``        ``MAX_SWEEPS`` from 1 to 8 on chains of up to eight rows,
+                  and at each setting windows whose longest chain stops the
+                  sweeps after each count up to it
 ``ties``          tie rules, both cuts at the limit, the position window at
                   both ends of the field, close scores in every tree,
                   differences beyond the score field, records left in empty
@@ -86,6 +92,10 @@ that answer cases which are easy to get wrong are these:
   than that of the read before it.
 * ``STATUS`` reads 1 right after a configuration write, and the next window
   runs with the configuration that the specification puts in force.
+* The first result of every window that a reset does not drop appears
+  exactly at the latency that the model gives for its sweep count, in every
+  run and whatever the flow on ``m_axis``. This is the only check that sees
+  the early stop of the sweeps, since the stop changes no result.
 
 The review cases of the specification are placed as follows.
 
@@ -135,9 +145,10 @@ Command                                What it does
 
 All eleven runs of one level take about 1.3 s in Verilator after a build of
 about 30 s, well inside the 40 s that the sign-off command allows. Every run
-also passes with the testbench seeds 2 to 9 on both levels, and the sign-off
-command's gate-level check (``--only gatesim``) passes all 22 items of each
-level with this testbench.
+also passes with the testbench seeds 2 to 9 on both levels, the exact latency
+check included. The sign-off command's gate-level check (``--only gatesim``)
+passed all 22 items of each level with the testbench of round 3. It has not
+been run with the exact latency check yet.
 
 Figures
 -------
@@ -161,7 +172,7 @@ The sign-off command draws 30 mutants over all modules and 20 more in control
 logic, and the testbench must catch 26 and 14 of them. The draw depends on
 the text of the RTL alone, so both levels draw the same mutants. Each round
 below is a run of ``signoff run signoff/<level>.toml --only
-lock,design,bench,mutants``.
+lock,design,bench,mutants`` (round 4 with ``coverage`` in the same call).
 
 =====  ================================  ==========  ==========  ============
 Round  Testbench                         All         Control     Level
@@ -171,6 +182,9 @@ Round  Testbench                         All         Control     Level
        match lines, ``test_mode``
 3      also wrapped differences and      30 of 30    18 of 20    both
        empty rows
+4      also the exact latency of every   30 of 30    18 of 20    both
+       window, and windows that stop
+       the sweeps after each count
 =====  ================================  ==========  ==========  ============
 
 The survivors of round 1 and the tests that answered them:
@@ -189,36 +203,41 @@ The survivors of round 1 and the tests that answered them:
 * ``cell_reset_sync``, ``test_mode`` no longer holding the core reset off.
   ``core_reset`` and ``bus_reset`` now pulse the resets under ``test_mode``.
 
-Two control mutants survive every round, and no test at the ports can reach
-them:
+Two control mutants survive every round, and no test at the ports can tell
+them from the RTL:
 
 * ``csr_cdc``, the load of the held counter snapshot inverted. The held
   snapshot is then reloaded while its request crosses to ``hclk``, so the
-  registers take all four counters from a later edge. Every value read is
-  still one consistent snapshot within the specification's bound. What is
-  wrong is that the bus changes while ``hclk`` samples it, a crossing fault
-  that zero-delay simulation cannot show.
+  registers take all four counters from a later edge. Every value read
+  still comes from one snapshot taken at one edge, well within the
+  specification's bound. The specification does not give the cycle of the acknowledge that
+  starts a snapshot, nor the edge at which the registers are written, so it
+  leaves the edge of each snapshot free within that bound. What is wrong is
+  that the bus changes while ``hclk`` samples it, a crossing fault that
+  zero-delay simulation cannot show.
 * ``link_array``, bit 2 of the upward count of row 5 stuck at 0. Row 5 has
   only rows 6 and 7 above it, so its count never exceeds 2 and that bit is
   never set.
 
 A second draw (``--seed 2``) was run on the IHP level as a review of the
-testbench. On the round 2 testbench it caught 26 of 30 and 18 of 20, and on
-the round 3 testbench 28 of 30 and 18 of 20. Round 3 added its tests for two
-of the survivors, a valid bit of an empty slot stuck at 1 and a curvature
-difference beyond the score field that no longer saturates. The other four
-survivors cannot be reached by any test at the ports: an inverted clock at one record's clock gate (the record
-is then written at the falling edge with the same data), a reset value of the
-pair pipeline that seven link writes flush, the snapshot load of ``csr_cdc``
-stuck on, and the sweep's change flag stuck at 1. The last one runs every
-window for ``MAX_SWEEPS`` sweeps instead of stopping early, which changes no
-result and keeps latency and throughput within the specification's bounds.
+testbench. It caught 26 of 30 and 18 of 20 on the round 2 testbench, 28 of
+30 and 18 of 20 on round 3, and 28 of 30 and 19 of 20 on round 4. Round 3
+added its tests for two of the survivors, a valid bit of an empty slot stuck
+at 1 and a curvature difference beyond the score field that no longer
+saturates. Round 4 added the exact latency check for a third, the sweep's
+change flag stuck at 1, which runs every window for ``MAX_SWEEPS`` sweeps
+without changing a result. The three survivors left cannot be told from the
+RTL at the ports: an inverted clock at one record's clock gate (the record is
+then written at the falling edge with the same data), a reset value of the
+pair pipeline that seven link writes flush, and the snapshot load of
+``csr_cdc`` stuck on, which is free for the reason above.
 
 Coverage
 --------
 
-Each figure is from ``signoff run signoff/<level>.toml --only coverage`` over
-all eleven runs. The limit is 90 % of lines and of branches.
+Each figure is from ``signoff run signoff/<level>.toml --only coverage`` (in
+round 4 together with the mutants) over all eleven runs. The limit is 90 % of
+lines and of branches.
 
 =============  ==============================  ======================  ======================
 Level          Testbench                       Lines                   Branches
@@ -226,6 +245,7 @@ Level          Testbench                       Lines                   Branches
 falaise_ihp    as first written, ten runs      99.6 % (454 of 456)     99.4 % (166 of 167)
 falaise_ihp    eleven runs, one exclusion      100 % (454 of 454)      100 % (166 of 166)
 falaise_asap7  eleven runs, one exclusion      100 % (454 of 454)      100 % (166 of 166)
+both           round 4, exact latency          100 % (454 of 454)      100 % (166 of 166)
 =============  ==============================  ======================  ======================
 
 The one item that no run reaches is the default branch of the phase state
@@ -301,13 +321,15 @@ What is not covered
   snapshot cannot be seen at the ports, and a read that returned the new
   value would look the same as a snapshot that arrived one edge earlier, so
   no port test can tell the two apart.
+* The edge at which a snapshot is taken is checked only against the
+  specification's bound, which is all that the ports show. A snapshot taken
+  later than the acknowledge of the one before passes.
+* A window that a reset drops before its first result is not timed.
 * The counter read check finds a counter taken at another edge only where
   the counters move faster than the snapshot period. With ``CLONES`` read
   from the live count instead of the snapshot, a probe passed every run,
   because ``CLONES`` and ``WINDOWS`` move at nearly the same edge. The same
   probe on ``RECORDS`` failed the ``ahb`` run.
-* The sweep phase's early stop is not checked, because it changes no result
-  and the specification bounds latency and throughput only.
 * The scan check covers shift alone, without capture, in zero-delay
   simulation. Shift timing is the sign-off command's timing check in the
   shift mode.

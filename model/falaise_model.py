@@ -5,6 +5,9 @@ from dataclasses import dataclass, field
 ROWS = 8
 SLOTS = 7
 
+# Latency of a window less its sweep cycles
+LATENCY_BASE = 16
+
 
 def slot_width(slots=SLOTS):
     return 3 if slots <= 8 else 4
@@ -111,6 +114,12 @@ class Window:
     results: list = field(default_factory=list)
     kept: list = field(default_factory=list)
     sweeps: int = 0
+    max_sweeps: int = 8
+
+    # One cycle more than the sweeps run, unless they stopped at MAX_SWEEPS
+    @property
+    def latency(self):
+        return LATENCY_BASE + min(self.max_sweeps, self.sweeps + 1)
 
     @property
     def words(self):
@@ -158,7 +167,7 @@ def clusters_match(x, y, mask):
 
 
 def run_window(beats, config=RESET_CONFIG, slots=SLOTS):
-    window = Window()
+    window = Window(max_sweeps=config.max_sweeps)
 
     # place records in slots
     rows = [[] for _ in range(ROWS)]

@@ -79,6 +79,7 @@ class CaseFile:
         self.clones = 0
         self.dropped = 0
         self.lengths = [0] * 9
+        self.latencies = {}
 
     def emit(self, tag, payload, comment=None):
         line = f"{tag:02x}_{payload & (2**64 - 1):016x}"
@@ -102,8 +103,10 @@ class CaseFile:
     def window(self, beats, note=""):
         result = run_window(beats, self.config)
         words = result.words
-        header = (len(beats) & 0xFFFF) | (len(words) & 0xFFFF) << 16 \
-            | (result.dropped & 0xFFFF) << 32 | (result.clones & 0xFFFF) << 48
+        header = (len(beats) & 0xFFFF) | (len(words) & 0xFF) << 16 \
+            | (result.latency & 0xFF) << 24 | (result.dropped & 0xFFFF) << 32 \
+            | (result.clones & 0xFF) << 48 | (result.sweeps & 0xF) << 56 \
+            | (result.max_sweeps & 0xF) << 60
         self.emit(TAG_WINDOW, header, f"window {self.windows} {note}".rstrip())
         for number, (beat, kept) in enumerate(zip(beats, result.kept)):
             flags = (0 if kept else 2) | (1 if number == len(beats) - 1 else 0)
@@ -117,6 +120,7 @@ class CaseFile:
         self.clones += result.clones
         for item in result.results:
             self.lengths[item.length] += 1
+        self.latencies[result.latency] = self.latencies.get(result.latency, 0) + 1
         if self.after_next is not None:
             self.config = self.after_next
             self.after_next = None
@@ -173,8 +177,10 @@ class CaseFile:
                 handle.write(line + "\n")
         histogram = " ".join(f"{length}:{count}" for length, count in enumerate(self.lengths)
                              if count)
+        latencies = " ".join(f"{cycles}:{count}" for cycles, count in sorted(self.latencies.items()))
         print(f"{self.name}: {self.windows} windows, {self.records} kept, {self.dropped} dropped, "
-              f"{self.clones} clones, lengths {histogram}, {len(self.lines)} entries")
+              f"{self.clones} clones, lengths {histogram}, latencies {latencies}, "
+              f"{len(self.lines)} entries")
 
 
 # record sources
@@ -666,6 +672,7 @@ def config_changes():
 
 def sweeps():
     rng = random.Random(909)
+    stops = random.Random(919)
     case = CaseFile("sweeps.hex", "MAX_SWEEPS below and at the chain lengths")
     for setting in (1, 2, 3, 4, 5, 6, 7, 8):
         case.set_config(setting, 0x200, 0x40, 0)
@@ -674,6 +681,12 @@ def sweeps():
         if setting <= 3:
             case.window(track_window(rng, [SLOTS] * ROWS, spread=30), "tracks")
             case.window(ghost_window(rng, [SLOTS] * ROWS), "ghosts")
+
+        # stop the sweeps after each count up to the setting
+        for longest in range(1, setting + 1):
+            lengths = [longest, max(1, longest - 2), 1]
+            window = case.window(chain_window(stops, lengths), f"longest chain {longest}")
+            assert window.sweeps == longest
     case.write()
 
 

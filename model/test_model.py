@@ -1,12 +1,13 @@
 # Directed checks of the reference model
 
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from falaise_model import (Config, RESET_CONFIG, clamp_sweeps, decode_record,  # noqa: E402
-                           encode_record, run_window, SLOTS)
+                           encode_record, run_window, ROWS, SLOTS)
 
 
 def record(row, position, slope=0, curve=0, cluster_a=0, cluster_b=0, reserved=0):
@@ -212,6 +213,44 @@ def test_differences_beyond_score_field_saturate():
     for field in ("slope", "curve"):
         window = run_window(wrap_window(field))
         assert not any(result.above_valid or result.below_valid for result in window.results)
+
+
+def test_sweep_count_and_latency():
+    lone = [record(row, 9000 * row, 0, 0) for row in range(0, ROWS, 2)]
+    cases = [
+        (lone, 8, 1, 18),
+        (lone, 1, 1, 17),
+        (lone, 2, 1, 18),
+        ([record(3, 500), record(4, 500)], 8, 2, 19),
+        ([record(3, 500), record(4, 500)], 2, 2, 18),
+        ([record(row, 500) for row in range(1, 4)], 8, 3, 20),
+        ([record(row, 500) for row in range(1, 7)], 8, 6, 23),
+        ([record(row, 500) for row in range(7)], 8, 7, 24),
+        ([record(row, 500) for row in range(8)], 8, 8, 24),
+        ([record(row, 500) for row in range(8)], 3, 3, 19),
+        ([record(row, 500) for row in range(8)], 7, 7, 23),
+        ([record(row, 500) for row in range(6)], 7, 6, 23),
+    ]
+    for beats, max_sweeps, sweeps, latency in cases:
+        window = run_window(beats, Config(max_sweeps=max_sweeps))
+        assert (window.sweeps, window.latency) == (sweeps, latency), \
+            (len(beats), max_sweeps, window.sweeps, window.latency)
+
+
+def test_sweep_count_follows_longest_chain():
+    from gen_cases import ghost_window, partial_counts, track_window
+    rng = random.Random(12)
+    for number in range(200):
+        if number % 2:
+            beats = track_window(rng, partial_counts(rng))
+        else:
+            beats = ghost_window(rng, [SLOTS] * ROWS)
+        longest = max(result.length for result in run_window(beats).results)
+        for max_sweeps in range(1, 9):
+            window = run_window(beats, Config(max_sweeps=max_sweeps))
+            assert window.sweeps == min(max_sweeps, longest)
+            assert window.latency == 16 + min(max_sweeps, longest + 1)
+            assert 17 <= window.latency <= 24
 
 
 def main():
