@@ -27,9 +27,13 @@ PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -threads $(THREADS)
 OVERFLOW_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -threads $(THREADS)
 
+# The open extractor, which sign-off also uses, reads each routed stage's DEF
+EXTRACT_TOOL := openroad
+export EXTRACT_RUN = $(EXTRACT_TOOL) -exit -no_splash -threads $(THREADS)
+
 # Inputs of each stage, besides the previous stage's result
 SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/$(KIT)/*.sdc))
-KIT_FILES = $(KIT_SETUP) flow/scripts/load.tcl flow/scripts/overflow.tcl $(SDC_FILES) $(wildcard $(FLOW_HOOKS)/*.tcl)
+KIT_FILES = $(KIT_SETUP) flow/scripts/load.tcl flow/scripts/overflow.tcl flow/scripts/extract.tcl $(SDC_FILES) $(wildcard $(FLOW_HOOKS)/*.tcl)
 SYNTH_INPUTS = tools/synth.tcl $(KIT_SETUP) $(SDC_FILES) $(DESIGN_FILE) $(RTL_FILES)
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(KIT_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
 	flow/$(KIT)/floorplan.tcl flow/$(KIT)/pdn.tcl
@@ -37,7 +41,7 @@ PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(KIT_FILES) flow/scripts/place.tcl 
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(KIT_FILES) flow/scripts/cts.tcl flow/$(KIT)/clock.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(KIT_FILES) flow/scripts/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/eco.tcl flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl
-FINISH_INPUTS = $(BUILD_DIR)/5_eco.odb $(KIT_FILES) flow/scripts/finish.tcl flow/scripts/merge_gds.py
+FINISH_INPUTS = $(BUILD_DIR)/5_eco.odb $(KIT_FILES) flow/scripts/finish.tcl flow/scripts/merge_gds.py flow/$(KIT)/clock.tcl
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that changes,
 # so that stages follow content and not file dates.
