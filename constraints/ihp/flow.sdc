@@ -18,8 +18,9 @@ source [file join $constraints ports.sdc]
 
 source [file join $constraints crossings.sdc]
 
-# scan_en and test_mode keep one value through each mode, and the sign-off
-# modes fix them by case analysis. Leave their paths untimed here, because
-# the crossing bounds would otherwise make the flow repair paths that never
-# switch in any mode.
-set_false_path -from [get_ports {scan_en test_mode}]
+# test_mode keeps one value for a whole test session, and the sign-off modes
+# fix it by case analysis. Leave its paths untimed here, because the crossing
+# bounds would otherwise make the flow repair paths that never switch.
+# scan_en stays timed at its port budget on the core clock, so that its tree
+# is built and repaired to a known delay, far inside the shift period.
+set_false_path -from [get_ports test_mode]

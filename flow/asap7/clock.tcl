@@ -5,3 +5,12 @@ set clock_options [list -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_size 24 -sink_clustering_max_diameter 10]
 set clock_skew_limit 30
 
+
+# Port registers: the specification's limit is 5% of the period or 30 ps, whichever is more.
+# Those further than half of it from the mean arrival get a delay on their clock pins, to leave
+# room for routing and extraction.
+set port_skew_share 0.05
+set port_skew_floor 30
+set port_skew_aim 0.5
+set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R}
+set clock_delay_slew 70

@@ -7,6 +7,3 @@ set eco_rounds 4
 
 # Clock pin slew at the slow corner above which the driving clock buffer is upsized, in ps
 set eco_clock_slew 70
-
-# Registers whose clock pin the ECO delays, with the buffer for each; none on ASAP7
-set eco_clock_delays {}

@@ -60,6 +60,10 @@ set all_routing_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set rc_script $platform/setRC.tcl
 set extraction_rules $platform/rcx_patterns.rules
 
+# Resistance of each cut in kohm, the platform's wire values. The technology LEF gives V9 none,
+# so it takes V8's.
+set via_resistance {V1 0.0172 V2 0.0172 V3 0.0172 V4 0.0118 V5 0.0118 V6 0.0082 V7 0.0082 V8 0.0063 V9 0.0063}
+
 # Price clock wires by M5, which carries the trunks, not by the platform's mean of all layers
 set clock_wire_layer M5
 

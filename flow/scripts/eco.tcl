@@ -83,26 +83,13 @@ proc upsize_clock_drivers {} {
 hook repair
 hook eco
 puts "eco: [llength [slow_clock_pins]] register clock pins slower than $eco_clock_slew at the slow corner"
-set delays $eco_clock_delays
-for {set round 1} {$round <= $eco_rounds && ([llength $delays] || [timing_missed] || [llength [slow_clock_pins]])} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ([timing_missed] || [llength [slow_clock_pins]])} {incr round} {
     set routed {}
     foreach net [signal_nets] {
         dict set routed [$net getName] [net_signature $net]
     }
 
     global_route -start_incremental
-
-    # Delay the clock pins that the kit's settings name, each through a buffer of its own
-    set delayed 0
-    foreach {register cell} $delays {
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $register/CLK] \
-            -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed
-        incr delayed
-    }
-    if {$delayed} {
-        puts "eco: $delayed register clock pins delayed"
-    }
-    set delays {}
 
     # Repair slew, capacitance and fanout, then setup at the slow corner and hold at the fast one.
     # Setup repair only sizes and buffers, since logic rebuilt here is timed on estimated wires.
@@ -142,6 +129,7 @@ check_antennas -report_file $reports/eco_antennas.rpt
 write_db $build/5_eco.odb
 write_def $build/5_eco.def
 report_modes eco final
+report_port_skew eco
 puts "eco: [llength [slow_clock_pins]] register clock pins slower than $eco_clock_slew at the slow corner"
 report_stage eco
 puts "eco: wrote $build/5_eco.odb and $build/5_eco.def"

@@ -6,6 +6,7 @@ read_db $build/5_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+source $flow/$kit/clock.tcl
 
 # Fill the rows, then the metal where the kit has density rules
 filler_placement $fill_cells
@@ -23,6 +24,19 @@ write_verilog -remove_cells $fill_cells $build/final.v
 # Report on extracted wires
 read_extraction finish
 report_stage finish
+report_port_skew finish
+
+# Report how long scan_en takes to reach the scan flops, which the test protocol must allow
+# between its edge and the next clock edge
+set scan_enable [get_ports scan_en]
+set start [expr {min([get_property $scan_enable arrival_max_rise], [get_property $scan_enable arrival_max_fall])}]
+set latest 0.0
+set scan_enable_pins [all_fanout -from $scan_enable -endpoints_only -flat]
+foreach pin $scan_enable_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+puts [format "finish: scan_en reaches %d pins in at most %.3f ns at the slow corner" [llength $scan_enable_pins] \
+    [expr {($latest - $start) / $time_unit}]]
 
 # List the views that the stream merge needs
 set views [open $build/gds_views.txt w]

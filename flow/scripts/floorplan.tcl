@@ -26,18 +26,22 @@ puts [format "floorplan: cell area %.1f um2 after synthesis, %.1f um2 with scan 
     $synth_area $scan_area [expr {100.0 * ($scan_area / $synth_area - 1)}]]
 
 # Units that the regions hold, by the paths of their registers
+# window_ctrl drives the store's write enables, the pair network and its clock gate, which hold
+# most of its loads, so it joins the network. So does the core reset synchronizer, whose pin lies
+# there. The hclk reset synchronizer and the hresetn synchronizer stand by the AHB-Lite pins.
 set units {
     ingest {u_ingest*}
-    network {u_store* u_pairs* *u_pair* *u_min_*}
+    network {u_store* u_pairs* *u_pair* *u_min_* u_ctrl* u_compare_gate* u_rst_sync*}
     match {u_link* u_match* u_encoder*}
     output {u_out*}
-    csr {u_csr* u_cdc*}
+    csr {u_csr* u_cdc* u_rst_to_hclk* u_hrst_to_clk*}
 }
 
 # Give every gate the unit of its nearest register, by a breadth-first walk over signal nets.
 # Synthesis is flat and names only registers and instantiated cells; wide nets (clocks, resets,
 # scan_en) are not followed, and cones of other registers stay in no unit.
 set unit_of {}
+set origin_of {}
 set front {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -51,12 +55,14 @@ foreach inst [$block getInsts] {
         }
     }
     dict set unit_of $inst $found
+    dict set origin_of $inst [lindex [split $name .] 0]
     lappend front $inst
 }
 while {[llength $front]} {
     set next {}
     foreach inst $front {
         set unit [dict get $unit_of $inst]
+        set origin [dict get $origin_of $inst]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} continue
@@ -64,6 +70,7 @@ while {[llength $front]} {
                 set neighbor [$other getInst]
                 if {[dict exists $unit_of $neighbor]} continue
                 dict set unit_of $neighbor $unit
+                dict set origin_of $neighbor $origin
                 lappend next $neighbor
             }
         }
@@ -78,6 +85,22 @@ dict for {inst unit} $unit_of {
         lappend members($unit) $inst
     }
 }
+# List the cells that no region holds, which the placer puts in the channels, by the
+# register or instantiated cell that they were reached from
+set loose {}
+set unreached 0
+foreach inst [standard_cells] {
+    if {![dict exists $unit_of $inst]} {
+        incr unreached
+    } elseif {[dict get $unit_of $inst] eq "none"} {
+        dict incr loose [dict get $origin_of $inst]
+    }
+}
+dict for {origin count} $loose {
+    puts [format "floorplan: channels get %6d cells of %s" $count $origin]
+}
+puts [format "floorplan: channels get %6d cells that no register reaches" $unreached]
+
 foreach {unit patterns} $units {
     set unit_area($unit) [cell_area $members($unit)]
     puts [format "floorplan: unit %-8s %6d cells %10.1f um2  %5.1f%%" $unit [llength $members($unit)] \

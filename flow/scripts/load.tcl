@@ -68,11 +68,14 @@ proc scaled_spef {source target scale} {
     close $channel
 }
 
-# Extract the routed wires, and write a SPEF for each corner with the capacitance of that corner
+# Extract the routed wires, and write a SPEF for each corner with the capacitance of that corner.
+# The open extractor runs on the stage's DEF, as at sign-off: the router's own extraction read
+# clock nets a few percent lighter, and hold up to 7 ps better on ASAP7.
 proc write_extraction {stage} {
-    global build extraction_rules parasitic_scale
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $build/$stage.spef
+    global build flow parasitic_scale
+    write_def $build/$stage.def
+    exec env EXTRACT_DEF=$build/$stage.def EXTRACT_SPEF=$build/$stage.spef \
+        {*}$::env(EXTRACT_RUN) $flow/scripts/extract.tcl >& $build/logs/extract_$stage.log
     foreach corner [dict keys $parasitic_scale] {
         scaled_spef $build/$stage.spef $build/${stage}_$corner.spef [dict get $parasitic_scale $corner]
     }
@@ -374,4 +377,187 @@ proc report_mode {stage mode} {
         puts "$stage: $mode mode, $clock setup WNS $slack ns (slow)"
     }
     puts [format "$stage: $mode mode, setup TNS %.3f ns" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+}
+
+# Name of the group a cell or net driver belongs to: the instance's top module, or the
+# prefix of a name that the tools made
+proc name_group {name} {
+    if {[string match {[ug]_*} $name]} {
+        return [lindex [split $name .] 0]
+    }
+    regexp {^([A-Za-z_]*[A-Za-z])} $name -> prefix
+    return [expr {[info exists prefix] ? $prefix : "synthesized"}]
+}
+
+# Gaps between facing boxes of two regions, under a twentieth of the die across
+proc channel_boxes {} {
+    set block [ord::get_db_block]
+    set widest [expr {[[$block getDieArea] dx] / 20}]
+    set boxes {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set channels {}
+    foreach a $boxes {
+        lassign $a from ax0 ay0 ax1 ay1
+        foreach b $boxes {
+            lassign $b to bx0 by0 bx1 by1
+            if {$from eq $to} continue
+            if {$bx0 > $ax1 && $bx0 - $ax1 < $widest && min($ay1, $by1) > max($ay0, $by0)} {
+                lappend channels "$from-$to" [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]] x
+            }
+            if {$by0 > $ay1 && $by0 - $ay1 < $widest && min($ax1, $bx1) > max($ax0, $bx0)} {
+                lappend channels "$from-$to" [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0] y
+            }
+        }
+    }
+    return $channels
+}
+
+# Cells that stand in each channel by group, and nets that cross it by the region of their driver
+proc report_channels {stage} {
+    global reports
+    set block [ord::get_db_block]
+    set channels [channel_boxes]
+    set lines {}
+    foreach {name box axis} $channels {
+        lassign $box x0 y0 x1 y1
+        set cells {}
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+            set bbox [$inst getBBox]
+            set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+            set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+            if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+            dict incr cells [name_group [$inst getName]]
+            incr count
+        }
+        set nets {}
+        set crossing 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "SIGNAL"} continue
+            set driver ""
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+                if {[$iterm isOutputSignal]} {
+                    set region [[$iterm getInst] getRegion]
+                    set driver [expr {$region eq "NULL" ? "no region" : [$region getName]}]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set bbox [$bterm getBBox]
+                lappend xs [$bbox xMin]
+                lappend ys [$bbox yMin]
+                if {$driver eq ""} {
+                    set driver port
+                }
+            }
+            if {[llength $xs] < 2} continue
+            set low_x [tcl::mathfunc::min {*}$xs]
+            set high_x [tcl::mathfunc::max {*}$xs]
+            set low_y [tcl::mathfunc::min {*}$ys]
+            set high_y [tcl::mathfunc::max {*}$ys]
+            if {$axis eq "x"} {
+                set crosses [expr {$low_x < $x0 && $high_x > $x1 && $high_y >= $y0 && $low_y < $y1}]
+            } else {
+                set crosses [expr {$low_y < $y0 && $high_y > $y1 && $high_x >= $x0 && $low_x < $x1}]
+            }
+            if {!$crosses} continue
+            dict incr nets $driver
+            incr crossing
+        }
+        set area [expr {double($x1 - $x0) * ($y1 - $y0) / [dbu 1] / [dbu 1]}]
+        lappend lines [format "channel %-15s %s, %d cells, %d nets across" $name \
+            [format "(%.1f %.1f %.1f %.1f)" [microns $x0] [microns $y0] [microns $x1] [microns $y1]] $count $crossing]
+        foreach {kind groups} [list cells $cells nets $nets] {
+            set sorted [lsort -stride 2 -index 1 -integer -decreasing $groups]
+            set top [lrange $sorted 0 11]
+            lappend lines [format "channel %-15s %s: %s" $name [expr {$kind eq "nets" ? "nets from" : $kind}] [join [lmap {group number} $top {format "%s %d" $group $number}] ", "]]
+        }
+    }
+    set file [open $reports/${stage}_channels.txt w]
+    foreach line $lines {
+        puts "$stage: $line"
+        puts $file $line
+    }
+    close $file
+}
+
+# Clock arrival at a register clock pin in one scene, midway between early and late, as the
+# port budgets count it
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    if {![regexp {\^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] in $scene"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Clock pins of the registers on port paths of one clock. rst_n has no budget, and scan_en and
+# test_mode, which reach every scan flop, are constants in the sign-off modes.
+proc port_clock_pins {clock} {
+    set clock_ports [lmap each [all_clocks] {get_full_name [get_property $each sources]}]
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports || $name in {rst_n scan_en test_mode}} continue
+        lappend inputs $port
+    }
+    set cells {}
+    foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
+            [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    set pins {}
+    foreach name [dict keys $cells] {
+        set cell [get_cells $name]
+        if {[llength [get_pins -of_objects $cell -filter "direction == output && is_clock"]]} continue
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+            if {$clock in [lmap each [get_property $pin clocks] {get_name $each}]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# Most that a port register may stand from the mean clock arrival, by the specification's rule
+proc port_skew_limit {clock} {
+    global port_skew_share port_skew_floor
+    set period [get_property [get_clocks $clock] period]
+    return [expr {max($port_skew_share * $period, $port_skew_floor)}]
+}
+
+# Spread of the port registers' clock arrivals about the mean, for each clock and scene
+proc report_port_skew {stage} {
+    global reports
+    set file [open $reports/${stage}_port_skew.txt w]
+    foreach clock {clk hclk} {
+        set pins [port_clock_pins $clock]
+        foreach scene [lsort -unique [lmap each [sta::scenes] {$each name}]] {
+            set mean [mean_clock_arrival $clock $scene]
+            set worst 0.0
+            set worst_pin ""
+            foreach pin $pins {
+                set gap [expr {[clock_arrival $pin $scene] - $mean}]
+                if {abs($gap) > abs($worst)} {
+                    set worst $gap
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+            set line [format "%s: port skew %-4s %-5s %+8.3f of %.3f, mean %.3f, %d registers, worst %s" $stage \
+                $clock $scene $worst [port_skew_limit $clock] $mean [llength $pins] $worst_pin]
+            puts $line
+            puts $file $line
+        }
+    }
+    close $file
 }

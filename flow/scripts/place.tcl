@@ -33,6 +33,7 @@ check_placement -verbose
 # Report and save
 estimate_parasitics -placement
 report_stage place
+report_channels place
 write_db $build/3_place.odb
 write_def $build/3_place.def
 puts "place: wrote $build/3_place.odb and $build/3_place.def"
