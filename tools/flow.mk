@@ -24,7 +24,7 @@ export FLOW_HOOKS := tools/hooks
 
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -threads $(THREADS)
+PICTURE_RUN = $(KLAYOUT_PYTHON)
 OVERFLOW_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -threads $(THREADS)
 
 # The open extractor, which sign-off also uses, reads each routed stage's DEF
@@ -107,14 +107,14 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
 	@grep -h -E "^(finish|gds):" $(LOGS)/finish.log $(LOGS)/merge_gds.log || true
 
 # Pictures from the placed and the final DEF
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb flow/scripts/picture.tcl
-	PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ $(PICTURE_RUN) -log $(LOGS)/picture.log \
-		flow/scripts/picture.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb flow/scripts/picture.py
+	PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ $(PICTURE_RUN) flow/scripts/picture.py \
+		> $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 	@test -s $@ && echo "picture: $@"
 
-$(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/scripts/picture.tcl
-	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE=$@ $(PICTURE_RUN) -log $(LOGS)/picture_final.log \
-		flow/scripts/picture.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/scripts/picture.py
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE=$@ $(PICTURE_RUN) flow/scripts/picture.py \
+		> $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 	@test -s $@ && echo "picture: $@"
 
 # Hand-off views: the layout, abstract, netlist, parasitics and constraints in one session, then
