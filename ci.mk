@@ -6,26 +6,40 @@ FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
 .PHONY: ci $(addprefix ci-,$(LEVELS)) check-floorplan check-floorplan-bad
 
-# Run both levels side by side
+# Run both levels side by side. Every step runs and leaves a line in the step list, so that
+# the summary counts what ran and what failed.
+CI_STEPS := $(CI_OUT)/steps.txt
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+define ci_step
+if $(3); then echo "PASS  $(1)  $(2)" >> $(CI_STEPS); else echo "FAIL  $(1)  $(2)" >> $(CI_STEPS); fi
+endef
+
 ci:
 	@echo "ci: checking $(LEVELS)"
-	$(MAKE) --no-print-directory --output-sync=line -j $(words $(LEVELS)) $(addprefix ci-,$(LEVELS))
-	@echo "ci: passed on $(LEVELS)"
-	@echo "ci: $$(( $(words $(LEVELS)) * 7 )) passed, 0 failed"
+	@mkdir -p $(CI_OUT) && rm -f $(CI_STEPS)
+	@$(MAKE) --no-print-directory --output-sync=line -j $(words $(LEVELS)) $(addprefix ci-,$(LEVELS))
+	@echo "ci: steps"
+	@sort -k2,2 -s $(CI_STEPS)
+	@passed=$$(grep -c "^PASS" $(CI_STEPS)); failed=$$(grep -c "^FAIL" $(CI_STEPS)); \
+		echo "ci: $$((passed + failed)) steps ran, $$passed passed, $$failed failed"; \
+		test $$failed -eq 0 && test $$passed -gt 0
 
 $(addprefix ci-,$(LEVELS)): ci-%:
 	@echo "ci: $* sources, design file, testbench, coverage and mutants"
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*/function
+	@$(call ci_step,$*,sign-off $(CI_CHECKS),signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(CI_OUT)/$*/function)
 	@echo "ci: $* four-state reset check on the RTL, and its bad case"
-	$(MAKE) --no-print-directory LEVEL=$* reset-x reset-x-fault
+	@$(call ci_step,$*,reset-x,$(MAKE) --no-print-directory LEVEL=$* reset-x)
+	@$(call ci_step,$*,reset-x-fault,$(MAKE) --no-print-directory LEVEL=$* reset-x-fault)
 	@echo "ci: $* synthesis and layout through global placement"
-	$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) place
+	@$(call ci_step,$*,place,$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) place)
 	@echo "ci: $* equivalence of the placed netlist"
-	$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) equiv
+	@$(call ci_step,$*,equiv,$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) equiv)
 	@echo "ci: $* constraints on the placed layout"
-	signoff run signoff/$*.toml --early build/$*/3_place.def --out $(CI_OUT)/$*/early
+	@$(call ci_step,$*,sign-off early,signoff run signoff/$*.toml --early build/$*/3_place.def --out $(CI_OUT)/$*/early)
 	@echo "ci: $* floorplan and scan targets"
-	$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) check-floorplan check-floorplan-bad
+	@$(call ci_step,$*,check-floorplan,$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) check-floorplan)
+	@$(call ci_step,$*,check-floorplan-bad,$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) check-floorplan-bad)
 
 # Hold the placed layout to the floorplan and scan targets
 FLOORPLAN_DEF ?= $(BUILD_DIR)/3_place.def
