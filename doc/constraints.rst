@@ -28,9 +28,10 @@ shared files from its own folder, so you can read it from any working folder.
 Sign-off times ``func`` and ``shift``. The flow reads ``flow.sdc``, in which
 no case analysis fixes the scan enable, so that the scan multiplexers stay
 sensitized and hold repair also covers the shift paths. Paths that start at
-``scan_en`` and ``test_mode`` themselves are left untimed there, because both
-hold one value through each mode and would otherwise be repaired against the
-crossing bounds.
+``test_mode`` are left untimed there, because it holds one value for a whole
+test session and would otherwise be repaired against the crossing bounds.
+Paths from ``scan_en`` keep its port budget on ``clk``, so that its tree is
+built and repaired to reach every scan flop within the functional period.
 
 Clocks
 ------
@@ -153,6 +154,26 @@ flow        free          free            synthesis, placement, clock tree, repa
 ==========  ============  ==============  ===========================================
 
 Apart from their periods and budgets, the modes differ only in case analysis.
+
+``scan_en`` switches between shift and capture, and neither sign-off mode
+times that edge, because each holds it constant. Its timing is set by the
+flow instead. ``flow.sdc`` times ``scan_en`` as an input at its ``clk``
+budget (2.29 ns on IHP, 377 ps on ASAP7), so placement, the clock tree stage
+and the ECO build and repair its tree until every scan flop sees the edge
+within the functional period after the budget. The finishing stage reports
+the tree's delay (the line ``scan_en reaches ... pins``), and the runs of
+runs/closure.rst give it for each kit. Capture and shift run at the shift
+clock (20 ns on IHP, 10 ns on ASAP7), so an edge that the tester drives
+within the shift mode's port budget (40% of the period) settles at every
+scan flop more than 9 ns (IHP) and 5 ns (ASAP7) before the next clock edge.
+
+Timing the edge in the shift mode itself was tried and is not used. With
+``scan_en`` free, every scan flop becomes a register on a port path, and the
+specification's port skew rule (0.4 ns from the mean clock arrival at 20 ns)
+then binds the spread of the whole clock tree, which is 0.86 ns on IHP. That
+trial, on the layout of commit 07c4da9 before the flow timed ``scan_en``,
+failed the rule by 0.08 ns and the setup check by 2.9 ns, on a tree of
+weak repair buffers that the flow had left untimed.
 The scan ports are in the
 RTL, tied low until the chains are stitched after global placement, so every
 file constrains them from the start.

@@ -109,7 +109,8 @@ proc read_modes {stage} {
     set_mode func
 }
 
-# Worst slack and total negative slack of one scene
+# Worst slack and total negative slack of one scene, to 0.1 ps, so that the ECO's margins in ps
+# are judged on the slack itself
 proc scene_slack {scene side} {
     set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max 0 -sort_by_slack]
@@ -119,9 +120,9 @@ proc scene_slack {scene side} {
     }
     if {[llength $paths] == 0} {
         set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
-        return [list [expr {$worst eq "" ? "none" : [format %.3f [expr {[$worst slack] * 1e9}]]}] 0.000 0]
+        return [list [expr {$worst eq "" ? "none" : [format %.4f [expr {[$worst slack] * 1e9}]]}] 0.0000 0]
     }
-    return [list [format %.3f [expr {[[lindex $paths 0] slack] * 1e9}]] [format %.3f [expr {$total * 1e9}]] [llength $paths]]
+    return [list [format %.4f [expr {[[lindex $paths 0] slack] * 1e9}]] [format %.4f [expr {$total * 1e9}]] [llength $paths]]
 }
 
 # Setup and hold of both modes at both corners, as sign-off times them
