@@ -285,6 +285,14 @@ if {[catch {
     }
     item keepout_wire [expr {$signal_shapes == 0}] "$signal_shapes signal wire shapes in the keep-out"
     item keepout_grid [expr {$supply_shapes == 0}] "$supply_shapes special wire shapes in the keep-out"
+    set fill_shapes 0
+    foreach fill [$block getFills] {
+        set rect [$fill getRect]
+        if {[overlap [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $keepout] > 0} {
+            incr fill_shapes
+        }
+    }
+    item keepout_fill [expr {$fill_shapes == 0}] "$fill_shapes metal fill shapes in the keep-out"
 
     # Routing layers of the flow and of the layout
     set layer_problems {}

@@ -13,6 +13,29 @@ filler_placement $fill_cells
 if {[info exists fill_rules]} {
     density_fill -rules $fill_rules
 }
+
+# Take the metal fill out of the keep-out, which belongs to the top level. The fill ignores the
+# keep-out's routing obstructions.
+set block [ord::get_db_block]
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set removed 0
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    foreach keepout $keepouts {
+        if {[overlap $shape $keepout] > 0} {
+            odb::dbFill_destroy $fill
+            incr removed
+            break
+        }
+    }
+}
+puts "finish: $removed fill shapes taken out of the keep-out, [llength [$block getFills]] left"
 global_connect
 check_placement -verbose
 
