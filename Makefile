@@ -17,6 +17,7 @@ endif
 .PHONY: all synth floorplan place cts route eco finish picture views network-overflow
 
 include tools/flow.mk
+include views.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include ci.mk

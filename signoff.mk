@@ -28,6 +28,8 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 		|| echo "$* check_floorplan" >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) network-overflow \
 		|| echo "$* network_overflow" >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) check-views check-views-bad \
+		|| echo "$* check_views" >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) scan-shift scan-shift-fault \
 		|| echo "$* scan_shift" >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) reset-x-netlist \

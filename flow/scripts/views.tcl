@@ -8,25 +8,48 @@ set top $::env(TOP)
 set step $::env(VIEW_STEP)
 source $flow/$kit/setup.tcl
 file mkdir $views
+set view_corners [dict keys $parasitic_scale]
 puts "views: $::env(LEVEL), $step"
 
-# Read the final layout with one corner's libraries
-set corner [expr {$step eq "layout" ? "slow" : $step}]
-if {![info exists libraries($corner)]} {
-    error "views: the kit has no libraries for $corner"
-}
-foreach library $libraries($corner) {
-    read_liberty $library
-}
-read_db $build/6_final.odb
-set ::clock_tree_built 1
-
 if {$step eq "layout"} {
-    # Write the abstract, and each mode's constraints as timed on the tree
+    # Read the final layout with the libraries of every corner
+    foreach corner $view_corners {
+        foreach library $libraries($corner) {
+            read_liberty $library
+        }
+    }
+    read_db $build/6_final.odb
+    set ::clock_tree_built 1
+
+    # Copy the layout, the netlist and the parasitics, which the finishing stage extracted as
+    # sign-off does
+    file copy -force $build/6_final.gds $views/$top.gds
+    file copy -force $build/final.v $views/$top.v
+    foreach corner $view_corners {
+        file copy -force $build/finish_$corner.spef $views/${top}_$corner.spef
+    }
+
+    # Drop the keep-out's routing obstructions before writing the abstract. They only keep the
+    # block's own router out, and the top level may route there.
+    set block [ord::get_db_block]
+    set obstructions [$block getObstructions]
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "views: [llength $obstructions] routing obstructions of the keep-out left out of the abstract"
     write_abstract_lef $views/$top.lef
+
+    # Write each mode's constraints as timed on the tree. The port budgets then count from the
+    # register whose arrival is nearest the mean at all three corners, on the extracted wires.
+    foreach corner $view_corners {
+        read_spef -name $corner $views/${top}_$corner.spef
+    }
     set folder [file dirname $::env(FLOW_SDC)]
     foreach mode {func shift} {
         set_mode $mode
+        foreach corner $view_corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef $corner
+        }
         read_sdc $folder/$mode.sdc
         set_propagated_clock [all_clocks]
         write_sdc $views/$mode.sdc
@@ -42,17 +65,18 @@ if {$step eq "layout"} {
     puts $channel [join $kept \n]
     close $channel
     puts "views: [expr {[llength $lines] - [llength $kept]}] driving cell lines left out of model.sdc"
-
-    # Copy the layout, netlist and parasitics
-    file copy -force $build/6_final.gds $views/$top.gds
-    file copy -force $build/final.v $views/$top.v
-    foreach name [dict keys $parasitic_scale] {
-        file copy -force $build/finish_$name.spef $views/${top}_$name.spef
-    }
 } else {
     # Write the timing model of one corner, in a session of its own
-    read_spef $build/finish_$corner.spef
+    if {![info exists libraries($step)]} {
+        error "views: the kit has no libraries for $step"
+    }
+    foreach library $libraries($step) {
+        read_liberty $library
+    }
+    read_db $build/6_final.odb
+    set ::clock_tree_built 1
+    read_spef $views/${top}_$step.spef
     read_sdc $views/model.sdc
-    write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+    write_timing_model -library_name ${top}_$step -cell_name $top $views/${top}_$step.lib
 }
 puts "views: $step written to $views"

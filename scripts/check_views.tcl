@@ -1,0 +1,474 @@
+# Hand-off view check
+
+set failures 0
+set items 0
+
+proc item {name passed detail} {
+    global failures items
+    incr items
+    if {$passed} {
+        puts [format "PASS  %-24s %s" $name $detail]
+    } else {
+        puts [format "FAIL  %-24s %s" $name $detail]
+        incr failures
+    }
+}
+
+proc read_text {path} {
+    if {![file exists $path]} {
+        error "$path is missing"
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_text {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+proc read_cells {} {
+    global tech_lef cell_lefs
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+}
+
+# Interfaces whose port timing the models must carry
+set port_groups {
+    segments        input  clk  {s_axis_tdata* s_axis_tvalid s_axis_tlast}
+    result_ready    input  clk  {m_axis_tready}
+    ahb_inputs      input  hclk {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}
+    results         output clk  {m_axis_tdata* m_axis_tvalid m_axis_tlast}
+    segment_ready   output clk  {s_axis_tready}
+    ahb_outputs     output hclk {hreadyout hrdata* hresp}
+}
+
+# Largest difference between the model and the block, as a share of the core clock period
+set tolerance_share 0.0025
+
+# Boxes of each pin, by layer, in the block's frame
+proc bterm_shapes {block} {
+    set shapes {}
+    foreach bterm [$block getBTerms] {
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set shapes [$bterm getName] [list [$bterm getIoType] [lsort $boxes]]
+    }
+    return $shapes
+}
+
+proc mterm_shapes {master x y} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL"} continue
+                lappend boxes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                    [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+            }
+        }
+        dict set shapes [$mterm getName] [list [$mterm getIoType] [lsort $boxes]]
+    }
+    return $shapes
+}
+
+# Findings of check_setup, as {heading name} pairs with the counts taken out of each heading
+proc setup_findings {file} {
+    set findings {}
+    set heading ""
+    foreach line [split [read_text $file] \n] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^\s+(\S+)$} $line -> name] && $heading ne ""} {
+            lappend findings [list $heading $name]
+        } elseif {[regexp {^\S} $line]} {
+            regsub -all {[0-9]+} $line N heading
+            lappend findings [list $heading ""]
+        } else {
+            error "unparsed line in $file: $line"
+        }
+    }
+    return [lsort -unique $findings]
+}
+
+# Record each pattern of the finders that matches nothing, while the constraints are read
+proc watch_finders {} {
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$command ::watched_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [uplevel 1 [list ::watched_COMMAND {*}$args]]
+            set options {}
+            set patterns {}
+            for {set index 0} {$index < [llength $args]} {incr index} {
+                set word [lindex $args $index]
+                if {$word in {-hsc -filter -of_objects}} {
+                    lappend options $word [lindex $args [incr index]]
+                } elseif {[string match -* $word]} {
+                    lappend options $word
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            if {[llength $found] == 0} {
+                lappend ::unmatched "COMMAND $args"
+            } elseif {[llength $patterns] > 1 && "-of_objects" ni $options} {
+                foreach pattern $patterns {
+                    if {[llength [::watched_COMMAND {*}$options $pattern]] == 0} {
+                        lappend ::unmatched "COMMAND $pattern"
+                    }
+                }
+            }
+            return $found
+        }]
+    }
+}
+
+proc release_finders {} {
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$command {}
+        rename ::watched_$command ::$command
+    }
+}
+
+# Clocks, case analysis, loads and derates of model.sdc, which both timing sessions share
+proc shared_constraints {text} {
+    set kept {}
+    foreach line [split $text \n] {
+        if {[regexp {^(create_clock|set_propagated_clock|set_case_analysis|set_load|set_timing_derate) } $line]} {
+            lappend kept $line
+        }
+    }
+    return $kept
+}
+
+# Worst slack in seconds of the paths between two objects, or none
+proc worst_slack {from to side} {
+    set paths [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        return none
+    }
+    set worst [[lindex $paths 0] slack]
+    foreach path_end $paths {
+        set worst [expr {min($worst, [$path_end slack])}]
+    }
+    return $worst
+}
+
+# A port's two figures in ps: setup and hold of an input, or the latest and earliest
+# output time after the clock edge
+proc port_figures {port direction clock} {
+    set period [[get_clocks $clock] period]
+    if {$direction eq "input"} {
+        set late [worst_slack $port [get_clocks $clock] max]
+        set early [worst_slack $port [get_clocks $clock] min]
+        set first [expr {$late eq "none" ? "none" : ($period - $late) * 1e12}]
+        set second [expr {$early eq "none" ? "none" : -$early * 1e12}]
+    } else {
+        set late [worst_slack [get_clocks $clock] $port max]
+        set early [worst_slack [get_clocks $clock] $port min]
+        set first [expr {$late eq "none" ? "none" : ($period - $late) * 1e12}]
+        set second [expr {$early eq "none" ? "none" : $early * 1e12}]
+    }
+    return [lmap figure [list $first $second] {expr {$figure eq "none" ? "none" : [format %.2f $figure]}}]
+}
+
+# Ports of the block as the final netlist declares them: {name direction range}
+proc netlist_ports {netlist top} {
+    set inside 0
+    set ports {}
+    foreach line [split [read_text $netlist] \n] {
+        if {!$inside} {
+            set inside [regexp "^module $top\\M" $line]
+        } elseif {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range name]} {
+            lappend ports [list $name $direction [string trim $range]]
+        } elseif {[regexp {^\s*(endmodule|\S+\s+\S+\s*\()} $line]} {
+            break
+        }
+    }
+    if {[llength $ports] == 0} {
+        error "$netlist declares no port of module $top"
+    }
+    return $ports
+}
+
+if {[catch {
+    foreach name {CHECK_STEP KIT LEVEL TOP BUILD_DIR VIEWS_DIR CHECK_DIR} {
+        if {![info exists ::env($name)]} {
+            error "the environment gives no $name"
+        }
+    }
+    set step $::env(CHECK_STEP)
+    set kit $::env(KIT)
+    set top $::env(TOP)
+    set views $::env(VIEWS_DIR)
+    set out $::env(CHECK_DIR)
+    file mkdir $out
+    set flow [file normalize [file join [file dirname [info script]] .. flow]]
+    if {$step ne "compare"} {
+        source $flow/$kit/setup.tcl
+    }
+
+    switch -- $step {
+        abstract {
+            # Read the abstract as a library cell beside the final layout
+            set def_file $::env(CHECK_DEF)
+            puts "check_views: abstract $views/$top.lef against $def_file"
+            read_cells
+            read_lef $views/$top.lef
+            read_def $def_file
+            set block [ord::get_db_block]
+            set master [[ord::get_db] findMaster $top]
+            if {$block eq "NULL" || $master eq "NULL"} {
+                error "no block in $def_file or no cell $top in the abstract"
+            }
+
+            # Compare the size and each pin's layers and boxes
+            set die [$block getDieArea]
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            set size_matches [expr {[$master getWidth] == [$die dx] && [$master getHeight] == [$die dy]}]
+            item abstract_size $size_matches [format "abstract %.3f x %.3f um, layout %.3f x %.3f um" \
+                [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}] \
+                [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+            set layout_pins [bterm_shapes $block]
+            set abstract_pins [mterm_shapes $master [$die xMin] [$die yMin]]
+            set missing [lsort [lmap name [dict keys $layout_pins] {expr {[dict exists $abstract_pins $name] ? [continue] : $name}}]]
+            set extra [lsort [lmap name [dict keys $abstract_pins] {expr {[dict exists $layout_pins $name] ? [continue] : $name}}]]
+            item abstract_pins [expr {[llength $missing] == 0 && [llength $extra] == 0}] \
+                "[dict size $layout_pins] pins in the layout, [dict size $abstract_pins] in the abstract;\
+                 missing [llength $missing] [lrange $missing 0 4], extra [llength $extra] [lrange $extra 0 4]"
+            set different {}
+            set boxes 0
+            dict for {name entry} $layout_pins {
+                if {![dict exists $abstract_pins $name]} continue
+                incr boxes [llength [lindex $entry 1]]
+                if {[dict get $abstract_pins $name] ne $entry} {
+                    lappend different $name
+                }
+            }
+            item abstract_shapes [expr {[llength $different] == 0}] \
+                "$boxes pin boxes compared by layer and rectangle; [llength $different] pins differ [lrange $different 0 4]"
+        }
+
+        constraints {
+            set mode $::env(CHECK_MODE)
+            set source $::env(CHECK_SOURCE)
+            set libraries_read $libraries(slow)
+            foreach library $libraries_read {
+                read_liberty $library
+            }
+            if {$source eq "layout"} {
+                # Findings of the mode's own constraints on the final layout
+                set sdc [file join [file dirname $::env(FLOW_SDC)] $mode.sdc]
+                puts "check_views: $sdc on $::env(BUILD_DIR)/6_final.odb, for reference"
+                read_db $::env(BUILD_DIR)/6_final.odb
+                set ::clock_tree_built 1
+                read_sdc $sdc
+                check_setup -verbose > $out/setup_${mode}_layout.txt
+                puts "check_views: [llength [setup_findings $out/setup_${mode}_layout.txt]] findings of check_setup"
+            } else {
+                # Read the view's constraints on the final netlist, and note every name that matches nothing
+                puts "check_views: $views/$mode.sdc on $views/$top.v"
+                read_cells
+                read_verilog $views/$top.v
+                link_design $top
+                set ::unmatched {}
+                watch_finders
+                set status [catch {read_sdc $views/$mode.sdc} message]
+                release_finders
+                item sdc_read_$mode [expr {$status == 0}] [expr {$status ? $message : "$mode.sdc read"}]
+                item sdc_names_$mode [expr {[llength $::unmatched] == 0}] \
+                    "[llength $::unmatched] names match nothing [lrange $::unmatched 0 4]"
+
+                # The view may add no finding to those of the signed-off constraints
+                check_setup -verbose > $out/setup_${mode}_view.txt
+                set reference [setup_findings $out/setup_${mode}_layout.txt]
+                set found [setup_findings $out/setup_${mode}_view.txt]
+                set added [lmap finding $found {expr {$finding in $reference ? [continue] : [join $finding " "]}}]
+                set lost [lmap finding $reference {expr {$finding in $found ? [continue] : [join $finding " "]}}]
+                item setup_$mode [expr {[llength $added] == 0 && [llength $lost] == 0}] \
+                    "check_setup: [llength $found] findings, as the mode's own constraints give on the layout;\
+                     [llength $added] added [lrange $added 0 2], [llength $lost] lost [lrange $lost 0 2]"
+            }
+        }
+
+        timing {
+            set view $::env(CHECK_VIEW)
+            set corner $::env(CHECK_CORNER)
+            set model_sdc [read_text $views/model.sdc]
+            read_cells
+            if {$view eq "block"} {
+                # The block itself, from its netlist and parasitics, with the model's constraints
+                puts "check_views: $corner block from $views/$top.v and ${top}_$corner.spef"
+                foreach library $libraries($corner) {
+                    read_liberty $library
+                }
+                read_verilog $views/$top.v
+                link_design $top
+                read_spef $views/${top}_$corner.spef
+                set constraints [shared_constraints $model_sdc]
+            } else {
+                # The model in the block's place, under a top with the same ports. The derates act on
+                # its output arcs, as at the top level, and its setup and hold arcs already hold them.
+                puts "check_views: $corner model ${top}_$corner.lib in the block's place"
+                read_lef $views/$top.lef
+                read_liberty $views/${top}_$corner.lib
+                set names {}
+                set declarations {}
+                set connections {}
+                foreach port [netlist_ports $views/$top.v $top] {
+                    lassign $port name direction range
+                    lappend names $name
+                    lappend declarations "$direction $range $name;"
+                    lappend connections ".$name\($name\)"
+                }
+                set wrapper $out/wrapper.v
+                write_text $wrapper [join [list "module ${top}_wrapper ([join $names {, }]);" {*}$declarations \
+                    "$top u_block ([join $connections {, }]);" endmodule ""] \n]
+                read_verilog $wrapper
+                link_design ${top}_wrapper
+                set constraints [shared_constraints $model_sdc]
+            }
+            foreach line $constraints {
+                eval $line
+            }
+            if {[llength [all_clocks]] == 0} {
+                error "model.sdc gives no clock"
+            }
+
+            # Time every port of an interface against its own clock, from the clock's port
+            set report [list "timing $view $corner $::env(LEVEL)"]
+            foreach clock [all_clocks] {
+                lappend report [format "clock %s %.2f" [get_name $clock] [expr {[$clock period] * 1e12}]]
+            }
+            foreach {group direction clock patterns} $port_groups {
+                set ports [get_ports $patterns]
+                if {$direction eq "input"} {
+                    set_input_delay 0 -clock $clock $ports
+                } else {
+                    set_output_delay 0 -clock $clock $ports
+                }
+            }
+            foreach {group direction clock patterns} $port_groups {
+                set names [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
+                lappend report "group $group $direction $clock [llength $names]"
+                set timed 0
+                foreach name $names {
+                    lassign [port_figures [get_ports $name] $direction $clock] first second
+                    lappend report "port $name $first $second"
+                    if {$first ne "none"} {
+                        incr timed
+                    }
+                }
+                puts "check_views: $corner $view $group, $timed of [llength $names] ports timed on $clock"
+            }
+            lappend report end
+            write_text $out/timing_${view}_$corner.txt "[join $report \n]\n"
+        }
+
+        compare {
+            # Compare the model's port figures with the block's, port by port
+            set corner $::env(CHECK_CORNER)
+            foreach view {block model} {
+                set lines [split [string trimright [read_text $out/timing_${view}_$corner.txt] \n] \n]
+                if {[lindex $lines 0] ne "timing $view $corner $::env(LEVEL)" || [lindex $lines end] ne "end"} {
+                    error "timing_${view}_$corner.txt is not a whole report of $::env(LEVEL) at $corner"
+                }
+                set group ""
+                foreach line [lrange $lines 1 end-1] {
+                    set figure {(-?[0-9]+\.[0-9]+|none)}
+                    if {[regexp {^clock (\S+) ([0-9]+\.[0-9]+)$} $line -> clock period]} {
+                        dict set periods($view) $clock $period
+                    } elseif {[regexp {^group (\S+) (input|output) (\S+) ([0-9]+)$} $line -> group direction clock count]} {
+                        dict set groups($view) $group [list $direction $clock $count]
+                    } elseif {$group ne "" && [regexp "^port (\\S+) $figure $figure\$" $line -> name first second]} {
+                        dict set figures($view) $group $name [list $first $second]
+                    } else {
+                        error "unparsed line in timing_${view}_$corner.txt: $line"
+                    }
+                }
+            }
+            if {![info exists periods(block)] || ![dict exists $periods(block) clk] || $periods(block) ne $periods(model)} {
+                error "the reports give different clocks, or no clk"
+            }
+            set tolerance [expr {$tolerance_share * [dict get $periods(block) clk]}]
+            puts [format "check_views: tolerance %.1f ps, %.2f%% of the clk period" $tolerance [expr {100 * $tolerance_share}]]
+            foreach {group direction clock patterns} $port_groups {
+                set labels [expr {$direction eq "input" ? {setup hold} : {clock_to_output_max clock_to_output_min}}]
+                if {![dict exists $groups(block) $group] || ![dict exists $groups(model) $group]} {
+                    item ${corner}_$group 0 "no section for $group in both reports"
+                    continue
+                }
+                set block_ports [expr {[dict exists $figures(block) $group] ? [dict get $figures(block) $group] : {}}]
+                set model_ports [expr {[dict exists $figures(model) $group] ? [dict get $figures(model) $group] : {}}]
+                set count [lindex [dict get $groups(block) $group] 2]
+                if {$count == 0 || [dict size $block_ports] != $count || [lsort [dict keys $block_ports]] ne [lsort [dict keys $model_ports]]} {
+                    item ${corner}_$group 0 "the reports list different ports"
+                    continue
+                }
+                foreach label $labels index {0 1} {
+                    # The earliest output time is the worst one for hold at the receiver
+                    set pick [expr {$direction eq "output" && $index == 1 ? "tcl::mathfunc::min" : "tcl::mathfunc::max"}]
+                    set worst_block none
+                    set worst_model none
+                    set largest 0.0
+                    set largest_port ""
+                    set untimed 0
+                    set faults {}
+                    dict for {name block_pair} $block_ports {
+                        set block_value [lindex $block_pair $index]
+                        set model_value [lindex [dict get $model_ports $name] $index]
+                        if {$block_value eq "none" && $model_value eq "none"} {
+                            incr untimed
+                            continue
+                        }
+                        if {$block_value eq "none" || $model_value eq "none"} {
+                            lappend faults "$name (block $block_value, model $model_value)"
+                            continue
+                        }
+                        set worst_block [expr {$worst_block eq "none" ? $block_value : [$pick $worst_block $block_value]}]
+                        set worst_model [expr {$worst_model eq "none" ? $model_value : [$pick $worst_model $model_value]}]
+                        set difference [expr {$model_value - $block_value}]
+                        if {abs($difference) > abs($largest) || $largest_port eq ""} {
+                            set largest $difference
+                            set largest_port $name
+                        }
+                        if {abs($difference) > $tolerance} {
+                            lappend faults [format "%s (%+.2f ps)" $name $difference]
+                        }
+                    }
+                    set timed [expr {$count - $untimed}]
+                    if {$timed == 0} {
+                        item ${corner}_${group}_$label 0 "no port of $group is timed on $clock"
+                        continue
+                    }
+                    item ${corner}_${group}_$label [expr {[llength $faults] == 0}] \
+                        [format "block %s ps, model %s ps, largest difference %+.2f ps at %s, %d ports (%d untimed in both); %d over %.1f ps %s" \
+                            $worst_block $worst_model $largest $largest_port $timed $untimed [llength $faults] $tolerance [lrange $faults 0 2]]
+                }
+            }
+        }
+
+        default {
+            error "unknown step $step"
+        }
+    }
+} message]} {
+    puts "FAIL  [format %-24s $::env(CHECK_STEP)] $message"
+    puts "check_views: could not finish"
+    exit 1
+}
+
+puts "check_views: $::env(CHECK_STEP) finished, [expr {$items - $failures}] of $items items passed"
+if {$failures > 0} {
+    exit 1
+}
