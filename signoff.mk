@@ -1,6 +1,9 @@
 # Sign-off of every level
 
 SIGNOFF_THREADS ?= 4
+
+# Options of the sign-off command, such as --release --record for a release
+SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := build/signoff_misses.txt
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
@@ -22,7 +25,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) all views \
 		|| { echo "$* layout" >> $(SIGNOFF_MISSES); exit 1; }
 	@echo "signoff: $* sign-off command"
-	@signoff run signoff/$*.toml || echo "$* signoff" >> $(SIGNOFF_MISSES)
+	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) || echo "$* signoff" >> $(SIGNOFF_MISSES)
 	@echo "signoff: $* own checks"
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) FLOORPLAN_DEF=build/$*/6_final.def FLOORPLAN_FINAL=1 check-floorplan \
 		|| echo "$* check_floorplan" >> $(SIGNOFF_MISSES)
