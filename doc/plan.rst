@@ -142,7 +142,11 @@ over the core less its keep-out.
   encoder and registers lie west of it and around it, which puts about half
   the cell area on each side.
 
-Only narrow buses leave a region: records into the store and the match array
+``window_ctrl`` drives the store's write enables, the row-pair selection and
+the comparator clock gate, so it is placed in the network's region, with the
+core reset synchronizer, whose pin lies on that region's south edge. The
+``hclk`` and ``hresetn`` reset synchronizers sit in the CSR region by the
+AHB-Lite pins. Only narrow buses leave a region: records into the store and the match array
 (about 60 bits), best links from the trees to the link array (2S x 4 bits),
 keys and qualifiers between the link and match arrays, and results to the
 output (32 bits). The S x 90 operand bits stay between the store and the
@@ -150,7 +154,7 @@ comparator array. The AHB-Lite pins and the register units sit on the south
 edge. The floorplan script creates the network's region by name, and
 global-route overflow is measured in it per layer.
 
-Keep-outs hold no cell, no signal wire and no grid. IHP routes signals on
+Keep-outs hold no cell, no signal wire, no grid and no metal fill. IHP routes signals on
 Metal1 to Metal5 with straps on TopMetal1 and TopMetal2. ASAP7 routes signals
 on M1 to M7 with straps on M8 and M9. Both grids leave out the keep-out.
 The static drop limit is 3% (IHP) and 2% (ASAP7) per rail.
@@ -176,7 +180,7 @@ Utilization target     50%                   52%
 Die                    1754.40 x 1254.96 um  132.84 x 95.04 um
 Keep-out               438.6 um square       26.6 um square
 Core less keep-out     1,963,761 um2         11,432 um2
-Utilization reached    49.6%                 51.8%
+Utilization reached    50.0%                 51.4%
 =====================  ====================  ==================
 
 Timing margins are those of the specification, applied by the constraints:
@@ -185,5 +189,5 @@ derates on cells and nets at both edges. After uncertainty and the 5% late
 derate, a path between flops has about 5.26 ns of the 5.714 ns IHP cycle and
 about 0.87 ns of the 0.943 ns ASAP7 cycle for clock-to-output, logic, wires
 and setup. The ASAP7 figure sets the depth of every stage of the compare and
-match pipelines. The sign-off runs of commit 7097d0a left 0.259 ns and
-0.019 ns of setup slack.
+match pipelines. The release run of commit 0302b5b left 0.242 ns and
+0.017 ns of setup slack.

@@ -141,14 +141,24 @@ Command                                What it does
 ``make reset-x-netlist LEVEL=L``       the same on ``build/L/final.v``
 ``make reset-x-fault LEVEL=L``         the same on an RTL copy with a lost
                                        reset, which must fail
+``make check-floorplan LEVEL=L``       floorplan and scan targets on the placed
+                                       layout, or on the final one with
+                                       ``FLOORPLAN_FINAL=1``
+``make check-floorplan-bad LEVEL=L``   the same on a copy with a cell in the
+                                       keep-out, which must fail
+``make network-overflow LEVEL=L``      overflow by layer in the network region
+``make check-views LEVEL=L``           the hand-off views against the final
+                                       layout
+``make check-views-bad LEVEL=L``       the same on views with a moved pin and
+                                       the wrong corner's model, which must fail
 =====================================  =======================================
 
 All eleven runs of one level take about 1.3 s in Verilator after a build of
 about 30 s, well inside the 40 s that the sign-off command allows. Every run
 also passes with the testbench seeds 2 to 9 on both levels, the exact latency
-check included. The sign-off command's gate-level check (``--only gatesim``)
-passed all 22 items of each level with the testbench of round 3. It has not
-been run with the exact latency check yet.
+check included. The sign-off command's gate-level check passed all 22 items
+of each level with this testbench, exact latency check included, in the
+release run.
 
 Figures
 -------
@@ -336,3 +346,10 @@ What is not covered
 * The four-state check is one short sequence from one unknown start. The
   testbench's runs on netlists from random and all-ones starts are the
   sign-off command's gate-level check.
+* The floorplan check found no fault of the keep-out's metal fill until it
+  was given the item ``keepout_fill``: the IHP layouts before commit 1b7c6a6
+  held 48,475 fill shapes there. It now fails on such a layout.
+* The view check times the block and its models with the router's timer.
+  OpenROAD's timer gives some cells other delays, and the same comparison in
+  it differs by up to 15 ps on a few ports (the integration notes give the
+  figures).

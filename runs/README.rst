@@ -23,6 +23,10 @@ pass 2, 7 slots        7097d0a     IHP      signoff      +0.259      0          
 pass 3, 7 slots        0af7390     ASAP7    signoff      +0.043      0          +0.0015     0         0             5,950
 clean make signoff     07c4da9     IHP      signoff      +0.259      0          +0.024      0         0             977,417
 clean make signoff     07c4da9     ASAP7    signoff      +0.043      0          +0.0015     0         0             5,950
+closure, new places    3f8d128     IHP      signoff      +0.242      0          +0.032      0         0             983,960
+closure, ECO to 0.1ps  806911a     ASAP7    signoff      +0.017      0          +0.005      0         0             5,875
+release 1.0            0302b5b     IHP      signoff      +0.242      0          +0.032      0         0             983,960
+release 1.0            0302b5b     ASAP7    signoff      +0.017      0          +0.005      0         0             5,875
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 Records
@@ -33,6 +37,9 @@ Records
 * ``mutants.rst``: mutant rounds and coverage.
 * ``pass2.rst``: sign-off after the ECO stage, the new ASAP7 grid and the
   fixed outline.
+* ``closure.rst``: the thin margins of the first sign-off fixed at their
+  cause, with the worst paths of each kit.
+* ``release.rst``: the release run of 1.0.
 
 The sign-off command compares its main figures with ``signoff.csv``, which a
 run with ``--record`` writes.

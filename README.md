@@ -13,49 +13,67 @@ no macros, as two levels: `falaise_ihp` on IHP SG13G2 at 175 MHz and
 
 ## Targets and results
 
-Figures from `make signoff` on a clean checkout of commit 07c4da9, which
-rebuilt both levels from RTL to GDS and gave SIGNOFF PASS on each, with the
-testbench's own figures and the project's own checks on the same layouts.
-Later commits change documents and mend how the floorplan check reads its
-switch for a placed layout in CI. Records are in `runs/`.
+Figures from the release run: `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit 0302b5b, which rebuilt both levels from RTL to GDS,
+gave SIGNOFF PASS on each and passed every one of the project's own checks
+(runs/release.rst). The testbench's figures come from the same run.
 
 | Target | IHP SG13G2 | measured | ASAP7 | measured |
 |---|---|---|---|---|
-| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.259 ns | 1.06 GHz | +0.043 ns |
-| Hold slack, every corner and mode | 0 | +0.024 ns | 0 | +0.0015 ns |
+| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.242 ns | 1.06 GHz | +0.017 ns |
+| Hold slack, every corner and mode | 0 | +0.032 ns | 0 | +0.005 ns |
 | AHB-Lite clock, scan shift clock | 50 MHz, 50 MHz | met in both modes | 400 MHz, 100 MHz | met in both modes |
-| Latency, last beat to first result | 28 cycles | 24 | 28 cycles | 24 |
+| Port registers from the mean clock arrival | 300 ps | 151 ps | 47 ps | 14.7 ps |
+| Latency, last beat to first result | 28 cycles | 17 + sweeps, at most 24 | 28 cycles | 17 + sweeps, at most 24 |
 | Window period at 7 slots | 144 cycles | 137 | 144 cycles | 137 |
-| Planned cells | 31,000 | 39,320 synthesized | 45,000 | 29,824 synthesized |
-| Utilization over the core less its keep-out | 50% | 49.6% | 52% | 52.04% |
-| Outline, die area | 1.4:1 | 1754.40 x 1254.96 um | 1.4:1 | 132.84 x 95.04 um |
+| Planned cells (first estimate) | 39,320 (31,000) | 39,320 synthesized | 29,824 (45,000) | 29,824 synthesized |
+| Utilization over the core less its keep-out | 50% | 50.0% | 52% | 51.4% |
+| Outline, die area | 1.4:1, 2.19 to 2.203 mm2 | 1754.40 x 1254.96 um, 2.2017 mm2 | 1.4:1, 12,560 to 12,630 um2 | 132.84 x 95.04 um, 12,625 um2 |
 | Keep-out empty, pin sides, layers, scan chains | as specified | pass | as specified | pass |
-| SLVT share of cells | n/a | n/a | at most 28% | 4.5% |
-| Static IR drop per rail | 3% | 0.18% | 2% | 0.63% |
+| SLVT share of cells | n/a | n/a | at most 28% | 8.1% |
+| Static IR drop per rail | 3% | 0.17% | 2% | 0.95% |
 | Global-route overflow in the network region | 0 on every layer | 0 | 0 on every layer | 0 |
-| DRC, LVS | clean | clean (main rules) | no class beyond a stock block's | clean |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%, 30 and 18 | same | 100%, 30 and 18 |
-| Sign-off | SIGNOFF PASS | **PASS** | SIGNOFF PASS | **PASS** |
+| DRC, LVS | clean | clean, extra rules included | no class beyond a stock block's | clean |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 30 of 30, 18 of 20 | same | 100%, 30 of 30, 18 of 20 |
+| Power at the sustained workload, typical corner | | 25.3 mW | | 4.72 mW |
+| Sign-off | SIGNOFF PASS | **PASS** (release) | SIGNOFF PASS | **PASS** (release) |
 
 The overflow is zero both by the router's own global route and by the open
-global router of `make network-overflow`; the congestion maps are in
+global router of `make network-overflow`. The congestion maps are in
 `runs/images/`.
 
-## Status
+## Release 1.0
 
-Both levels are signed off: `make signoff` on a clean checkout of commit
-07c4da9 gave SIGNOFF PASS on each, with every figure within 2% of
-`runs/signoff.csv`, and the floorplan, overflow, scan shift and four-state
-reset checks pass on their final layouts. On IHP the kit's extra DRC rules are left out, as a
-release of a block over 10,000 cells does; the kit's main rules find nothing.
+Release 1.0 is commit 0302b5b (tag `v1.0`). Both levels are signed off from
+it: the release run gave SIGNOFF PASS with the release bars on each, with
+nothing pending, and the floorplan, overflow, view, scan shift and four-state
+reset checks passed on the final layouts. You rebuild and sign off the
+release from a clean checkout with:
 
-The RTL is frozen at commit 6c847c1; no RTL change followed the first full
-pass. The outlines are fixed from the routed area of that pass.
+    git checkout v1.0
+    make signoff SIGNOFF_FLAGS=--release
 
-Open: the locked planned sizes (62,000 and 90,000 cells) are twice the
-specification's 31,000 and 45,000 cells, which is listed in `signoff/pending`.
-The ASAP7 hold slack of 1.5 ps and the IHP port skew of 290 ps against 300 ps
-leave little margin. Flat timing across levels does not apply, since each
+Later commits change only runs/, doc/ and this file. The kit's extra DRC rules ran to
+completion on the final IHP GDS in a run of their own
+(`signoff run signoff/falaise_ihp_extra.toml --only drc`, runs/closure.rst).
+
+The RTL is frozen at commit 6c847c1. The outlines are fixed at RTL freeze and
+are goals of the limits.
+
+Closed since the first sign-off (runs/closure.rst): window_ctrl and the reset
+synchronizers are placed from the data flow instead of in the channels, port
+registers are balanced at the clock tree by query, the flow extracts as
+sign-off does so that its hold margin is sign-off's, the sweep early stop is
+specified and checked, scan_en is timed in the flow, the metal fill is kept
+out of the IHP keep-out, and the hand-off views are checked against the
+layout.
+
+Open, and written down: ASAP7's setup slack is 17 ps (1.8% of the period);
+its worst paths are the comparators' score and the working configuration's
+fanout. Two control mutants survive, each with its reason in
+runs/mutants.rst. The view check times the models with the router's timer,
+whose cell delays differ from OpenROAD's by up to 15 ps on some ports
+(doc/integration.rst). Flat timing across levels does not apply, since each
 level is one flat block.
 
 ## Using the repository
@@ -67,11 +85,12 @@ command `signoff`, which is the project's sign-off and is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sources, design files and testbench through sign-off, synthesis and layout through global placement on both kits, equivalence of the placed netlist, early sign-off of the constraints, and the floorplan and scan check |
+| `make ci` | the test command: sources, design files and testbench through sign-off, synthesis and layout through global placement on both kits, equivalence of the placed netlist, early sign-off of the constraints, and the floorplan and scan check, with a list of every step and its result |
 | `make all LEVEL=falaise_ihp` | one level from RTL to GDS (`falaise_asap7` for the other) |
 | `make views LEVEL=...` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
 | `make bench`, `make bench-verilator` | the testbench in the four-state simulator or in Verilator |
-| `make signoff` | both levels rebuilt from a clean checkout, the sign-off command on each, and the project's own checks |
+| `make check-views LEVEL=...` | the check of the hand-off views against the final layout |
+| `make signoff` | both levels rebuilt from a clean checkout, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 
@@ -87,4 +106,4 @@ Build results go to `build/`, which you can make a link to a cache folder.
 | `doc/verification.rst` | model, testbench, mutants, coverage and own checks |
 | `flow/README.rst` | the layout flow |
 | `tools/README.rst` | tool versions and which tool runs each step |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs and a record of each run that decided something, the closure record and the release record among them |
