@@ -101,7 +101,7 @@ Build results go to `build/`, which you can make a link to a cache folder.
 | `doc/interface.rst` | ports, formats, register map, resets, and the outcome wherever requests meet |
 | `doc/plan.rst` | the design plan: units, pipeline, clocking, floorplan |
 | `doc/constraints.rst` | clocks, budgets and exceptions by mode |
-| `doc/integration.rst` | views, pins, grid, resets and scan for the top level |
+| `doc/integration.rst` | views and their check, pins, keep-out, grid, clock arrival, resets, scan and power for the top level |
 | `doc/design_review.rst` | the review findings and what covers each |
 | `doc/verification.rst` | model, testbench, mutants, coverage and own checks |
 | `flow/README.rst` | the layout flow |
