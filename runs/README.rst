@@ -27,6 +27,7 @@ closure, new places    3f8d128     IHP      signoff      +0.242      0          
 closure, ECO to 0.1ps  806911a     ASAP7    signoff      +0.017      0          +0.005      0         0             5,875
 release 1.0            0302b5b     IHP      signoff      +0.242      0          +0.032      0         0             983,960
 release 1.0            0302b5b     ASAP7    signoff      +0.017      0          +0.005      0         0             5,875
+extra DRC rules        0302b5b     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 Records
