@@ -24,7 +24,7 @@ gave SIGNOFF PASS on each and passed every one of the project's own checks
 | Hold slack, every corner and mode | 0 | +0.032 ns | 0 | +0.005 ns |
 | AHB-Lite clock, scan shift clock | 50 MHz, 50 MHz | met in both modes | 400 MHz, 100 MHz | met in both modes |
 | Port registers from the mean clock arrival | 300 ps | 151 ps | 47 ps | 14.7 ps |
-| Latency, last beat to first result | 28 cycles | 17 + sweeps, at most 24 | 28 cycles | 17 + sweeps, at most 24 |
+| Latency, last beat to first result | 28 cycles | 19 to 24, exactly as the sweep count sets it | 28 cycles | 19 to 24, exactly as the sweep count sets it |
 | Window period at 7 slots | 144 cycles | 137 | 144 cycles | 137 |
 | Planned cells (first estimate) | 39,320 (31,000) | 39,320 synthesized | 29,824 (45,000) | 29,824 synthesized |
 | Utilization over the core less its keep-out | 50% | 50.0% | 52% | 51.4% |
@@ -50,12 +50,13 @@ nothing pending, and the floorplan, overflow, view, scan shift and four-state
 reset checks passed on the final layouts. You rebuild and sign off the
 release from a clean checkout with:
 
-    git checkout v1.0
+    git checkout 0302b5b
     make signoff SIGNOFF_FLAGS=--release
 
-Later commits change only runs/, doc/ and this file. The kit's extra DRC rules ran to
-completion on the final IHP GDS in a run of their own
-(`signoff run signoff/falaise_ihp_extra.toml --only drc`, runs/closure.rst).
+Later commits change only runs/, doc/ and this file. The kit's extra DRC rules
+ran to completion on the final IHP GDS in a run of their own (`signoff run
+signoff/falaise_ihp_extra.toml --only drc`: 862 rules, 0 markers, 74 minutes;
+runs/closure.rst).
 
 The RTL is frozen at commit 6c847c1. The outlines are fixed at RTL freeze and
 are goals of the limits.
