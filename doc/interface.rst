@@ -211,7 +211,10 @@ OKAY. A read returns the whole word whatever ``hsize`` says.
 
 A transfer gets a two-cycle ERROR response (``hreadyout`` low with ``hresp``
 high, then both high) when its address is not in the map below, or when it
-is a write with ``hsize`` other than 3'b010. Such a write changes nothing.
+is a write with ``hsize`` other than 3'b010. Release 1.1 added
+``SWEEP_LIMITED`` at ``0x030``: a transfer to that address, which got the
+ERROR response in release 1.0, now completes with OKAY like the other
+read-only registers. Such a write changes nothing.
 Every other transfer completes with zero wait states and OKAY; writes to
 read-only registers are ignored.
 
@@ -219,21 +222,23 @@ Write data is taken in the data phase. ``hrdata`` is 0 except in the data
 phase of an OKAY read, and ``hresp`` is 0 except in an ERROR response. A read whose address phase follows a
 write to the same register returns the new value.
 
-==========  ================  ====  =========  ==================================
-Address     Register          Acc.  Reset      Fields
-==========  ================  ====  =========  ==================================
-``0x000``   ``INFO``          RO    see below  ``[7:0]`` S, ``[15:8]`` rows (8),
-                                               ``[31:16]`` 0x4654
-``0x004``   ``CTRL``          RW    0x8        ``[3:0]`` MAX_SWEEPS, 1 to 8
-``0x008``   ``POS_CUT``       RW    0x0200     ``[15:0]`` position cut
-``0x00C``   ``SCORE_CUT``     RW    0x40       ``[7:0]`` score cut
-``0x010``   ``CLUSTER_MASK``  RW    0x000      ``[9:0]`` don't-care bits
-``0x014``   ``STATUS``        RO    0x1        ``[0]`` CFG_PENDING
-``0x020``   ``WINDOWS``       RO    0          windows completed
-``0x024``   ``RECORDS``       RO    0          records kept
-``0x028``   ``DROPPED``       RO    0          records dropped
-``0x02C``   ``CLONES``        RO    0          results sent with clone = 1
-==========  ================  ====  =========  ==================================
+==========  =================  ====  =========  ==================================
+Address     Register           Acc.  Reset      Fields
+==========  =================  ====  =========  ==================================
+``0x000``   ``INFO``           RO    see below  ``[7:0]`` S, ``[15:8]`` rows (8),
+                                                ``[31:16]`` 0x4654
+``0x004``   ``CTRL``           RW    0x8        ``[3:0]`` MAX_SWEEPS, 1 to 8
+``0x008``   ``POS_CUT``        RW    0x0200     ``[15:0]`` position cut
+``0x00C``   ``SCORE_CUT``      RW    0x40       ``[7:0]`` score cut
+``0x010``   ``CLUSTER_MASK``   RW    0x000      ``[9:0]`` don't-care bits
+``0x014``   ``STATUS``         RO    0x1        ``[0]`` CFG_PENDING
+``0x020``   ``WINDOWS``        RO    0          windows completed
+``0x024``   ``RECORDS``        RO    0          records kept
+``0x028``   ``DROPPED``        RO    0          records dropped
+``0x02C``   ``CLONES``         RO    0          results sent with clone = 1
+``0x030``   ``SWEEP_LIMITED``  RO    0          windows whose last allowed
+                                                sweep still changed a count
+==========  =================  ====  =========  ==================================
 
 Unused bits read 0 and ignore writes. A write to ``MAX_SWEEPS`` of 0 stores
 1, and a write above 8 stores 8.
@@ -258,14 +263,31 @@ later uses the new set.
 Counters
 ~~~~~~~~
 
-The four counters are 32 bits and wrap. ``RECORDS`` and ``DROPPED`` count at
+The five counters are 32 bits and wrap. ``RECORDS`` and ``DROPPED`` count at
 intake, ``CLONES`` when a result with clone = 1 is accepted, and ``WINDOWS``
-when the last result of a window is accepted. The registers hold a snapshot
-that the core refreshes continuously: all four values of one snapshot are
-taken at the same ``clk`` edge, and a new one is taken as soon as the
-previous one has been acknowledged. A snapshot reaches the registers within
-6 ``hclk`` plus 6 ``clk`` cycles. A read whose address phase ends at the edge
-where a snapshot is written returns the earlier snapshot.
+when the last result of a window is accepted. ``SWEEP_LIMITED`` counts at the
+same edge as ``WINDOWS``, by one for each window that was limited.
+
+A window is limited when its last allowed sweep, sweep ``MAX_SWEEPS``, still
+changed a count: its longest chain spans L rows with ``MAX_SWEEPS`` < L, so
+its sweep count n equals ``MAX_SWEEPS`` and some counts are partial (see
+Chain length). A window that settles in exactly its last allowed sweep
+(L = ``MAX_SWEEPS``, sweep L changes no count) is not limited. With
+``MAX_SWEEPS`` = 8 no window is limited, since L is at most 8. The
+``MAX_SWEEPS`` that decides is the one in the window's working
+configuration, so a ``CTRL`` write while a window is in flight does not
+change whether that window counts. A window dropped by ``rst_n`` is not
+counted, as it is not counted in ``WINDOWS``.
+
+The registers hold a snapshot that the core refreshes continuously: all five
+values of one snapshot are taken at the same ``clk`` edge, and a new one is
+taken as soon as the previous one has been acknowledged. Since both counters
+start together and ``SWEEP_LIMITED`` counts only with ``WINDOWS``, every
+snapshot has ``SWEEP_LIMITED`` <= ``WINDOWS`` until ``WINDOWS`` first wraps.
+A snapshot reaches the registers within 6 ``hclk`` plus 6 ``clk`` cycles. A
+read whose address phase ends at the edge where a snapshot is written
+returns the earlier snapshot. ``SWEEP_LIMITED`` behaves as the other four
+counters under each reset alone and under both together (see Resets).
 
 Resets
 ------
@@ -319,8 +341,12 @@ Read right after a write to the same register  The new value is returned.
                                                is sent again after release.
 ``hresetn`` during a configuration transfer    The set is discarded; the reset configuration
                                                is sent after release.
-Either reset during a counter snapshot         The snapshot is discarded; counters read 0
-                                               until the next one arrives.
+Either reset during a counter snapshot         The snapshot is discarded; all five counters
+                                               read 0 until the next one arrives.
+``CTRL`` write while a window is in flight     The window keeps its working ``MAX_SWEEPS``
+                                               for its sweeps and for ``SWEEP_LIMITED``.
+Read of ``SWEEP_LIMITED`` at a snapshot        The earlier snapshot is returned, the same one
+update                                         as for the other four counters.
 ``rst_n`` in the cycle a beat is presented     A beat is accepted only while ready is high;
                                                its window is dropped by the reset.
 =============================================  ==============================================

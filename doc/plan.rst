@@ -70,13 +70,21 @@ Module                    Function
 ``match_array``           128 cluster entries, ternary match of the output record
 ``lowest_index_encoder``  lowest matching index, as in both reference documents
 ``result_out``            result word, two-entry skid buffer, registered stream
-``window_ctrl``           phase sequencer, sweep counter, window counters
+``window_ctrl``           phase sequencer, sweep counter, the five counters
 ``csr_ahb``               AHB-Lite slave and registers in the ``hclk`` domain
 ``csr_cdc``               configuration and counter snapshot crossings
 ``cell_clock_gate``       the kit's latch-based clock gate (rtl/ihp, rtl/asap7)
 ``cell_sync``             two-flop synchronizer
 ``cell_reset_sync``       reset synchronizer, both edges, overridden by ``test_mode``
 ========================  ==========================================================
+
+``window_ctrl`` keeps the five 32-bit counters of the register map. Four
+count events registered one cycle after intake or the output
+handshake. The fifth, ``SWEEP_LIMITED`` (release 1.1), counts with the
+window event when the window's limited flag is set. The flag is taken at the
+end of the sweep phase: it is set when the phase ends at sweep
+``MAX_SWEEPS`` and that sweep raised a count in the link array, and it holds
+until the next window's sweeps begin.
 
 The match array follows the flip-flop CAM of "CS161L Lab 07: Generic
 Flip-Flop CAM Design Space Exploration" (section "CAM Cell", ternary at the
@@ -93,7 +101,9 @@ Clocks and resets
 and the reset synchronizers. The configuration moves from ``hclk`` to ``clk``
 as held data qualified by a synchronized toggle, and the core applies it only
 between windows. Counter snapshots move from ``clk`` to ``hclk`` by the same
-scheme. Held data changes only while request equals acknowledge, so every
+scheme: since release 1.1 a snapshot holds five 32-bit counters (160 bits of
+held data under one toggle, against 128 before), and ``SWEEP_LIMITED`` is
+taken at the same ``clk`` edge as the other four. Held data changes only while request equals acknowledge, so every
 bit of it is stable for at least two destination cycles before it is
 sampled. Each crossing path is bounded in the constraints by a maximum delay
 of one destination period.
