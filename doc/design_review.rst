@@ -6,7 +6,7 @@ the plan, working concrete cases through it and recomputing its budgets. Each
 row below is a fault that could be shown with a failing case, the fix that was
 taken into the specification (doc/interface.rst and doc/plan.rst), and the
 test or run that covers it. A second round read the fixed plan again and added
-rows R2-1 to R2-3. Every row is covered by a passing test or run.
+rows R2-1 to R2-3. Every row of these two rounds is covered by a passing test or run.
 
 First round
 -----------
@@ -168,3 +168,162 @@ Second round
        either side restarts.
      - Both-resets run, each reset at its minimum length in each cycle of a
        configuration transfer with a second write waiting.
+
+Release 1.1: the ``SWEEP_LIMITED`` counter
+------------------------------------------
+
+The change was reviewed before the RTL changed, by reading only the
+requirements, the changed sections of the specification and the plan, and by
+working these cases through them: windows limited at ``MAX_SWEEPS`` = 1 and
+7, windows that settle in their last allowed sweep, a ``CTRL`` write while a
+window is in flight, each reset alone during a snapshot, a read at the edge
+where a snapshot is written, and the snapshot's added width on the crossing.
+Each row is a fault that a case could show. The fixes are in the
+specification (doc/interface.rst) and the plan (doc/plan.rst). Where the
+implementation already behaved as the fixed text says, the fix is in the text
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SL-1
+     - ``MAX_SWEEPS`` = 1 with a two-row chain, or 7 with an eight-row chain:
+       the last allowed sweep changes a count and the counts come out
+       complete. The text called a limited window one whose counts are
+       partial, so one reading counts the window and the other does not.
+     - serious
+     - A window is limited when ``MAX_SWEEPS`` < L. Its counts are partial
+       only when ``MAX_SWEEPS`` < L - 1, and a window with
+       L = ``MAX_SWEEPS`` + 1 is still counted.
+     - Sweeps run: at every ``MAX_SWEEPS`` from 1 to 8, windows with
+       L = ``MAX_SWEEPS`` and L = ``MAX_SWEEPS`` + 1, each group followed by
+       a read of ``SWEEP_LIMITED`` held to the model.
+   * - SL-2
+     - The link array's change bit is registered, so at the edge that ends
+       the sweep phase it still holds the sweep before the last. A flag
+       taken there counts ``MAX_SWEEPS`` = 3 with a three-row chain (1 for
+       0) and misses ``MAX_SWEEPS`` = 1 with a two-row chain (0 for 1).
+     - serious
+     - The plan takes the flag at the first edge after the sweep phase, from
+       the change bit of the last sweep, with no logic added to the sweep
+       path.
+     - Sweeps run as for SL-1. A copy of the RTL that counts the
+       L = ``MAX_SWEEPS`` windows failed 10 of the 11 runs.
+   * - SL-3
+     - The plan said every functional flop resets. A reset of the held
+       snapshot while the other side samples it can write a mixed snapshot
+       (``SWEEP_LIMITED`` above ``WINDOWS``), and the same holds for the
+       configuration set under ``hresetn``.
+     - serious
+     - The plan states that the held data of both crossings has no reset and
+       loads only at a take, as the RTL already has it.
+     - Core-reset, bus-reset and both-resets runs: a reset in a chosen cycle
+       of a counter snapshot and of a configuration transfer, then all five
+       counters read back, held to the model and to
+       ``SWEEP_LIMITED`` <= ``WINDOWS``. The reset times are those of these
+       runs, not a sweep over every point of the handshake.
+   * - SL-4
+     - The plan let ``hresetn`` act directly as the ``hclk`` reset, so
+       ``test_mode`` would not hold it inactive, and a pulse in capture
+       would reset ``CTRL`` and the counter registers.
+     - serious
+     - The plan states that ``test_mode`` holds ``hresetn`` inactive before
+       it acts, as the RTL already has it.
+     - Reset runs: each reset and both pulsed under ``test_mode``, with
+       ``STATUS`` and all five counters read while the resets are held off
+       and after.
+   * - SL-5
+     - A set that reaches the core at the edge that accepts a window's first
+       beat had two readings: the window runs with the old
+       ``MAX_SWEEPS`` = 8 (latency 19, no count) or the new 1 (latency 17,
+       counted).
+     - serious
+     - The table of where requests meet says that such a set is held for the
+       next window, which uses the configuration it had before that edge.
+     - Config run: the first beat of a two-row window swept in steps of one
+       ``clk`` cycle across the arrival of a set, each window's latency and
+       count held to one configuration.
+   * - SL-6
+     - The time from ``rst_n`` falling to the counter registers reading 0
+       was not given.
+     - minor
+     - The registers are cleared within four ``hclk`` edges after ``rst_n``
+       falls.
+     - Core-reset run reads the counters after each reset. The four-edge
+       bound itself is not measured.
+   * - SL-7
+     - "Within 6 ``hclk`` plus 6 ``clk`` cycles" had no starting point. From
+       the edge where a window is counted, the bound is 8 ``hclk`` plus 4
+       ``clk`` cycles with the crossing paths at their constrained delay.
+     - minor
+     - The specification gives 4 ``hclk`` cycles from the take and 8
+       ``hclk`` plus 4 ``clk`` cycles from the count.
+     - Every run waits for the snapshot before its final counter read. The
+       bound itself is not measured.
+   * - SL-8
+     - Two reads can return different snapshots, so ``WINDOWS`` then
+       ``SWEEP_LIMITED`` can read 5 and 6.
+     - minor
+     - The specification gives the read order that shows
+       ``SWEEP_LIMITED`` <= ``WINDOWS``.
+     - AHB-Lite run: counter sequences in every order during traffic, each
+       ``SWEEP_LIMITED`` held to the ``WINDOWS`` reads after it.
+   * - SL-9
+     - A byte write to ``0x030`` read as OKAY under one sentence and as
+       ERROR under another.
+     - minor
+     - A write of another size than a word gets the ERROR response at
+       ``0x030`` as at every address.
+     - AHB-Lite run: ``0x030`` read at every size and written as a word
+       (OKAY, nothing changes), written as a byte and a halfword (ERROR).
+   * - SL-10
+     - A window with no kept record would run no sweep and could inherit the
+       last window's flag.
+     - none
+     - No fault: the first record of a window always finds its row empty and
+       is kept, so every window runs its sweeps and writes its own flag.
+     - Not applicable.
+   * - SL-11
+     - The plan's list of buses that leave the network's region left out the
+       counters, which now carry 160 bits to the snapshot.
+     - minor
+     - The plan lists them. The RTL keeps the counters in ``window_ctrl``,
+       as release 1.1 changes nothing else.
+     - Network-region overflow on the final layouts (0 on every layer
+       required).
+   * - SL-12
+     - The plan's utilization figures did not follow from its table, and
+       release 1.1 adds cells to a fixed outline.
+     - minor
+     - The plan gives both releases' figures from the final reports. ASAP7
+       reaches 52.4% against its 52% target.
+     - Final reports of both releases. The ASAP7 excess stays open.
+   * - SL-13
+     - The plan's latency sum gave 25 cycles against the specified 24.
+     - minor
+     - The plan gives the fixed part and the sweep phase as the
+       specification does.
+     - Every run measures each window's latency against the model.
+   * - SL-14
+     - At ``MAX_SWEEPS`` = 8, the reset value, no window is limited, so a
+       bench that never writes ``CTRL`` cannot see a stuck counter.
+     - note
+     - None needed.
+     - Sweeps, config and AHB-Lite runs write ``CTRL`` below 8.
+   * - SL-15
+     - The counter wraps after 2\ :sup:`32` windows, which no run reaches.
+     - note
+     - None needed.
+     - The model's wrap is tested on its own. The RTL's wrap is not run.
+   * - SL-16
+     - Software written for release 1.0 may probe ``0x030`` for an ERROR.
+     - note
+     - The specification says that a read of ``0x030`` that completes with
+       OKAY tells release 1.1.
+     - AHB-Lite run: ``0x030`` answers OKAY and ``0x03C`` ERROR.

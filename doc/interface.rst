@@ -212,9 +212,12 @@ OKAY. A read returns the whole word whatever ``hsize`` says.
 A transfer gets a two-cycle ERROR response (``hreadyout`` low with ``hresp``
 high, then both high) when its address is not in the map below, or when it
 is a write with ``hsize`` other than 3'b010. Release 1.1 added
-``SWEEP_LIMITED`` at ``0x030``: a transfer to that address, which got the
-ERROR response in release 1.0, now completes with OKAY like the other
-read-only registers. Such a write changes nothing.
+``SWEEP_LIMITED`` at ``0x030``, which got the ERROR response in release 1.0.
+It is now decoded like the other read-only registers: a read, or a write
+with ``hsize`` 3'b010, completes with OKAY and the write changes nothing,
+while a write of another size gets the ERROR response. Software can tell
+release 1.1 from release 1.0 by a read of ``0x030`` that completes with
+OKAY. Such a write changes nothing.
 Every other transfer completes with zero wait states and OKAY; writes to
 read-only registers are ignored.
 
@@ -269,10 +272,13 @@ when the last result of a window is accepted. ``SWEEP_LIMITED`` counts at the
 same edge as ``WINDOWS``, by one for each window that was limited.
 
 A window is limited when its last allowed sweep, sweep ``MAX_SWEEPS``, still
-changed a count: its longest chain spans L rows with ``MAX_SWEEPS`` < L, so
-its sweep count n equals ``MAX_SWEEPS`` and some counts are partial (see
-Chain length). A window that settles in exactly its last allowed sweep
-(L = ``MAX_SWEEPS``, sweep L changes no count) is not limited. With
+changed a count, that is when its longest chain spans L rows with
+``MAX_SWEEPS`` < L. Its sweep count n is then ``MAX_SWEEPS``. Its counts are
+partial only when ``MAX_SWEEPS`` < L - 1 (see Chain length). A window with
+L = ``MAX_SWEEPS`` + 1 has complete counts but is still limited, because the
+block cannot tell that one more sweep would have changed nothing. A window
+that settles in exactly its last allowed sweep (L = ``MAX_SWEEPS``, sweep L
+changes no count) is not limited. With
 ``MAX_SWEEPS`` = 8 no window is limited, since L is at most 8. The
 ``MAX_SWEEPS`` that decides is the one in the window's working
 configuration, so a ``CTRL`` write while a window is in flight does not
@@ -284,9 +290,14 @@ values of one snapshot are taken at the same ``clk`` edge, and a new one is
 taken as soon as the previous one has been acknowledged. Since both counters
 start together and ``SWEEP_LIMITED`` counts only with ``WINDOWS``, every
 snapshot has ``SWEEP_LIMITED`` <= ``WINDOWS`` until ``WINDOWS`` first wraps.
-A snapshot reaches the registers within 6 ``hclk`` plus 6 ``clk`` cycles. A
-read whose address phase ends at the edge where a snapshot is written
-returns the earlier snapshot. ``SWEEP_LIMITED`` behaves as the other four
+A snapshot is written into the registers at most 4 ``hclk`` cycles after
+the ``clk`` edge where it is taken, so a count is in the registers at most
+8 ``hclk`` plus 4 ``clk`` cycles after the edge where it is counted. A read
+whose address phase ends at the edge where a snapshot is written returns the
+earlier snapshot. Each read returns the snapshot held at its address phase,
+so two reads, the beats of a burst included, can return different
+snapshots. Read ``SWEEP_LIMITED`` before ``WINDOWS`` to see
+``SWEEP_LIMITED`` <= ``WINDOWS``. ``SWEEP_LIMITED`` behaves as the other four
 counters under each reset alone and under both together (see Resets).
 
 Resets
@@ -308,7 +319,9 @@ No beat is accepted while the core is in reset, and ``m_axis_tvalid`` is low.
 
 ``rst_n`` alone drops the window in flight and any result not yet accepted,
 clears the core's counters, and clears the counter registers and the
-``clk``-facing half of the handshakes in the ``hclk`` domain. The registers
+``clk``-facing half of the handshakes in the ``hclk`` domain. The counter
+registers are cleared within four ``hclk`` edges after ``rst_n`` falls, and
+a read whose address phase ends later returns 0 until the next snapshot. The registers
 keep their values. After release, the ``hclk`` side sends the whole
 configuration once, and ``s_axis_tready`` stays low until the core has it.
 AHB-Lite accesses complete normally throughout.
@@ -335,6 +348,8 @@ Write while a configuration set is in flight   Register updated at once; the nex
                                                carries it; the set in flight is unchanged.
 Write and acknowledge at the same edge         ``CFG_PENDING`` stays 1; a further set follows.
 Received set while a window is in flight       Held until the window's last result is accepted.
+Received set at the edge that accepts a        Held for the next window; the window uses the
+window's first beat                            working configuration it had before that edge.
 Read of a counter at a snapshot update         The earlier snapshot is returned.
 Read right after a write to the same register  The new value is returned.
 ``rst_n`` during a configuration transfer      The set is discarded; the whole configuration

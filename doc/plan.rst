@@ -43,9 +43,12 @@ Sweep      link array, one sweep per cycle                  1 to 8
 Output     one result per kept record, match search ahead   up to 8S, M at most 3
 =========  ==============================================  =====================
 
-The latency from the edge that takes the last beat to the first result is at
-most 1 (input register) + 1 (close) + 7 + P + 8 + M + 1 (output register),
-which is 25 cycles with P = 4 and M = 3, against the specification's 28. A
+The latency from the edge that takes the last beat to the first result is
+1 (input register) + 1 (close) + 7 + P + M + 1 (output register) plus the
+sweep phase, with P + M = 6. The sweep phase takes n + 1 cycles when it stops
+early and ``MAX_SWEEPS`` cycles when it stops at the count, which gives the
+specification's 17 + n and 16 + ``MAX_SWEEPS``, at most 24 cycles against
+its budget of 28. A
 full window at S = 8 takes 64 intake cycles, at most 25 more to its first
 result and 63 to its last, and ready rises the cycle after the last result is
 accepted: about 16S + 27 cycles between first beats, within the 16S + 32
@@ -81,10 +84,15 @@ Module                    Function
 ``window_ctrl`` keeps the five 32-bit counters of the register map. Four
 count events registered one cycle after intake or the output
 handshake. The fifth, ``SWEEP_LIMITED`` (release 1.1), counts with the
-window event when the window's limited flag is set. The flag is taken at the
-end of the sweep phase: it is set when the phase ends at sweep
-``MAX_SWEEPS`` and that sweep raised a count in the link array, and it holds
-until the next window's sweeps begin.
+window event when the window's limited flag is set. The link array's change
+bit is registered, so the change of the last sweep is seen one cycle after
+the sweep phase. The flag is written at that first ``clk`` edge after the
+phase, from the change bit: it is set only when the last sweep, which is
+then sweep ``MAX_SWEEPS``, raised a count, since a phase that stops early
+ends on a sweep that changed nothing. It holds until the next window's flag
+is written, after that window's sweeps, and every window runs sweeps because
+the first record of a window is always kept. No logic is added to the sweep
+update path.
 
 The match array follows the flip-flop CAM of "CS161L Lab 07: Generic
 Flip-Flop CAM Design Space Exploration" (section "CAM Cell", ternary at the
@@ -103,15 +111,18 @@ as held data qualified by a synchronized toggle, and the core applies it only
 between windows. Counter snapshots move from ``clk`` to ``hclk`` by the same
 scheme: since release 1.1 a snapshot holds five 32-bit counters (160 bits of
 held data under one toggle, against 128 before), and ``SWEEP_LIMITED`` is
-taken at the same ``clk`` edge as the other four. Held data changes only while request equals acknowledge, so every
-bit of it is stable for at least two destination cycles before it is
-sampled. Each crossing path is bounded in the constraints by a maximum delay
-of one destination period.
+taken at the same ``clk`` edge as the other four. Held data changes only
+while request equals acknowledge, so every bit of it is stable for at least
+two destination cycles before it is sampled. The held data of both crossings
+has no reset: it loads only at a take, so a reset on one side never changes
+it while the other side can sample it. Each crossing path is bounded in the
+constraints by a maximum delay of one destination period.
 
 ``rst_n`` enters the core through a two-flop synchronizer on both edges. Ready
 falls one cycle before the core's synchronous reset acts. ``hresetn`` is
-released synchronously by AHB-Lite, so it acts directly as the ``hclk``
-domain's synchronous reset and is timed as an AHB-Lite input. Each reset is
+released synchronously by AHB-Lite, so it needs no synchronizer in its own
+domain. It is held inactive by ``test_mode``, then acts as the ``hclk``
+domain's synchronous reset, and is timed as an AHB-Lite input. Each reset is
 also synchronized into the other domain to clear that domain's half of the
 handshakes. The minimum reset length of four periods of each clock covers two
 synchronizer stages, the clearing flop and one cycle of margin on each side.
@@ -128,7 +139,8 @@ Mode                  ``scan_en``   ``test_mode``   Clocks
 
 Scan is full, with eight chains stitched by location after global placement:
 chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, so no chain mixes clocks.
-Synchronizer stages stay out of the chains. Every functional flop resets
+Synchronizer stages stay out of the chains. Every functional flop but the
+held data of the two crossings resets
 synchronously, so each has a scan twin on both kits. The clock gates are the
 kits' latch-based cells with ``scan_en`` as test enable: one per store record,
 one per match entry, and one each for the comparator pipeline, the best-link
@@ -158,8 +170,9 @@ core reset synchronizer, whose pin lies on that region's south edge. The
 ``hclk`` and ``hresetn`` reset synchronizers sit in the CSR region by the
 AHB-Lite pins. Only narrow buses leave a region: records into the store and the match array
 (about 60 bits), best links from the trees to the link array (2S x 4 bits),
-keys and qualifiers between the link and match arrays, and results to the
-output (32 bits). The S x 90 operand bits stay between the store and the
+keys and qualifiers between the link and match arrays, results to the
+output (32 bits), and the five 32-bit counters from ``window_ctrl`` to the
+snapshot in ``csr_cdc`` (128 bits in release 1.0, 160 since release 1.1). The S x 90 operand bits stay between the store and the
 comparator array. The AHB-Lite pins and the register units sit on the south
 edge. The floorplan script creates the network's region by name, and
 global-route overflow is measured in it per layer.
@@ -190,8 +203,24 @@ Utilization target     50%                   52%
 Die                    1754.40 x 1254.96 um  132.84 x 95.04 um
 Keep-out               438.6 um square       26.6 um square
 Core less keep-out     1,963,761 um2         11,432 um2
-Utilization reached    50.0%                 51.4%
 =====================  ====================  ==================
+
+The flow reports utilization as the final cell area over the free core area
+that its own report gives, rows and keep-out margins taken off:
+
+==============================  ====================  ==================
+Figure (final report)           IHP SG13G2            ASAP7
+==============================  ====================  ==================
+Free core area                  1,968,758 um2         11,420 um2
+Cell area, release 1.0          983,960 um2           5,874.5 um2
+Utilization, release 1.0        50.0%                 51.4%
+Cell area, release 1.1          1,006,694 um2         5,986.4 um2
+Utilization, release 1.1        51.1%                 52.4%
+==============================  ====================  ==================
+
+Release 1.1 keeps the outline of release 1.0, so its added logic and spare
+cells raise utilization. On ASAP7 it passes the 52% target by 0.4 points, of
+which the spare cells take about half a point.
 
 Timing margins are those of the specification, applied by the constraints:
 setup uncertainty 170 ps and 28 ps, hold uncertainty 50 ps and 8 ps, and 5%
