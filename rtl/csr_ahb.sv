@@ -22,7 +22,8 @@ module csr_ahb
   input  logic [COUNTER_WIDTH-1:0]  windows_register,
   input  logic [COUNTER_WIDTH-1:0]  records_register,
   input  logic [COUNTER_WIDTH-1:0]  dropped_register,
-  input  logic [COUNTER_WIDTH-1:0]  clones_register
+  input  logic [COUNTER_WIDTH-1:0]  clones_register,
+  input  logic [COUNTER_WIDTH-1:0]  sweep_limited_register
 );
 
   logic [WORD_WIDTH-1:0] address_word;
@@ -56,7 +57,8 @@ module csr_ahb
   always_comb begin
     case (address_word)
       WORD_INFO, WORD_CTRL, WORD_POSITION_CUT, WORD_SCORE_CUT, WORD_CLUSTER_MASK,
-      WORD_STATUS, WORD_WINDOWS, WORD_RECORDS, WORD_DROPPED, WORD_CLONES: begin
+      WORD_STATUS, WORD_WINDOWS, WORD_RECORDS, WORD_DROPPED, WORD_CLONES,
+      WORD_SWEEP_LIMITED: begin
         mapped = 1'b1;
       end
       default: begin
@@ -171,6 +173,9 @@ module csr_ahb
       end
       WORD_CLONES: begin
         read_value = clones_register;
+      end
+      WORD_SWEEP_LIMITED: begin
+        read_value = sweep_limited_register;
       end
       default: begin
         read_value = '0;

@@ -12,6 +12,7 @@ module csr_cdc
   output logic [COUNTER_WIDTH-1:0]  records_register,
   output logic [COUNTER_WIDTH-1:0]  dropped_register,
   output logic [COUNTER_WIDTH-1:0]  clones_register,
+  output logic [COUNTER_WIDTH-1:0]  sweep_limited_register,
   input  logic                      clk,
   input  logic                      core_reset,
   input  logic                      host_reset_clk_n,
@@ -21,7 +22,8 @@ module csr_cdc
   input  logic [COUNTER_WIDTH-1:0]  windows_count,
   input  logic [COUNTER_WIDTH-1:0]  records_count,
   input  logic [COUNTER_WIDTH-1:0]  dropped_count,
-  input  logic [COUNTER_WIDTH-1:0]  clones_count
+  input  logic [COUNTER_WIDTH-1:0]  clones_count,
+  input  logic [COUNTER_WIDTH-1:0]  sweep_limited_count
 );
 
   logic host_clear;
@@ -41,7 +43,7 @@ module csr_cdc
   logic snapshot_acknowledge_synced;
   logic snapshot_launch;
   logic snapshot_arrive;
-  logic [4*COUNTER_WIDTH-1:0] snapshot_held;
+  logic [5*COUNTER_WIDTH-1:0] snapshot_held;
 
   // Each domain clears its own half of both handshakes on either reset; the
   // minimum reset length lets both halves and their synchronizers settle.
@@ -133,7 +135,7 @@ module csr_cdc
 
   always_ff @(posedge clk) begin
     if (snapshot_launch) begin
-      snapshot_held <= {clones_count, dropped_count, records_count, windows_count};
+      snapshot_held <= {sweep_limited_count, clones_count, dropped_count, records_count, windows_count};
     end
   end
 
@@ -147,12 +149,14 @@ module csr_cdc
       records_register <= '0;
       dropped_register <= '0;
       clones_register <= '0;
+      sweep_limited_register <= '0;
     end else if (snapshot_arrive) begin
       snapshot_acknowledge <= ~snapshot_acknowledge;
       windows_register <= snapshot_held[0*COUNTER_WIDTH+:COUNTER_WIDTH];
       records_register <= snapshot_held[1*COUNTER_WIDTH+:COUNTER_WIDTH];
       dropped_register <= snapshot_held[2*COUNTER_WIDTH+:COUNTER_WIDTH];
       clones_register <= snapshot_held[3*COUNTER_WIDTH+:COUNTER_WIDTH];
+      sweep_limited_register <= snapshot_held[4*COUNTER_WIDTH+:COUNTER_WIDTH];
     end
   end
 

@@ -68,6 +68,7 @@ package falaise_pkg;
   localparam logic [WORD_WIDTH-1:0] WORD_RECORDS = 10'd9;
   localparam logic [WORD_WIDTH-1:0] WORD_DROPPED = 10'd10;
   localparam logic [WORD_WIDTH-1:0] WORD_CLONES = 10'd11;
+  localparam logic [WORD_WIDTH-1:0] WORD_SWEEP_LIMITED = 10'd12;
   localparam logic [31:0] INFO_VALUE = {16'h4654, 8'(ROWS), 8'(SLOTS)};
   localparam int COUNTER_WIDTH = 32;
 

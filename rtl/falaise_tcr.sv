@@ -102,10 +102,12 @@ module falaise_tcr
   logic [COUNTER_WIDTH-1:0] records_count;
   logic [COUNTER_WIDTH-1:0] dropped_count;
   logic [COUNTER_WIDTH-1:0] clones_count;
+  logic [COUNTER_WIDTH-1:0] sweep_limited_count;
   logic [COUNTER_WIDTH-1:0] windows_register;
   logic [COUNTER_WIDTH-1:0] records_register;
   logic [COUNTER_WIDTH-1:0] dropped_register;
   logic [COUNTER_WIDTH-1:0] clones_register;
+  logic [COUNTER_WIDTH-1:0] sweep_limited_register;
 
   assign {cluster_mask, score_cut, position_cut, max_sweeps} = working_config;
 
@@ -311,7 +313,8 @@ module falaise_tcr
     .windows_count      (windows_count),
     .records_count      (records_count),
     .dropped_count      (dropped_count),
-    .clones_count       (clones_count)
+    .clones_count       (clones_count),
+    .sweep_limited_count(sweep_limited_count)
   );
 
   // serve the registers
@@ -336,7 +339,8 @@ module falaise_tcr
     .windows_register   (windows_register),
     .records_register   (records_register),
     .dropped_register   (dropped_register),
-    .clones_register    (clones_register)
+    .clones_register    (clones_register),
+    .sweep_limited_register(sweep_limited_register)
   );
 
   csr_cdc u_cdc (
@@ -350,6 +354,7 @@ module falaise_tcr
     .records_register   (records_register),
     .dropped_register   (dropped_register),
     .clones_register    (clones_register),
+    .sweep_limited_register(sweep_limited_register),
     .clk                (clk),
     .core_reset         (core_reset),
     .host_reset_clk_n   (host_reset_clk_n),
@@ -359,7 +364,8 @@ module falaise_tcr
     .windows_count      (windows_count),
     .records_count      (records_count),
     .dropped_count      (dropped_count),
-    .clones_count       (clones_count)
+    .clones_count       (clones_count),
+    .sweep_limited_count(sweep_limited_count)
   );
 
 endmodule

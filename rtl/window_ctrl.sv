@@ -31,7 +31,8 @@ module window_ctrl
   output logic [COUNTER_WIDTH-1:0]  windows_count,
   output logic [COUNTER_WIDTH-1:0]  records_count,
   output logic [COUNTER_WIDTH-1:0]  dropped_count,
-  output logic [COUNTER_WIDTH-1:0]  clones_count
+  output logic [COUNTER_WIDTH-1:0]  clones_count,
+  output logic [COUNTER_WIDTH-1:0]  sweep_limited_count
 );
 
   typedef enum logic [2:0] {
@@ -59,6 +60,8 @@ module window_ctrl
   logic clone_event;
   logic window_event;
   logic window_done;
+  logic sweep_end;
+  logic window_limited;
 
   // delay the core reset by one cycle
   always_ff @(posedge clk) begin
@@ -185,6 +188,25 @@ module window_ctrl
   assign sweep_first = phase == PHASE_SWEEP && sweep_number == SWEEP_WIDTH'(1);
   assign output_phase = phase == PHASE_OUTPUT;
 
+  // A window is limited when its last allowed sweep still raised a count:
+  // the change flag after the sweep phase is that of its last sweep, and it
+  // can be set only when the phase ended at MAX_SWEEPS.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sweep_end <= 1'b0;
+    end else begin
+      sweep_end <= phase == PHASE_SWEEP && sweep_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      window_limited <= 1'b0;
+    end else if (sweep_end) begin
+      window_limited <= any_changed;
+    end
+  end
+
   // register counter events
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -200,18 +222,20 @@ module window_ctrl
     end
   end
 
-  // count windows, records, drops and clones
+  // count windows, records, drops, clones and limited windows
   always_ff @(posedge clk) begin
     if (core_reset) begin
       windows_count <= '0;
       records_count <= '0;
       dropped_count <= '0;
       clones_count <= '0;
+      sweep_limited_count <= '0;
     end else begin
       windows_count <= windows_count + COUNTER_WIDTH'(window_event);
       records_count <= records_count + COUNTER_WIDTH'(kept_event);
       dropped_count <= dropped_count + COUNTER_WIDTH'(dropped_event);
       clones_count <= clones_count + COUNTER_WIDTH'(clone_event);
+      sweep_limited_count <= sweep_limited_count + COUNTER_WIDTH'(window_event & window_limited);
     end
   end
 
