@@ -244,11 +244,19 @@ alone.
        ``MAX_SWEEPS`` = 8 (latency 19, no count) or the new 1 (latency 17,
        counted).
      - serious
-     - The table of where requests meet says that such a set is held for the
-       next window, which uses the configuration it had before that edge.
-     - Config run: the first beat of a two-row window swept in steps of one
-       ``clk`` cycle across the arrival of a set, each window's latency and
-       count held to one configuration.
+     - The specification says that the core takes a set only in a cycle in
+       which it is idle and no beat is offered or accepted, so such a window
+       keeps the configuration it had. Under back-to-back windows the set
+       waits and ``CFG_PENDING`` stays 1, which is release 1.0's behaviour.
+       A user can expect a written configuration to reach a window boundary
+       under continuous traffic too. The RTL does not do that, and this
+       release may change nothing but the counter, so that weakness stays
+       open as a listed miss.
+     - Config-race run: the first beat of a two-row window swept in steps of
+       one ``clk`` cycle across the arrival of a set, each window's latency
+       and count held to one configuration, and back-to-back windows held to
+       the earlier one. The starvation run (``make bench-misses``) fails, as
+       listed.
    * - SL-6
      - The time from ``rst_n`` falling to the counter registers reading 0
        was not given.

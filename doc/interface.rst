@@ -257,11 +257,15 @@ the core has acknowledged a set that contains it. A write while a set is in
 flight is carried by the next set. The order of a write and an acknowledge in
 the same cycle is free: ``CFG_PENDING`` then stays 1 and another set follows.
 
-The core copies a received set into its working configuration only while no
-record of a window has been accepted. A window uses the working configuration
-in force at the edge that accepts its first record, for all of its phases.
-After ``CFG_PENDING`` reads 0, every window whose first beat is presented
-later uses the new set.
+The core copies a received set into its working configuration only in a cycle
+in which it is idle and no beat is offered or accepted. A set that arrives
+while a window is in flight, or at an edge that offers or accepts a beat,
+waits for such a cycle. While windows follow each other with ``s_axis_tvalid``
+held high, a set therefore waits, ``CFG_PENDING`` stays 1, and the windows
+keep the earlier configuration. A window uses the working configuration in
+force at the edge that accepts its first record, for all of its phases. After
+``CFG_PENDING`` reads 0, every window whose first beat is presented later uses
+the new set.
 
 Counters
 ~~~~~~~~
@@ -347,9 +351,11 @@ Case                                           Outcome
 Write while a configuration set is in flight   Register updated at once; the next set
                                                carries it; the set in flight is unchanged.
 Write and acknowledge at the same edge         ``CFG_PENDING`` stays 1; a further set follows.
-Received set while a window is in flight       Held until the window's last result is accepted.
-Received set at the edge that accepts a        Held for the next window; the window uses the
-window's first beat                            working configuration it had before that edge.
+Received set while a window is in flight       Held until the core is idle with no beat
+                                               offered, after the window's last result.
+Received set at the edge that accepts a        Held until the core is idle with no beat
+window's first beat                            offered; the window uses the configuration it
+                                               had before that edge.
 Read of a counter at a snapshot update         The earlier snapshot is returned.
 Read right after a write to the same register  The new value is returned.
 ``rst_n`` during a configuration transfer      The set is discarded; the whole configuration
