@@ -16,6 +16,7 @@ endif
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place cts route eco finish picture views network-overflow
 
+include change.mk
 include tools/flow.mk
 include views.mk
 -include tools/sim.mk
@@ -31,4 +32,4 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
-picture: $(BUILD_DIR)/place.png $(if $(wildcard $(BUILD_DIR)/6_final.def),$(BUILD_DIR)/final.png)
+picture: $(if $(filter change,$(LAYOUT_FROM)),,$(BUILD_DIR)/place.png) $(if $(wildcard $(BUILD_DIR)/6_final.def),$(BUILD_DIR)/final.png)

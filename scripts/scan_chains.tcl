@@ -167,11 +167,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend plusargs "+length$chain=$length" "+invert$chain=$parity"
 }
 
-# Require every scan flop on a chain
+# Require every scan flop on a chain. Spare flops stay off the chains, with their inputs tied,
+# until a metal fix uses them.
 set flops 0
 set missing 0
 foreach inst [array names master_of] {
-    if {[cell_rule $flop_cells $master_of($inst)] eq ""} continue
+    if {[cell_rule $flop_cells $master_of($inst)] eq "" || [string match spare_* $inst]} continue
     incr flops
     if {![info exists on_chain($inst)]} {
         if {[incr missing] <= 5} {

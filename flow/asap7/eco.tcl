@@ -7,3 +7,6 @@ set eco_rounds 4
 
 # Clock pin slew at the slow corner above which the driving clock buffer is upsized, in ps
 set eco_clock_slew 70
+
+# Setup margin of the functional change's repair of its new logic, in ps, before routing
+set change_setup_margin 10

@@ -82,6 +82,16 @@ proc upsize_clock_drivers {} {
 # Each round starts from the wires that the last one routed, so estimates never judge a change twice.
 hook repair
 hook eco
+
+# Hold the start layout's cells in place and as they are, after a functional change
+set frozen [frozen_cells]
+foreach inst $frozen {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+}
+if {[llength $frozen]} {
+    puts "eco: [llength $frozen] cells of the start layout held in place"
+}
 puts "eco: [llength [slow_clock_pins]] register clock pins slower than $eco_clock_slew at the slow corner"
 for {set round 1} {$round <= $eco_rounds && ([timing_missed] || [llength [slow_clock_pins]])} {incr round} {
     set routed {}
@@ -122,6 +132,9 @@ for {set round 1} {$round <= $eco_rounds && ([timing_missed] || [llength [slow_c
     write_extraction eco
     read_modes eco
     report_modes eco round$round
+}
+foreach inst $frozen {
+    $inst setPlacementStatus PLACED
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 

@@ -562,3 +562,21 @@ proc report_port_skew {stage} {
     }
     close $file
 }
+
+# Cells of the start layout that a functional change must leave where and as they are
+proc frozen_cells {} {
+    if {![info exists ::env(FROZEN_CELLS)] || ![file exists $::env(FROZEN_CELLS)]} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set channel [open $::env(FROZEN_CELLS)]
+    set insts {}
+    foreach name [split [string trim [read $channel]] \n] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            lappend insts $inst
+        }
+    }
+    close $channel
+    return $insts
+}

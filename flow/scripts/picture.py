@@ -19,6 +19,8 @@ REGION_COLORS = {
     "output": 0xE15759,
 }
 NO_REGION_COLOR = 0x7F7F7F
+ADDED_COLOR = 0xE6007E
+SPARE_COLOR = 0x00A6D6
 KEEPOUT_COLOR = 0x303030
 TEXT_COLOR = 0x202020
 
@@ -138,9 +140,27 @@ for words in statements["BLOCKAGES"]:
         keepout.insert(box)
 keepout.merge()
 
+# Cells of the start layout, where the layout is a change of an earlier one
+start_names = None
+if os.environ.get("PICTURE_START_DEF"):
+    start_names = set()
+    with open(os.environ["PICTURE_START_DEF"]) as stream:
+        inside = False
+        for line in stream:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                start_names.add(line.split()[1])
+    if not start_names:
+        sys.exit(f"picture: no cells in {os.environ['PICTURE_START_DEF']}")
+
 # Sort the placed cells by region, leaving out fill, decap and tap cells
 physical_classes = {"SPACER", "WELLTAP", "ENDCAP"}
 cells = {name: [] for name in list(regions) + [None]}
+added_cells = []
+spare_cells = []
 for words in statements["COMPONENTS"]:
     master = words[2]
     location = placement(words)
@@ -162,6 +182,8 @@ for words in statements["COMPONENTS"]:
             found = name
             break
     cells[found].append(box)
+    if start_names is not None and words[1] not in start_names:
+        (spare_cells if words[1].startswith("spare_") else added_cells).append(box)
 for name, boxes in cells.items():
     print(f"picture: {name or 'no region':<10} {len(boxes):7d} cells", flush=True)
 
@@ -250,6 +272,18 @@ keepout_layers.append(add_layer(KEEPOUT_COLOR, KEEPOUT_COLOR, dither=1, line=4))
 for shapes in keepout_layers:
     shapes.insert(keepout)
 
+# Mark the cells that the change added and its spare cells, enlarged to show at this scale
+if start_names is not None:
+    print(f"picture: {len(added_cells)} cells added and {len(spare_cells)} spare cells against the start",
+          flush=True)
+    mark = round(die_width / 500)
+    added_layer = add_layer(ADDED_COLOR, ADDED_COLOR)
+    spare_layer = add_layer(SPARE_COLOR, SPARE_COLOR)
+    for box in added_cells:
+        added_layer.insert(box.enlarged(mark))
+    for box in spare_cells:
+        spare_layer.insert(box.enlarged(mark))
+
 # Name the regions and the keep-out where they have room
 label_back = add_layer(0xFFFFFF, 0xFFFFFF)
 label_text = add_layer(TEXT_COLOR, TEXT_COLOR)
@@ -309,6 +343,9 @@ for name in REGION_COLORS:
         legend_entry(name, [cell_layers[name]])
 legend_entry("no region", [cell_layers[None]])
 legend_entry("keep-out", keepout_layers)
+if start_names is not None:
+    legend_entry("added by the change", [added_layer])
+    legend_entry("spare cells", [spare_layer])
 new_row()
 legend_entry("pins:", [])
 for label, patterns, color in PIN_GROUPS:
