@@ -75,3 +75,33 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/job.yaml
 		if [ $$status -ne 0 ]; then echo "equiv: $(LEVEL) not proved (exit $$status), see $(EQUIV_DIR)/run.log"; exit 1; fi
 	@touch $@
 	@echo "equiv: $(LEVEL) proved equal to the RTL"
+
+# Registers of the start layout's netlist that the changed RTL changes, by a proof of the start's
+# synthesized netlist against the new one with registers paired by name. The new registers have
+# no partner, so the proof ends undecided on the points that read them and counts those.
+$(CHANGE_POINTS): $(BUILD_DIR)/1_synth.v $(CHANGE_START)/1_synth.v tools/equiv.mk tools/change_points.py
+	@rm -rf $(CHANGE_POINTS_DIR) && mkdir -p $(CHANGE_POINTS_DIR)/in $(@D)
+	@echo "change points: proving the start's netlist of $(LEVEL) against the new one"
+	cp $(CHANGE_START)/1_synth.v $(CHANGE_POINTS_DIR)/in/start.v
+	cp $(BUILD_DIR)/1_synth.v $(CHANGE_POINTS_DIR)/in/changed.v
+	@printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/start.v']" \
+		"  - ['in/changed.v']" \
+		"verilog_design1_top: '$(TOP)'" \
+		"verilog_design2_top: '$(TOP)'" \
+		"liberty_files:" $(foreach lib,$(EQUIV_LIBS),"  - '$(lib)'") \
+		"clock: ['clk', 'hclk']" \
+		"registers: paired" \
+		"search: points" \
+		"max_reported_differences: 100000" \
+		"budget_wall_s: $(EQUIV_BUDGET_S)" \
+		"threads: $(THREADS)" \
+		"report_json: points.json" \
+		"log_file: eqcheck.log" \
+		> $(CHANGE_POINTS_DIR)/job.yaml
+	cd "$$(realpath $(CHANGE_POINTS_DIR))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	python3 tools/change_points.py $(CHANGE_POINTS_DIR)/points.json $$(cat $(CHANGE_POINTS_DIR)/status) > $@.new
+	@mv $@.new $@
+	@grep -c "^differ" $@ | sed 's/^/change points: registers that differ: /'
+	@grep "^rest" $@ | sed 's/^rest/change points: registers that read new registers:/'
