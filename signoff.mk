@@ -31,12 +31,16 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 		|| echo "$* check_floorplan" >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) network-overflow \
 		|| echo "$* network_overflow" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) check-views check-views-bad \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) check-views check-views-signoff-timer check-views-bad \
 		|| echo "$* check_views" >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) scan-shift scan-shift-fault \
 		|| echo "$* scan_shift" >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) reset-x-netlist \
 		|| echo "$* reset_x" >> $(SIGNOFF_MISSES)
+	@echo "signoff: $* views against the start's"
+	@$(if $(filter change,$(LAYOUT_FROM)),$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) \
+		compare-views BASE_VIEWS=build/release-1.0/src/build/$*/views NEW_VIEWS=build/$*/views \
+		|| echo "$* compare_views" >> $(SIGNOFF_MISSES),echo "signoff: no start layout")
 
 # Reduce the final layout pictures and congestion maps for the documents
 .PHONY: doc-images

@@ -46,27 +46,46 @@ distance from the mean at a corner.
 
 The timing models leave out the drivers of the ports, so that you add your
 own. They are written with the block's 5% derates, which the setup and hold
-arcs of the inputs contain and the clock-to-output arcs do not. Time a model
-with the same derates as the rest of your level, and one corner's model in
-each timing session.
+arcs of the inputs contain and the clock-to-output arcs do not, and with each
+gate input timed on its own, as OpenSTA times it. Time a model with the same
+derates as the rest of your level, and one corner's model in each timing
+session. The drivers in ``func.sdc`` and ``shift.sdc`` name a cell but no
+library, so that each corner takes the cell from its own library.
+
+The setup arcs of ``hresetn`` and ``rst_n`` against ``clk`` count from the
+``clk`` pin, with the block's clock insertion delay already taken off. A
+``set_max_delay -ignore_clock_latency`` bound on these ports, as the block's
+own constraints use, cannot take that delay out of a model, so it is
+optimistic by the insertion delay (1.71 ns for ``hresetn`` on IHP at the slow
+corner, 21.17 ns of slack against 19.46 ns flat). Time these ports against
+the models as plain setup, or time them flat.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
-``make check-views LEVEL=...`` checks the views against the final layout in
-about 10 s (IHP) and 15 s (ASAP7), in a separate session for each step, mode and corner, and ``make
-signoff`` runs it after the views are built. It fails on any item below, and
+Two checks hold the views to the final layout, and ``make signoff`` runs both
+after the views are built. ``make check-views LEVEL=...`` runs in the router,
+which writes the views, and checks the abstract, the constraints and the
+timing models. ``make check-views-signoff-timer LEVEL=...`` runs the timing
+step alone in OpenSTA, the timer of the sign-off command and of most top
+levels. Both take another build's views with ``CHECKED_VIEWS=DIR``, and the
+router's check takes that build's layout with ``CHECKED_LAYOUT=DIR``. Each
+step runs in a session of its own, and a check fails on any item below, and
 on a missing file, a report that it cannot parse, or a session that does not
-run to its end.
+run to its end. The router's check takes about 10 s, and the sign-off timer's
+about 1 minute on IHP and 2 minutes on ASAP7, most of it to read the SPEF
+files.
 
 ============  ==================================================================
 Step          Passes when
 ============  ==================================================================
 abstract      the abstract has the die's size, and every pin of the final DEF
-              with the same layers and rectangles
+              with the same layers and rectangles (router only)
 constraints   each mode's SDC reads on the final netlist with no name that
               matches nothing, and ``check_setup`` finds exactly what it finds
-              for the mode's own constraints on the final layout
+              for the mode's own constraints on the final layout (router only)
+drivers       at each corner, every library that a mode's drivers name is
+              loaded
 timing        at each corner, the model in place of the block gives the
               block's own port timing within the tolerance
 ============  ==================================================================
@@ -76,48 +95,165 @@ which has a bound and no input delay, and as unconstrained endpoints the 24
 unread inputs and the data pins of the first stages of the two reset
 synchronizers, which only ``rst_n`` reaches.
 
-The timing step times the block from its netlist and SPEF, and the model under
-a top with the same ports, each with the clocks, case analysis, loads and
-derates of ``model.sdc``, no port drivers and no uncertainty. Every port has
-a delay of zero against its clock's port. The step compares, port by port,
-the setup and hold of the ``s_axis`` inputs, ``m_axis_tready`` and the
-AHB-Lite inputs, and the latest and earliest output time after the clock edge
-of the ``m_axis`` outputs, ``s_axis_tready`` and the AHB-Lite outputs. A port
-that is untimed in both, such as an unread input or a constant output, is
-counted and passes. A port that is timed in only one fails.
+The timing step times the block from the final netlist and that corner's SPEF,
+and the model under a top with the same ports, each in a session with only
+that corner's libraries. Both read the same part of ``func.sdc``, the mode
+that the models are written in: clocks, propagated clocks, case analysis,
+loads, derates, false paths, and the drivers of the data inputs. The clock
+ports are left undriven (see below). Port delays, uncertainty and the
+``set_max_delay`` bounds are left out, because a model carries none of them.
+Every port has a delay of zero against the port of each clock it serves, one
+clock at a time:
 
-The tolerance is a quarter percent of the ``clk`` period, 14.3 ps on IHP and
-2.4 ps on ASAP7. The model interpolates its tables, and the 10 fF (IHP) and
-3 fF (ASAP7) output loads lie between the points of its load axis (1.2 and
-23.4 fF, 2.9 and 23 fF). The setup arcs of the AHB-Lite address inputs, which
-fan out to many registers, also come out a few ps above the block's own
-figure. The faults that the check is meant to find are larger by far. Timed
-without the derates, the ASAP7 models gave every output up to 16 ps early, and
-the slow model in place of the fast one failed every group, by up to 237 ps.
+================  ============================================  =====================
+Group             Ports                                         Clocks
+================  ============================================  =====================
+stream inputs     ``s_axis_tdata``, ``s_axis_tvalid``,          ``clk``
+                  ``s_axis_tlast``, ``m_axis_tready``
+stream outputs    ``m_axis_tdata``, ``m_axis_tvalid``,          ``clk``
+                  ``m_axis_tlast``, ``s_axis_tready``
+AHB-Lite inputs   ``hsel``, ``haddr``, ``htrans``, ``hwrite``,  ``hclk``
+                  ``hsize``, ``hwdata``, ``hready``
+AHB-Lite outputs  ``hreadyout``, ``hrdata``, ``hresp``          ``hclk``
+resets            ``hresetn``, ``rst_n``                        ``clk`` and ``hclk``
+scan              ``scan_in``, ``scan_out``, ``scan_en``,       ``clk``, and ``hclk``
+                  ``test_mode``                                 for chain 7
+================  ============================================  =====================
 
-=====  ========  =======================  =============================
-Kit    Corner    Largest difference,      Largest difference,
-                 inputs                   outputs
-=====  ========  =======================  =============================
-IHP    slow      +3.36 ps (``haddr``)     +4.81 ps (``s_axis_tready``)
-IHP    typical   +3.84 ps (``haddr``)     +1.16 ps (``s_axis_tready``)
-IHP    fast      +3.79 ps (``haddr``)     +0.87 ps (``m_axis_tdata``)
-ASAP7  slow      +0.10 ps                 +0.53 ps
-ASAP7  typical   +0.07 ps                 +0.33 ps
-ASAP7  fast      +0.08 ps                 +0.38 ps
-=====  ========  =======================  =============================
+The step compares the setup and hold of each input, and the latest and
+earliest output time after the clock edge of each output. The model is
+optimistic where it gives a shorter setup or hold, an earlier latest output
+or a later earliest output than the block, and pessimistic the other way. The
+step fails on either beyond the tolerance, and on a port that is timed in only
+one of the two. A port that is untimed in both passes, such as an unread
+input, a constant output, or ``scan_en`` and ``test_mode``, which the
+functional mode holds. The tolerance is a quarter percent of the ``clk``
+period (``VIEW_TOLERANCE_SHARE`` in ``views.mk``), 14.3 ps on IHP and 2.4 ps
+on ASAP7.
 
-The router times the check, as it writes the models. OpenROAD gives a few
-cells other delays than the router does (an ``AO32x1_ASAP7_75t_R`` on a
-``hwdata`` path took 38 ps against 24 ps), so if you time the block and its
-models in OpenROAD they differ by more. At the slow corner that was up to
-14.7 ps on ASAP7 (``hwdata[9]`` hold, where the model is pessimistic) and
-19.5 ps on IHP (``hresetn`` setup, where the model is optimistic, against a
-budget that leaves 7 ns).
+The table gives the largest optimism (+) and pessimism (-) in ps of each group
+over its ports and figures, from ``make check-views`` and ``make
+check-views-signoff-timer`` on views written from release 1.0's final layout
+by the current views script:
+
+=====  ================  =============  =============  =============  =============  =============  =============
+Kit    Group             slow, router   slow, OpenSTA  typical,       typical,       fast, router   fast, OpenSTA
+                                                       router         OpenSTA
+=====  ================  =============  =============  =============  =============  =============  =============
+IHP    stream inputs     +0.1 / -0.1    +3.2 / -1.1    +0.1 / -0.1    +1.5 / -0.6    +0.1 / -0.1    +1.5 / -0.3
+IHP    stream outputs    +0.0 / -4.8    +1.0 / -5.9    +0.1 / -1.2    +0.6 / -1.8    +0.1 / -0.9    +0.3 / -1.1
+IHP    AHB-Lite inputs   +0.1 / -3.4    +4.3 / -3.2    +0.1 / -2.8    +1.8 / -1.3    +0.1 / -3.8    +0.4 / -2.2
+IHP    AHB-Lite outputs  +0.0 / -1.5    +0.4 / -1.8    +0.0 / -0.4    +0.0 / -0.4    +0.0 / -0.3    +0.1 / -0.5
+IHP    resets            +0.0 / -0.1    +2.0 / -0.3    +0.0 / -0.2    +1.4 / -0.8    +0.0 / -0.1    +1.2 / -0.1
+IHP    scan              +0.3 / -3.6    +1.1 / -4.0    +0.1 / -0.8    +0.4 / -1.3    +0.1 / -0.6    +0.5 / -0.8
+ASAP7  stream inputs     +0.0 / -0.1    +0.1 / -0.1    +0.0 / -0.1    +0.2 / -0.1    +0.0 / -0.0    +0.0 / -0.1
+ASAP7  stream outputs    +0.0 / -0.5    +0.0 / -0.5    +0.0 / -0.3    +0.0 / -0.4    +0.0 / -0.4    +0.0 / -0.4
+ASAP7  AHB-Lite inputs   +0.1 / -0.2    +0.1 / -0.2    +0.1 / -0.2    +0.1 / -0.3    +0.1 / -0.1    +0.1 / -0.2
+ASAP7  AHB-Lite outputs  +0.0 / -0.2    +0.0 / -0.3    +0.0 / -0.1    +0.0 / -0.2    +0.0 / -0.1    +0.0 / -0.1
+ASAP7  resets            +0.0 / -0.1    +0.1 / -0.1    +0.0 / -0.1    +0.1 / -0.1    +0.0 / -0.0    +0.0 / -0.1
+ASAP7  scan              +0.0 / -0.6    +0.2 / -0.6    +0.0 / -0.3    +0.0 / -0.3    +0.0 / -0.3    +0.1 / -0.4
+=====  ================  =============  =============  =============  =============  =============  =============
+
+The differences that remain have three causes:
+
+================================  ==============================================
+Groups                            Cause
+================================  ==============================================
+outputs, pessimistic              The model interpolates its tables, and the
+                                  10 fF (IHP) and 3 fF (ASAP7) output loads lie
+                                  between the points of its load axis (1.2 and
+                                  23.4 fF, 2.9 and 23 fF).
+AHB-Lite inputs, pessimistic      The address inputs fan out to many
+                                  registers, and their setup arcs come out a
+                                  few ps above the block's own figure.
+IHP, OpenSTA, optimistic          The two timers give a few weak gates other
+                                  output slews (a NOR3 on the ``s_axis_tlast``
+                                  path 172 ps in OpenSTA against 167 ps in the
+                                  router), and the models carry the router's.
+================================  ==============================================
+
+The faults that the checks are meant to find are larger by far. On the same
+views with the slow model in place of the fast one, every group fails in both
+timers, by up to 2.7 ns on IHP and 344 ps on ASAP7.
+
+Release 1.0's own views fail both checks. Their drivers name the slow
+library, which a typical or fast session lacks, so either timer stops reading
+``func.sdc`` and ``shift.sdc`` at the first driver. Their ASAP7 models were
+written with the router's default of timing inputs that carry one signal as
+switching together, and they come out pessimistic by up to 16.4 ps
+(``s_axis_tlast`` setup, slow) and 10.2 ps (``hwdata[0]`` hold, slow) in both
+timers. Their timing otherwise passes, with the same figures as above but for
+the IHP AHB-Lite inputs, which are up to 5.2 ps pessimistic. The views script
+now writes the drivers without a library and the models with each input timed
+on its own.
+
+Clock ports
+~~~~~~~~~~~
+
+The clock ports stay undriven in the timing step, because your clock tree
+delivers them and a lumped pin capacitance cannot show how the block's clock
+port wire shields a weak driver. On IHP that wire carries 0.083 pF from the
+``clk`` pin to the root buffer of the tree (0.046 pF for ``hclk``), and the
+model gives the pin 0.109 pF. With the ``sg13g2_buf_4`` of ``func.sdc`` on
+``clk``, flat timing has the driver take 160.6 ps at the slow corner, and
+timing with the model 142.6 ps. ``make check-views-signoff-timer
+CHECK_CLOCK_DRIVERS=1`` drives the clock ports too, and then gives the IHP
+models the largest differences below. Setup at the inputs and the earliest
+output come out optimistic, and hold and the latest output pessimistic, by
+about the same amount on every port of a clock. At the slow corner the setup
+of ``hresetn`` is 18.2 ps optimistic against ``clk`` and 10.1 ps against
+``hclk``.
+
+=======  ============  =============
+Corner   ``clk``       ``hclk``
+         ports         ports
+=======  ============  =============
+slow     26.3 ps       12.4 ps
+typical  20.2 ps       8.7 ps
+fast     15.3 ps       7.5 ps
+=======  ============  =============
+
+The ASAP7 models stay within 1.3 ps with the clock drivers. On IHP, drive
+``clk`` and ``hclk`` from a strong buffer next to the pins, or time the ports
+flat where a few tens of ps matter.
+
+Comparing two releases
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-views LEVEL=... BASE_VIEWS=DIR NEW_VIEWS=DIR`` compares a new
+release's abstract and timing models with a base release's, such as release
+1.1's ECO against release 1.0. ``NEW_VIEWS`` is the level's own views unless
+you give it. The abstract is either reported identical or each difference is
+listed: size, class, pins added or removed, a pin's direction, use and
+antenna figures, each pin shape added or removed, the layers that pins and
+obstructions use, and the obstructions of each layer that changed, with their
+area. For each corner, every table of every arc of every port is compared at
+the base table's index points, with the new table interpolated there, and
+``COMPARE_VIEWS_DIR`` (``build/LEVEL/compare_views``) gets the whole list with
+the old and new value and the difference at the point of the largest
+difference. An arc is flagged when it differs by more than the check's
+tolerance (14.3 ps on IHP, 2.4 ps on ASAP7), or is added or removed, and a
+pin when its capacitance moves by more than a tenth. The comparison fails on
+a missing file, a missing section (a cell, its pins and arcs, the abstract's
+size, pins and obstructions) and on any line it cannot parse.
+
+On release 1.0's views against themselves both kits come out identical. On
+the views rewritten by the current script against release 1.0's, the
+abstracts are identical. The ASAP7 models have 15 or 16 tables flagged at
+each corner, by up to 16.3 ps (``s_axis_tlast`` setup), and the IHP fast model
+has one (``s_axis_tvalid`` hold, 15.3 ps at the table's slowest edges), all
+from the change of input timing above. ``make compare-views-planted`` moves
+one pin by 1 um and makes one arc 50 ps longer in copies of the views, and
+passes only when both are reported and the comparison fails on a missing
+model and on a line that is no Liberty.
+
+Planted faults
+~~~~~~~~~~~~~~
 
 ``make check-views-bad`` copies the views, moves one pin of the abstract by
 1 um and puts the slow model in place of the fast one, and passes only when
-the check fails on both.
+the router's check fails on both and the sign-off timer's check fails on the
+model.
 
 Pins
 ----

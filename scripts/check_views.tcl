@@ -30,6 +30,14 @@ proc write_text {path text} {
     close $channel
 }
 
+# Source the timer's own settings for a step, where the tool folder has them
+proc hook {name} {
+    set file [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}
+
 proc read_cells {} {
     global tech_lef cell_lefs
     read_lef $tech_lef
@@ -38,18 +46,18 @@ proc read_cells {} {
     }
 }
 
-# Interfaces whose port timing the models must carry
-set port_groups {
-    segments        input  clk  {s_axis_tdata* s_axis_tvalid s_axis_tlast}
-    result_ready    input  clk  {m_axis_tready}
-    ahb_inputs      input  hclk {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}
-    results         output clk  {m_axis_tdata* m_axis_tvalid m_axis_tlast}
-    segment_ready   output clk  {s_axis_tready}
-    ahb_outputs     output hclk {hreadyout hrdata* hresp}
+# Ports of each interface, by the clock they are timed on
+set clk_chains {}
+foreach index {0 1 2 3 4 5 6} {
+    lappend clk_chains "scan_in\[$index\]" "scan_out\[$index\]"
 }
-
-# Largest difference between the model and the block, as a share of the core clock period
-set tolerance_share 0.0025
+set port_groups [list \
+    stream_inputs  [list clk {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}] \
+    stream_outputs [list clk {m_axis_tdata* m_axis_tvalid m_axis_tlast s_axis_tready}] \
+    ahb_inputs     [list hclk {hsel haddr* htrans* hwrite hsize* hwdata* hready}] \
+    ahb_outputs    [list hclk {hreadyout hrdata* hresp}] \
+    resets         [list hclk {hresetn rst_n} clk {hresetn rst_n}] \
+    scan           [list clk [concat $clk_chains scan_en test_mode] hclk {scan_in[7] scan_out[7]}]]
 
 # Boxes of each pin, by layer, in the block's frame
 proc bterm_shapes {block} {
@@ -140,15 +148,27 @@ proc release_finders {} {
     }
 }
 
-# Clocks, case analysis, loads and derates of model.sdc, which both timing sessions share
-proc shared_constraints {text} {
+# Clocks, case analysis, loads, drivers, derates and false paths of a mode, which both timing
+# sessions share. Port delays, uncertainty and delay bounds stay out, since a model carries none.
+proc port_environment {text} {
     set kept {}
-    foreach line [split $text \n] {
-        if {[regexp {^(create_clock|set_propagated_clock|set_case_analysis|set_load|set_timing_derate) } $line]} {
+    foreach line [split [string map [list "\\\n" " "] $text] \n] {
+        if {[regexp {^(create_clock|set_propagated_clock|set_case_analysis|set_load|set_timing_derate|set_driving_cell|set_input_transition|set_false_path) } $line]} {
             lappend kept $line
         }
     }
     return $kept
+}
+
+# Libraries that the drivers of a mode name, which a session of another corner lacks
+proc driver_libraries {lines} {
+    set names {}
+    foreach line $lines {
+        if {[regexp {^set_driving_cell .*-library\s+(\S+)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
 }
 
 # Worst slack in seconds of the paths between two objects, or none
@@ -304,23 +324,34 @@ if {[catch {
         timing {
             set view $::env(CHECK_VIEW)
             set corner $::env(CHECK_CORNER)
-            set model_sdc [read_text $views/model.sdc]
-            read_cells
+            set mode $::env(CHECK_MODE)
+            set timer $::env(CHECK_TIMER)
+            if {$timer ni {router opensta}} {
+                error "unknown timer $timer"
+            }
+            set environment [port_environment [read_text $views/$mode.sdc]]
+            if {$timer eq "router"} {
+                read_cells
+                hook views
+            }
+
+            # Read the corner's cells, which also drive the ports
+            foreach library $libraries($corner) {
+                read_liberty $library
+            }
             if {$view eq "block"} {
-                # The block itself, from its netlist and parasitics, with the model's constraints
-                puts "check_views: $corner block from $views/$top.v and ${top}_$corner.spef"
-                foreach library $libraries($corner) {
-                    read_liberty $library
-                }
+                # The block itself, from its netlist and this corner's parasitics
+                puts "check_views: $timer, $corner block from $views/$top.v and ${top}_$corner.spef"
                 read_verilog $views/$top.v
                 link_design $top
                 read_spef $views/${top}_$corner.spef
-                set constraints [shared_constraints $model_sdc]
             } else {
                 # The model in the block's place, under a top with the same ports. The derates act on
                 # its output arcs, as at the top level, and its setup and hold arcs already hold them.
-                puts "check_views: $corner model ${top}_$corner.lib in the block's place"
-                read_lef $views/$top.lef
+                puts "check_views: $timer, $corner model ${top}_$corner.lib in the block's place"
+                if {$timer eq "router"} {
+                    read_lef $views/$top.lef
+                }
                 read_liberty $views/${top}_$corner.lib
                 set names {}
                 set declarations {}
@@ -331,45 +362,102 @@ if {[catch {
                     lappend declarations "$direction $range $name;"
                     lappend connections ".$name\($name\)"
                 }
-                set wrapper $out/wrapper.v
+                set wrapper $out/wrapper_$corner.v
                 write_text $wrapper [join [list "module ${top}_wrapper ([join $names {, }]);" {*}$declarations \
                     "$top u_block ([join $connections {, }]);" endmodule ""] \n]
                 read_verilog $wrapper
                 link_design ${top}_wrapper
-                set constraints [shared_constraints $model_sdc]
-            }
-            foreach line $constraints {
-                eval $line
-            }
-            if {[llength [all_clocks]] == 0} {
-                error "model.sdc gives no clock"
             }
 
-            # Time every port of an interface against its own clock, from the clock's port
-            set report [list "timing $view $corner $::env(LEVEL)"]
+            # Drive the ports from the corner's own cells. A library that the mode names and this
+            # corner lacks stops the mode's SDC in either timer.
+            if {$view eq "block"} {
+                foreach sdc_mode $::env(CHECK_SDC_MODES) {
+                    set named [driver_libraries [port_environment [read_text $views/$sdc_mode.sdc]]]
+                    set foreign [lmap name $named {expr {[llength [get_libs -quiet $name]] ? [continue] : $name}}]
+                    item ${corner}_${sdc_mode}_drivers [expr {[llength $foreign] == 0}] \
+                        "$sdc_mode.sdc names [llength $named] libraries for its drivers, [llength $foreign] of them missing at $corner $foreign"
+                }
+            }
+            set drivers [lsearch -all -inline -regexp $environment {^set_driving_cell }]
+            foreach line $environment {
+                if {$line ni $drivers} {
+                    eval $line
+                }
+            }
+            if {[llength [all_clocks]] == 0} {
+                error "$mode.sdc gives no clock"
+            }
+
+            # Leave the clock ports undriven unless asked. The top's tree delivers them, and the
+            # model's lumped pin capacitance cannot show how the block's long clock port wire
+            # shields a weak driver.
+            set clock_ports [lsort -unique [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
+            foreach line $drivers {
+                if {![regexp {^(set_driving_cell .*\S)\s+\[get_ports (?:\{([^\}]*)\}|([^\s\{\}]+))\]\s*$} $line -> command braced plain]} {
+                    error "unparsed driving cell in $mode.sdc: $line"
+                }
+                set names [expr {$braced ne "" ? $braced : $plain}]
+                if {!$::env(CHECK_CLOCK_DRIVERS)} {
+                    set names [lmap name $names {expr {$name in $clock_ports ? [continue] : $name}}]
+                }
+                regsub {\s-library\s+\S+} $command {} command
+                if {[llength $names]} {
+                    eval $command [list [get_ports $names]]
+                }
+            }
+
+            # Time the ports of one clock at a time, each with a delay of zero against the clock's
+            # port, so that no path crosses between the clocks
+            set pass_ports {}
+            foreach {group entries} $port_groups {
+                foreach {clock patterns} $entries {
+                    dict lappend pass_ports $clock {*}[lmap port [get_ports $patterns] {get_full_name $port}]
+                }
+            }
+            set figures {}
+            dict for {clock names} $pass_ports {
+                set names [lsort -unique $names]
+                foreach name $names {
+                    set port [get_ports $name]
+                    if {[get_property $port direction] eq "input"} {
+                        set_input_delay 0 -clock $clock $port
+                    } else {
+                        set_output_delay 0 -clock $clock $port
+                    }
+                }
+                foreach name $names {
+                    set port [get_ports $name]
+                    set direction [get_property $port direction]
+                    dict set figures $clock,$name [list $direction {*}[port_figures $port $direction $clock]]
+                }
+                foreach name $names {
+                    set port [get_ports $name]
+                    if {[get_property $port direction] eq "input"} {
+                        unset_input_delay -clock $clock $port
+                    } else {
+                        unset_output_delay -clock $clock $port
+                    }
+                }
+                puts "check_views: $corner $view, [llength $names] ports timed from $clock"
+            }
+
+            # Write the figures by group
+            set report [list "timing $view $corner $mode $timer $::env(LEVEL)"]
             foreach clock [all_clocks] {
                 lappend report [format "clock %s %.2f" [get_name $clock] [expr {[$clock period] * 1e12}]]
             }
-            foreach {group direction clock patterns} $port_groups {
-                set ports [get_ports $patterns]
-                if {$direction eq "input"} {
-                    set_input_delay 0 -clock $clock $ports
-                } else {
-                    set_output_delay 0 -clock $clock $ports
-                }
-            }
-            foreach {group direction clock patterns} $port_groups {
-                set names [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
-                lappend report "group $group $direction $clock [llength $names]"
-                set timed 0
-                foreach name $names {
-                    lassign [port_figures [get_ports $name] $direction $clock] first second
-                    lappend report "port $name $first $second"
-                    if {$first ne "none"} {
-                        incr timed
+            foreach {group entries} $port_groups {
+                set lines {}
+                foreach {clock patterns} $entries {
+                    foreach name [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]] {
+                        lassign [dict get $figures $clock,$name] direction first second
+                        lappend lines "port $name $clock $direction $first $second"
                     }
                 }
-                puts "check_views: $corner $view $group, $timed of [llength $names] ports timed on $clock"
+                lappend report "group $group [llength $lines]" {*}$lines
+                set timed [llength [lsearch -all -regexp $lines { -?[0-9.]+ \S+$}]]
+                puts "check_views: $corner $view $group, $timed of [llength $lines] port clocks timed"
             }
             lappend report end
             write_text $out/timing_${view}_$corner.txt "[join $report \n]\n"
@@ -380,53 +468,74 @@ if {[catch {
             set corner $::env(CHECK_CORNER)
             foreach view {block model} {
                 set lines [split [string trimright [read_text $out/timing_${view}_$corner.txt] \n] \n]
-                if {[lindex $lines 0] ne "timing $view $corner $::env(LEVEL)" || [lindex $lines end] ne "end"} {
+                if {![regexp "^timing $view $corner (\\S+) (\\S+) $::env(LEVEL)\$" [lindex $lines 0] -> mode($view) timer($view)] \
+                        || [lindex $lines end] ne "end"} {
                     error "timing_${view}_$corner.txt is not a whole report of $::env(LEVEL) at $corner"
                 }
                 set group ""
+                set groups($view) {}
+                set figures($view) {}
+                set figure {(-?[0-9]+\.[0-9]+|none)}
                 foreach line [lrange $lines 1 end-1] {
-                    set figure {(-?[0-9]+\.[0-9]+|none)}
                     if {[regexp {^clock (\S+) ([0-9]+\.[0-9]+)$} $line -> clock period]} {
                         dict set periods($view) $clock $period
-                    } elseif {[regexp {^group (\S+) (input|output) (\S+) ([0-9]+)$} $line -> group direction clock count]} {
-                        dict set groups($view) $group [list $direction $clock $count]
-                    } elseif {$group ne "" && [regexp "^port (\\S+) $figure $figure\$" $line -> name first second]} {
-                        dict set figures($view) $group $name [list $first $second]
+                    } elseif {[regexp {^group (\S+) ([0-9]+)$} $line -> group count]} {
+                        dict set groups($view) $group $count
+                    } elseif {$group ne "" && [regexp "^port (\\S+) (\\S+) (input|output) $figure $figure\$" $line -> name clock direction first second]} {
+                        dict set figures($view) $group "$name $clock" [list $direction $first $second]
                     } else {
                         error "unparsed line in timing_${view}_$corner.txt: $line"
                     }
                 }
             }
+            if {$mode(block) ne $mode(model) || $timer(block) ne $timer(model)} {
+                error "the reports come from different modes or timers"
+            }
             if {![info exists periods(block)] || ![dict exists $periods(block) clk] || $periods(block) ne $periods(model)} {
                 error "the reports give different clocks, or no clk"
             }
+            set tolerance_share $::env(VIEW_TOLERANCE_SHARE)
             set tolerance [expr {$tolerance_share * [dict get $periods(block) clk]}]
-            puts [format "check_views: tolerance %.1f ps, %.2f%% of the clk period" $tolerance [expr {100 * $tolerance_share}]]
-            foreach {group direction clock patterns} $port_groups {
-                set labels [expr {$direction eq "input" ? {setup hold} : {clock_to_output_max clock_to_output_min}}]
-                if {![dict exists $groups(block) $group] || ![dict exists $groups(model) $group]} {
-                    item ${corner}_$group 0 "no section for $group in both reports"
+            puts [format "check_views: %s, %s mode, tolerance %.1f ps, %.2f%% of the clk period" \
+                $timer(block) $mode(block) $tolerance [expr {100 * $tolerance_share}]]
+
+            # Optimism is what the model gives away against the block: a shorter setup or hold,
+            # an earlier latest output or a later earliest output
+            set kinds {
+                input  1 setup               1
+                input  2 hold                1
+                output 1 clock_to_output_max 1
+                output 2 clock_to_output_min -1
+            }
+            set summary {}
+            foreach group [dict keys $groups(block)] {
+                if {![dict exists $groups(model) $group]} {
+                    item ${corner}_$group 0 "no section for $group in the model's report"
                     continue
                 }
-                set block_ports [expr {[dict exists $figures(block) $group] ? [dict get $figures(block) $group] : {}}]
-                set model_ports [expr {[dict exists $figures(model) $group] ? [dict get $figures(model) $group] : {}}]
-                set count [lindex [dict get $groups(block) $group] 2]
-                if {$count == 0 || [dict size $block_ports] != $count || [lsort [dict keys $block_ports]] ne [lsort [dict keys $model_ports]]} {
+                set block_ports [dict get $figures(block) $group]
+                set model_ports [dict get $figures(model) $group]
+                set count [dict get $groups(block) $group]
+                if {$count == 0 || [dict size $block_ports] != $count \
+                        || [lsort [dict keys $block_ports]] ne [lsort [dict keys $model_ports]]} {
                     item ${corner}_$group 0 "the reports list different ports"
                     continue
                 }
-                foreach label $labels index {0 1} {
-                    # The earliest output time is the worst one for hold at the receiver
-                    set pick [expr {$direction eq "output" && $index == 1 ? "tcl::mathfunc::min" : "tcl::mathfunc::max"}]
+                foreach {direction index label sign} $kinds {
+                    set pick [expr {$sign < 0 ? "tcl::mathfunc::min" : "tcl::mathfunc::max"}]
                     set worst_block none
                     set worst_model none
-                    set largest 0.0
-                    set largest_port ""
+                    set optimism {0.0 -}
+                    set pessimism {0.0 -}
+                    set ports 0
                     set untimed 0
                     set faults {}
-                    dict for {name block_pair} $block_ports {
-                        set block_value [lindex $block_pair $index]
-                        set model_value [lindex [dict get $model_ports $name] $index]
+                    dict for {key block_entry} $block_ports {
+                        if {[lindex $block_entry 0] ne $direction} continue
+                        incr ports
+                        set block_value [lindex $block_entry $index]
+                        set model_value [lindex [dict get $model_ports $key] $index]
+                        set name [join $key @]
                         if {$block_value eq "none" && $model_value eq "none"} {
                             incr untimed
                             continue
@@ -437,25 +546,30 @@ if {[catch {
                         }
                         set worst_block [expr {$worst_block eq "none" ? $block_value : [$pick $worst_block $block_value]}]
                         set worst_model [expr {$worst_model eq "none" ? $model_value : [$pick $worst_model $model_value]}]
-                        set difference [expr {$model_value - $block_value}]
-                        if {abs($difference) > abs($largest) || $largest_port eq ""} {
-                            set largest $difference
-                            set largest_port $name
+                        set gain [expr {$sign * ($block_value - $model_value)}]
+                        if {$gain > [lindex $optimism 0]} {
+                            set optimism [list $gain $name]
                         }
-                        if {abs($difference) > $tolerance} {
-                            lappend faults [format "%s (%+.2f ps)" $name $difference]
+                        if {-$gain > [lindex $pessimism 0]} {
+                            set pessimism [list [expr {-$gain}] $name]
+                        }
+                        if {abs($gain) > $tolerance} {
+                            lappend faults [format "%s (%s by %.2f ps)" $name [expr {$gain > 0 ? "optimistic" : "pessimistic"}] [expr {abs($gain)}]]
                         }
                     }
-                    set timed [expr {$count - $untimed}]
+                    if {$ports == 0} continue
+                    set timed [expr {$ports - $untimed}]
                     if {$timed == 0} {
-                        item ${corner}_${group}_$label 0 "no port of $group is timed on $clock"
+                        item ${corner}_${group}_$label 0 "no port of $group is timed [lrange $faults 0 2]"
                         continue
                     }
                     item ${corner}_${group}_$label [expr {[llength $faults] == 0}] \
-                        [format "block %s ps, model %s ps, largest difference %+.2f ps at %s, %d ports (%d untimed in both); %d over %.1f ps %s" \
-                            $worst_block $worst_model $largest $largest_port $timed $untimed [llength $faults] $tolerance [lrange $faults 0 2]]
+                        [format "block %s ps, model %s ps, optimistic by %.2f ps (%s), pessimistic by %.2f ps (%s), %d port clocks (%d untimed in both); %d over %.1f ps %s" \
+                            $worst_block $worst_model {*}$optimism {*}$pessimism $ports $untimed [llength $faults] $tolerance [lrange $faults 0 2]]
+                    lappend summary [format "%s %s %s %.2f %s %.2f %s" $group $label $timer(block) {*}$optimism {*}$pessimism]
                 }
             }
+            write_text $out/compare_$corner.txt "[join $summary \n]\n"
         }
 
         default {

@@ -11,6 +11,12 @@ file mkdir $views
 set view_corners [dict keys $parasitic_scale]
 puts "views: $::env(LEVEL), $step"
 
+# Take the tool's own settings for timing the views, so that they agree with the sign-off timer
+set hook [file join $::env(FLOW_HOOKS) views.tcl]
+if {[file exists $hook]} {
+    source $hook
+}
+
 if {$step eq "layout"} {
     # Read the final layout with the libraries of every corner
     foreach corner $view_corners {
@@ -53,10 +59,21 @@ if {$step eq "layout"} {
         read_sdc $folder/$mode.sdc
         set_propagated_clock [all_clocks]
         write_sdc $views/$mode.sdc
+
+        # Let the drivers name no library. write_sdc names the slow one, and a session of
+        # another corner, which lacks it, stops reading the file at the first driver.
+        set channel [open $views/$mode.sdc]
+        set text [read $channel]
+        close $channel
+        set count [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+        set channel [open $views/$mode.sdc w]
+        puts -nonewline $channel $text
+        close $channel
+        puts "views: $count drivers of $mode.sdc take the cell of the corner in use"
     }
 
-    # Leave the drivers of the ports out of the constraints of the timing models. Their cells
-    # name the slow library, and a model would count the clock port's driver into every arc.
+    # Leave the drivers of the ports out of the constraints of the timing models, since a model
+    # would count the clock port's driver into every arc
     set channel [open $views/func.sdc]
     set lines [split [read $channel] \n]
     close $channel
