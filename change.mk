@@ -26,8 +26,10 @@ $(START_DIR)/src/Makefile:
 # The hash file is rewritten only when the hash changes.
 $(START_HASH): $(START_DIR)/src/Makefile flow/release-1.0.sha256 FORCE
 	@echo "start: building release 1.0 of $(LEVEL) at $(START_THREADS) threads"
+	@started=$$(date +%s); \
 	$(MAKE) --no-print-directory -C $(START_DIR)/src LEVEL=$(LEVEL) THREADS=$(START_THREADS) finish \
-		> $(START_DIR)/$(LEVEL).log 2>&1 || { tail -20 $(START_DIR)/$(LEVEL).log; exit 1; }
+		> $(START_DIR)/$(LEVEL).log 2>&1 || { tail -20 $(START_DIR)/$(LEVEL).log; exit 1; }; \
+	echo "start: release 1.0 of $(LEVEL) ready after $$(( $$(date +%s) - started )) s"
 	@cd $(START_DIR)/src/build && sha256sum $(LEVEL)/6_final.def > ../../$(LEVEL).sha256.new
 	@if ! grep -qxF "$$(cat $@.new)" flow/release-1.0.sha256; then \
 		echo "start: the final DEF of $(LEVEL) differs from release 1.0's"; cat $@.new; rm -f $@.new; exit 1; fi
