@@ -1,6 +1,6 @@
 # Falaise-TCR sign-off, ASAP7
 
-include = "signoff/falaise_asap7.limits.toml"
+include = ["signoff/falaise_asap7.limits.toml", "signoff/falaise_asap7.frozen.toml"]
 design = "designs/falaise_asap7.json"
 
 # The layout under judgement; a copy elsewhere is named with -D layout=DIR
@@ -62,7 +62,8 @@ reason = "the configuration set is held while request equals acknowledge, and th
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.snapshot_held"]
-to = ["u_cdc.windows_register", "u_cdc.records_register", "u_cdc.dropped_register", "u_cdc.clones_register"]
+to = ["u_cdc.windows_register", "u_cdc.records_register", "u_cdc.dropped_register", "u_cdc.clones_register",
+      "u_cdc.sweep_limited_register"]
 reason = "the counter snapshot is held while request equals acknowledge, and the registers take it only on the synchronized request toggle"
 
 # Unused and reserved bits

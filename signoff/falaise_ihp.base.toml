@@ -1,7 +1,7 @@
 # Falaise-TCR sign-off, IHP SG13G2: the checks and their settings, shared by the sign-off
 # configuration and the run with the kit's extra DRC rules
 
-include = "signoff/falaise_ihp.limits.toml"
+include = ["signoff/falaise_ihp.limits.toml", "signoff/falaise_ihp.frozen.toml"]
 design = "designs/falaise_ihp.json"
 
 # The layout under judgement; a copy elsewhere is named with -D layout=DIR
@@ -63,7 +63,8 @@ reason = "the configuration set is held while request equals acknowledge, and th
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.snapshot_held"]
-to = ["u_cdc.windows_register", "u_cdc.records_register", "u_cdc.dropped_register", "u_cdc.clones_register"]
+to = ["u_cdc.windows_register", "u_cdc.records_register", "u_cdc.dropped_register", "u_cdc.clones_register",
+      "u_cdc.sweep_limited_register"]
 reason = "the counter snapshot is held while request equals acknowledge, and the registers take it only on the synchronized request toggle"
 
 # Unused and reserved bits
