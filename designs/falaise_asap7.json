@@ -65,6 +65,7 @@
       "+test=both_resets +hclk_ns=2.5",
       "+test=ahb +hclk_ns=2.5",
       "+test=config +hclk_ns=2.5",
+      "+test=config_race +hclk_ns=2.5",
       "+test=sweeps +hclk_ns=2.5",
       "+test=ties +hclk_ns=2.5",
       "+test=clusters +hclk_ns=2.5"

@@ -19,14 +19,31 @@ Reference model
 ``model/falaise_model.py`` implements the specification's rules for one
 window: slot placement and drops, pair scores and both cuts, best neighbours
 with ties to the lower slot, mutual links, the sweeps up to ``MAX_SWEEPS``,
-and the clone search with the lowest source. Its one notion of time is the
-latency of each window, which it gives in ``clk`` cycles from the window's
-sweep count by the rule of the specification (Falaise-TCR interface
-specification, section Stream timing). ``python3 model/test_model.py`` runs
-its directed checks, thirteen cases worked out by hand from the
-specification and three that confirm the intent of generated windows. One of
-these holds the sweep count of 200 generated windows, at every
-``MAX_SWEEPS``, to the length of the window's longest chain.
+and the clone search with the lowest source. It marks a window limited when
+sweep ``MAX_SWEEPS`` still changed a count, and keeps the five counters as
+the core does, with ``rst_n`` clearing them (Falaise-TCR interface
+specification, section Counters). Its one notion of time is the latency of
+each window, which it gives in ``clk`` cycles from the window's sweep count by
+the rule of the specification (section Stream timing).
+``python3 model/test_model.py`` runs its directed checks, fifteen cases
+worked out by hand from the specification and four that confirm the intent
+of generated windows. One of these holds the sweep count and the limited flag
+of 200 generated windows, at every ``MAX_SWEEPS``, to the length L of the
+window's longest chain.
+
+For a window that races a configuration set, the generator runs the model
+on the old set and on the new one and writes both outcomes into the case
+file. It asserts that the results are the same and that only the latency and
+the limited flag differ, so the testbench has nothing else to choose between.
+It does the same for the window sent back to back behind a racing window,
+and for the first window after a write made during continuous traffic.
+
+Note that a window one sweep short (L = ``MAX_SWEEPS`` + 1) already has its
+final counts, because a chain over L rows settles after L - 1 sweeps. Its
+results and its latency are those of a window that settles in exactly its
+last allowed sweep (L = ``MAX_SWEEPS``), so ``SWEEP_LIMITED`` is the only
+output that tells the two apart. The model's checks hold this, and the
+testbench reads the counter back after each group of such windows.
 
 ``python3 model/gen_cases.py`` writes one case file per run into
 ``tests/cases/``. Each file is generated from a fixed seed, so it changes only
@@ -39,10 +56,11 @@ Testbench runs
 --------------
 
 Each run loads its case file, applies both resets together, and plays the
-file. At the end it compares the four counters exactly with its own counts
-and expects ``STATUS`` to read 0. A run passes when its last line is
-``BENCH PASS``. The sign-off command takes the runs from the level's design
-file, which lists eleven of them.
+file. At each counter check of the file and at the end it compares the five
+counters exactly with its own counts, and its counts of ``WINDOWS`` and
+``SWEEP_LIMITED`` with the model's. At the end it expects ``STATUS`` to read
+0. A run passes when its last line is ``BENCH PASS``. The sign-off command
+takes the runs from the level's design file, which lists twelve of them.
 
 ================  ===========================================================
 Run               What it covers
@@ -57,20 +75,35 @@ Run               What it covers
                   and register reads in the background
 ``core_reset``    ``rst_n`` alone in each phase of a window, falling at eight
                   points of the ``clk`` cycle, and ``rst_n`` under
-                  ``test_mode``
+                  ``test_mode``, each after a limited window and followed by
+                  a counter check
 ``bus_reset``     ``hresetn`` alone in each phase, transfers refused while it
                   is low, the first transfer after it, and ``hresetn`` under
-                  ``test_mode``
+                  ``test_mode``, each after a limited window and followed by
+                  a counter check
 ``both_resets``   both resets together, each reset in each cycle of a
                   configuration transfer (also with a second write waiting)
-                  and of a counter snapshot
-``ahb``           every register rule, errors, clamping, and counter reads
-                  while short windows move all four counters
-``config``        configurations written during and between windows, and a
-                  second write in each cycle of the first one's handshake
+                  and of a counter snapshot, with counter checks after each
+                  group
+``ahb``           every register rule, errors, clamping, ``SWEEP_LIMITED``
+                  and its neighbours by one address bit, and counter reads
+                  while short windows move the counters, the last 80 of them
+                  limited or not at ``MAX_SWEEPS`` = 2, and 40 of these with
+                  ``CLONES`` rising just before ``WINDOWS``
+``config``        configurations written during and between windows, a
+                  second write in each cycle of the first one's handshake,
+                  and ``CTRL`` written during a window whose limit changes
+                  with it
+``config_race``   a set lowering ``MAX_SWEEPS`` from 8 to 1, with the first
+                  beat of a two-record chain window offered in each of 48
+                  ``clk`` cycles across the set's arrival, the next window
+                  right behind it on the same set, and a third after one idle
+                  cycle on the new set
 ``sweeps``        ``MAX_SWEEPS`` from 1 to 8 on chains of up to eight rows,
-                  and at each setting windows whose longest chain stops the
-                  sweeps after each count up to it
+                  at each setting windows whose longest chain stops the
+                  sweeps after each count up to it, and windows with
+                  L = ``MAX_SWEEPS`` and L = ``MAX_SWEEPS`` + 1, each group
+                  followed by a counter check
 ``ties``          tie rules, both cuts at the limit, the position window at
                   both ends of the field, close scores in every tree,
                   differences beyond the score field, records left in empty
@@ -87,9 +120,11 @@ that answer cases which are easy to get wrong are these:
   edges.
 * From six ``clk`` cycles after ``rst_n`` falls until it rises, no beat is
   taken and ``m_axis_tvalid`` is low.
-* Counter reads during traffic read the four counters in one order and then
+* Counter reads during traffic read the five counters in one order and then
   in the reverse order, and each value must come from a snapshot no older
   than that of the read before it.
+* ``SWEEP_LIMITED`` never exceeds a ``WINDOWS`` value read after it in the
+  same sequence, in every read of the counters.
 * ``STATUS`` reads 1 right after a configuration write, and the next window
   runs with the configuration that the specification puts in force.
 * The first result of every window that a reset does not drop appears
@@ -108,8 +143,13 @@ TLAST, then a third, ``tvalid`` high
 Each reset at its minimum length during a      ``both_resets``, second group
 transfer with a second write waiting
 Write and acknowledge in the same cycle        ``config``, last 14 windows
-All four counters of one read sequence         ``ahb``, ``workload``,
+All five counters of one read sequence         ``ahb``, ``workload``,
                                                ``backpressure``
+``CTRL`` write while a window is in flight     ``config``, last ten windows
+Set reaching the core at the edge that         ``config_race``, every step
+accepts a first beat
+Set held while windows follow back to back     ``config_race``, second window
+                                               of every step
 =============================================  ================================
 
 ``rst_n`` is held for exactly four ``hclk`` plus four ``clk`` periods.
@@ -120,6 +160,30 @@ In the write and acknowledge sweep, the second write falls 0 to 13 ``hclk``
 cycles after the first. A probe in a copy of the RTL showed that exactly one
 of these delays puts the write in the cycle in which the acknowledge arrives,
 on each kit.
+
+The ``config_race`` run writes ``CTRL`` from 8 to 1 and offers the first beat
+of a window with one record in row 0 and one in row 1, linked both ways, 0 to
+47 ``clk`` cycles after the write begins. On the old set that window takes 19
+cycles (two sweeps) and is not limited, and on the new set it takes 17 cycles
+(one sweep) and counts in ``SWEEP_LIMITED``. A window that meets the set's
+arrival must take exactly one of the two, and the counter check after each
+step must agree with it. A window accepted before the write must take the
+old set, and one offered after ``CFG_PENDING`` reads 0 the new set. A probe
+in a copy of the RTL showed that one step on each kit puts the set's arrival
+at the edge that accepts the first beat (step 13 on IHP, step 10 on ASAP7).
+
+The core takes a set only in a cycle in which it is idle and no beat is
+offered or accepted (Falaise-TCR interface specification, section
+Configuration transfer). The second window of each step is sent with TVALID
+high across TLAST, so it must take the same set as the racing window. After
+a racing window on the old set, ``CFG_PENDING`` must read 1 while the second
+window is in flight and must not read 0 before its last result. In every
+other step the second window is a single record, which reaches the core at
+an edge with no beat accepted, so a core that ignored the input register
+would take the set there. The third window is offered one cycle after
+``s_axis_tready`` rises, with TVALID low at that edge, and must take the new
+set. The testbench guide gives the rules for these windows (Falaise-TCR
+testbench, section Racing configuration sets).
 
 Running
 -------
@@ -133,6 +197,9 @@ Command                                What it does
                                        simulator
 ``make bench-verilator``               the IHP runs in Verilator
 ``make bench-verilator-asap7``         the ASAP7 runs in Verilator
+``make bench-misses``                  the known misses on IHP, which must
+                                       fail with their known lines
+``make bench-misses-asap7``            the same on ASAP7
 ``make scan-shift LEVEL=L``            scan shift through the eight chains of
                                        ``build/L/final.v``
 ``make scan-shift-fault LEVEL=L``      the same on a copy with one scan
@@ -148,17 +215,29 @@ Command                                What it does
                                        keep-out, which must fail
 ``make network-overflow LEVEL=L``      overflow by layer in the network region
 ``make check-views LEVEL=L``           the hand-off views against the final
-                                       layout
-``make check-views-bad LEVEL=L``       the same on views with a moved pin and
+                                       layout, in the router
+``make check-views-signoff-timer``     the timing models of level ``L`` against
+                                       the final netlist and SPEF, in OpenSTA
+``make check-views-bad LEVEL=L``       both on views with a moved pin and
                                        the wrong corner's model, which must fail
+``make compare-views LEVEL=L``         the abstract and timing models against
+                                       the views in ``BASE_VIEWS``
+``make compare-views-planted``         the same on copies of level ``L``'s
+                                       views with a moved pin, a changed arc, a
+                                       missing model and a line that is no
+                                       Liberty, which must be reported or fail
 =====================================  =======================================
 
-All eleven runs of one level take about 1.3 s in Verilator after a build of
-about 30 s, well inside the 40 s that the sign-off command allows. Every run
-also passes with the testbench seeds 2 to 9 on both levels, the exact latency
-check included. The sign-off command's gate-level check passed all 22 items
-of each level with this testbench, exact latency check included, in the
-release run.
+All twelve runs of one level take about 1.4 s in Verilator after a build of
+about 30 s, well inside the 40 s that the sign-off command allows. All twelve
+pass on the RTL of release 1.1 on both levels, in both simulators. Every run
+also passes with the testbench seeds 2 to 9 on both levels, in both
+simulators for all but ``config_race`` and in Verilator for that one. The
+known miss ``config_starve`` fails on both levels with its known line at
+every seed from 1 to 9 (see Known misses). The
+sign-off command's gate-level check passed all 22 items of each level with the
+testbench of release 1.0, exact latency check included, in the release run.
+It has not yet been run with the testbench of release 1.1.
 
 Figures
 -------
@@ -180,9 +259,15 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic, and the testbench must catch 26 and 14 of them. The draw depends on
-the text of the RTL alone, so both levels draw the same mutants. Each round
-below is a run of ``signoff run signoff/<level>.toml --only
-lock,design,bench,mutants`` (round 4 with ``coverage`` in the same call).
+the text of the RTL alone, so both levels draw the same mutants, apart from
+one in the kit's clock gate wrapper. Each round below is a run of ``signoff
+run signoff/<level>.toml --only lock,design,bench,mutants`` (round 4 with
+``coverage`` in the same call, rounds 5 and 6 as ``--only
+design,bench,coverage,mutants``). Rounds 5 and 6 are on the RTL of release
+1.1, with ``SWEEP_LIMITED``, whose details are in the run record (Mutants and
+coverage, sections Round 5 and Round 6). Round 6 runs the mutants on the
+RTL, with ``config_race`` checking that a held set waits while windows follow
+back to back.
 
 =====  ================================  ==========  ==========  ============
 Round  Testbench                         All         Control     Level
@@ -195,6 +280,17 @@ Round  Testbench                         All         Control     Level
 4      also the exact latency of every   30 of 30    18 of 20    both
        window, and windows that stop
        the sweeps after each count
+5a     also ``SWEEP_LIMITED`` against    30 of 30    19 of 20    IHP
+       the model and counter checks      30 of 30    18 of 20    ASAP7
+       after resets and sweep limits
+5b     also every pair of counters read  30 of 30    19 of 20    both
+       next to each other, and
+       ``CLONES`` rising just before
+       ``WINDOWS``
+6      also a set racing the first beat  30 of 30    19 of 20    both
+       of a window (``config_race``),
+       held while windows follow back
+       to back
 =====  ================================  ==========  ==========  ============
 
 The survivors of round 1 and the tests that answered them:
@@ -213,12 +309,13 @@ The survivors of round 1 and the tests that answered them:
 * ``cell_reset_sync``, ``test_mode`` no longer holding the core reset off.
   ``core_reset`` and ``bus_reset`` now pulse the resets under ``test_mode``.
 
-Two control mutants survive every round, and no test at the ports can tell
-them from the RTL:
+Two control mutants survived rounds 1 to 4, and no test at the ports can
+tell them from the RTL. The first is no longer drawn in round 5, where the
+line changed, and the second is the only survivor of round 5b:
 
 * ``csr_cdc``, the load of the held counter snapshot inverted. The held
   snapshot is then reloaded while its request crosses to ``hclk``, so the
-  registers take all four counters from a later edge. Every value read
+  registers take all the counters from a later edge. Every value read
   still comes from one snapshot taken at one edge, well within the
   specification's bound. The specification does not give the cycle of the acknowledge that
   starts a snapshot, nor the edge at which the registers are written, so it
@@ -242,12 +339,21 @@ then written at the falling edge with the same data), a reset value of the
 pair pipeline that seven link writes flush, and the snapshot load of
 ``csr_cdc`` stuck on, which is free for the reason above.
 
+The survivor of round 5a on ASAP7 was the load condition of
+``windows_register`` inverted, which shows ``WINDOWS`` up to two ``hclk``
+cycles before the other counters. Round 5b reads every pair of counters next
+to each other, makes half of the background reads counter sequences, and
+ends the ``ahb`` run with 40 windows in which ``CLONES`` rises one to three
+cycles before ``WINDOWS``, and the mutant is caught on both levels. The
+second draw on the round 5b testbench caught 28 of 30 and 20 of 20, and left
+the clock gate and the pair pipeline's reset value.
+
 Coverage
 --------
 
 Each figure is from ``signoff run signoff/<level>.toml --only coverage`` (in
-round 4 together with the mutants) over all eleven runs. The limit is 90 % of
-lines and of branches.
+rounds 4 to 6 together with the mutants) over all runs of the round. The
+limit is 90 % of lines and of branches.
 
 =============  ==============================  ======================  ======================
 Level          Testbench                       Lines                   Branches
@@ -256,6 +362,8 @@ falaise_ihp    as first written, ten runs      99.6 % (454 of 456)     99.4 % (1
 falaise_ihp    eleven runs, one exclusion      100 % (454 of 454)      100 % (166 of 166)
 falaise_asap7  eleven runs, one exclusion      100 % (454 of 454)      100 % (166 of 166)
 both           round 4, exact latency          100 % (454 of 454)      100 % (166 of 166)
+both           round 5b, ``SWEEP_LIMITED``     100 % (470 of 470)      100 % (172 of 172)
+both           round 6, ``config_race``        100 % (470 of 470)      100 % (172 of 172)
 =============  ==============================  ======================  ======================
 
 The one item that no run reaches is the default branch of the phase state
@@ -339,7 +447,14 @@ What is not covered
   the counters move faster than the snapshot period. With ``CLONES`` read
   from the live count instead of the snapshot, a probe passed every run,
   because ``CLONES`` and ``WINDOWS`` move at nearly the same edge. The same
-  probe on ``RECORDS`` failed the ``ahb`` run.
+  probe on ``RECORDS`` failed the ``ahb`` run, and on ``SWEEP_LIMITED`` the
+  ``ahb`` run.
+* A copy of ``csr_cdc`` that loads one counter register in every ``hclk``
+  cycle except the one in which a snapshot arrives fails at every testbench
+  seed from 1 to 9, on both levels, for ``WINDOWS``, ``RECORDS`` and
+  ``SWEEP_LIMITED``. For ``DROPPED`` and ``CLONES`` it fails at three to five
+  of the nine seeds, because in no run does another counter rise shortly
+  before them while the counters are read.
 * The scan check covers shift alone, without capture, in zero-delay
   simulation. Shift timing is the sign-off command's timing check in the
   shift mode.
@@ -353,3 +468,51 @@ What is not covered
   OpenROAD's timer gives some cells other delays, and the same comparison in
   it differs by up to 15 ps on a few ports (the integration notes give the
   figures).
+* The edge at which a configuration set reaches the core cannot be seen at
+  the ports, so a window that races a set may take either set. A copy of
+  ``window_ctrl`` that also takes a set at the edge that accepts a window's
+  first beat is caught only by the window sent back to back behind a racing
+  window, which then takes the new set.
+* The ``STATUS`` read that returns ``CFG_PENDING`` 0 completes later than the
+  set reaches the core on both kits, so the rule that a window offered after
+  that read takes the new set has failed only on a bad case file. Copies of
+  ``csr_cdc`` whose ``CFG_PENDING`` clears early or never reads 1 are caught
+  by the check on the window that follows a racing window on the old set.
+
+Known misses
+------------
+
+A known miss is a run that a user would expect to pass but that the design
+fails, and that the RTL of the release may not fix. It is kept out of the
+design files, so the sign-off command does not run it, and ``make
+bench-misses`` and ``make bench-misses-asap7`` play it instead. The target
+passes while the run fails with its known first line. It fails with "the
+miss is gone, move the run into the bench" when the run passes, and it also
+fails when the run fails in any other way.
+
+=================  ==========================================================
+Run                Expectation that the design misses
+=================  ==========================================================
+``config_starve``  A ``CTRL`` write made during continuous back-to-back
+                   traffic is applied at a window boundary, by the second
+                   window after the write at the latest, with no idle cycle
+                   on ``s_axis``.
+=================  ==========================================================
+
+The core takes a received set only in a cycle in which it is idle and no
+beat is offered or accepted (Falaise-TCR interface specification, section
+Configuration transfer). While windows follow each other with
+``s_axis_tvalid`` held high, the set waits, ``CFG_PENDING`` stays 1 and the
+windows keep the old configuration. ``config_starve`` writes ``MAX_SWEEPS``
+1 over 8 during the first of six windows, allows either set for the second,
+and expects the new set from the third on. It fails on both levels with::
+
+    BENCH FAIL config_starve, cycle 186 at 1061375: window 2: latency 19 cycles, expected 17 for 1 sweeps with MAX_SWEEPS 1
+
+The ASAP7 line is the same at cycle 160. To get a new set applied under
+continuous traffic, you must leave ``s_axis_tvalid`` low for one cycle after
+``s_axis_tready`` rises. The target was seen to fail in both ways on copies
+of ``window_ctrl``. With a set also taken at the edge that accepts a first
+beat, ``config_starve`` passes and the target reports the miss as gone. With
+a set also taken in the compare phase, the run fails first on window 0 and
+the target reports another failure.

@@ -8,6 +8,8 @@ SLOTS = 7
 # Latency of a window less its sweep cycles
 LATENCY_BASE = 16
 
+COUNTER_MODULUS = 1 << 32
+
 
 def slot_width(slots=SLOTS):
     return 3 if slots <= 8 else 4
@@ -115,6 +117,7 @@ class Window:
     kept: list = field(default_factory=list)
     sweeps: int = 0
     max_sweeps: int = 8
+    limited: bool = False
 
     # One cycle more than the sweeps run, unless they stopped at MAX_SWEEPS
     @property
@@ -136,6 +139,31 @@ class Window:
     @property
     def clones(self):
         return sum(1 for result in self.results if result.clone)
+
+    @property
+    def sweep_limited(self):
+        return int(self.limited)
+
+
+@dataclass
+class Counters:
+    windows: int = 0
+    records: int = 0
+    dropped: int = 0
+    clones: int = 0
+    sweep_limited: int = 0
+
+    # count a window whose last result was accepted
+    def count(self, window):
+        self.windows = (self.windows + 1) % COUNTER_MODULUS
+        self.records = (self.records + window.records) % COUNTER_MODULUS
+        self.dropped = (self.dropped + window.dropped) % COUNTER_MODULUS
+        self.clones = (self.clones + window.clones) % COUNTER_MODULUS
+        self.sweep_limited = (self.sweep_limited + window.sweep_limited) % COUNTER_MODULUS
+
+    # clear them as rst_n does
+    def clear(self):
+        self.windows = self.records = self.dropped = self.clones = self.sweep_limited = 0
 
 
 def pair_score(lower, upper):
@@ -214,6 +242,9 @@ def run_window(beats, config=RESET_CONFIG, slots=SLOTS):
         if new_up == up and new_down == down:
             break
         up, down = new_up, new_down
+    else:
+        # mark a window whose last allowed sweep still changed a count
+        window.limited = True
     length = {index: up[index] + down[index] + 1 for index in up}
 
     # clone search in index order

@@ -7,8 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from falaise_model import (RESET_CONFIG, ROWS, SLOTS, Config, clamp_sweeps,  # noqa: E402
-                           encode_record, run_window)
+from falaise_model import (RESET_CONFIG, ROWS, SLOTS, Config, Counters,  # noqa: E402
+                           clamp_sweeps, encode_record, run_window)
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 DEPTH = 8192
@@ -18,6 +18,12 @@ TAG_CONFIG_DURING = 0x02
 TAG_WINDOW = 0x03
 TAG_CONFIG_NOWAIT = 0x04
 TAG_CONFIG_SETTLE = 0x05
+TAG_COUNTERS = 0x06
+TAG_CONFIG_RACE = 0x07
+TAG_RACE_OUTCOME = 0x08
+TAG_FOLLOW_OUTCOME = 0x09
+TAG_AFTER_IDLE = 0x0A
+TAG_CONFIG_TRAFFIC = 0x0B
 TAG_BEAT = 0x10
 TAG_RESULT = 0x20
 TAG_RESET = 0x30
@@ -78,8 +84,12 @@ class CaseFile:
         self.results = 0
         self.clones = 0
         self.dropped = 0
+        self.limited = 0
+        self.checks = 0
+        self.counters = Counters()
         self.lengths = [0] * 9
         self.latencies = {}
+        self.race_config = None
 
     def emit(self, tag, payload, comment=None):
         line = f"{tag:02x}_{payload & (2**64 - 1):016x}"
@@ -103,11 +113,13 @@ class CaseFile:
     def window(self, beats, note=""):
         result = run_window(beats, self.config)
         words = result.words
+        assert result.latency < 0x80
         header = (len(beats) & 0xFFFF) | (len(words) & 0xFF) << 16 \
-            | (result.latency & 0xFF) << 24 | (result.dropped & 0xFFFF) << 32 \
-            | (result.clones & 0xFF) << 48 | (result.sweeps & 0xF) << 56 \
-            | (result.max_sweeps & 0xF) << 60
-        self.emit(TAG_WINDOW, header, f"window {self.windows} {note}".rstrip())
+            | result.latency << 24 | result.sweep_limited << 31 \
+            | (result.dropped & 0xFFFF) << 32 | (result.clones & 0xFF) << 48 \
+            | (result.sweeps & 0xF) << 56 | (result.max_sweeps & 0xF) << 60
+        limited = ", limited" if result.limited else ""
+        self.emit(TAG_WINDOW, header, f"window {self.windows} {note}{limited}".rstrip())
         for number, (beat, kept) in enumerate(zip(beats, result.kept)):
             flags = (0 if kept else 2) | (1 if number == len(beats) - 1 else 0)
             self.emit(TAG_BEAT | flags, beat)
@@ -118,6 +130,8 @@ class CaseFile:
         self.results += len(words)
         self.dropped += result.dropped
         self.clones += result.clones
+        self.limited += result.sweep_limited
+        self.counters.count(result)
         for item in result.results:
             self.lengths[item.length] += 1
         self.latencies[result.latency] = self.latencies.get(result.latency, 0) + 1
@@ -139,12 +153,69 @@ class CaseFile:
         self.window(beats, note)
         self.registers = registers
         self.config = registers.config()
+        if which & CORE:
+            self.counters.clear()
 
     def write_later(self, write, delay=0):
         self.emit(TAG_CONFIG_NOWAIT, config_payload(*write) | (delay & 0xFF) << 48,
                   f"config, no wait, after {delay} hclk")
         for address, value in zip((0x004, 0x008, 0x00C, 0x010), write):
             self.registers.write(address, value)
+
+    def race(self, values, delay, beats, note="racing the set"):
+        old_config = self.config
+        self.emit(TAG_CONFIG_RACE, config_payload(*values) | (delay & 0xFF) << 48,
+                  f"config racing the next window, first beat after {delay} clk")
+        for address, value in zip((0x004, 0x008, 0x00C, 0x010), values):
+            self.registers.write(address, value)
+        new_config = self.registers.config()
+
+        # let the two sets differ in latency and limit alone
+        old = run_window(beats, old_config)
+        new = run_window(beats, new_config)
+        assert old.words == new.words and old.latency != new.latency
+        self.outcome(TAG_RACE_OUTCOME, new)
+        self.window(beats, note)
+        self.config = new_config
+        self.race_config = old_config
+        return old, new
+
+    def outcome(self, tag, new):
+        self.emit(tag, new.latency << 24 | new.sweep_limited << 31
+                  | (new.sweeps & 0xF) << 56 | (new.max_sweeps & 0xF) << 60,
+                  f"or on the new set: latency {new.latency}, limited {new.sweep_limited}")
+
+    def follow(self, beats, note="back to back, on the racing window's set"):
+        new_config = self.config
+        old = run_window(beats, self.race_config)
+        new = run_window(beats, new_config)
+        assert old.words == new.words and old.latency != new.latency
+        self.outcome(TAG_FOLLOW_OUTCOME, new)
+        self.config = self.race_config
+        self.window(beats, note)
+        self.config = new_config
+        return old, new
+
+    def after_idle(self):
+        self.emit(TAG_AFTER_IDLE, 0, "next window after one idle cycle")
+
+    def set_config_in_traffic(self, values, beats, note="written in traffic"):
+        self.emit(TAG_CONFIG_TRAFFIC, config_payload(*values),
+                  f"config sweeps {values[0]}, written during continuous traffic")
+        old_config = self.config
+        for address, value in zip((0x004, 0x008, 0x00C, 0x010), values):
+            self.registers.write(address, value)
+        new_config = self.registers.config()
+        self.window(beats[0], f"{note}, old set")
+
+        # allow the first window after the write either set, and hold the later ones to the new set
+        old = run_window(beats[1], old_config)
+        new = run_window(beats[1], new_config)
+        assert old.words == new.words and old.latency != new.latency
+        self.outcome(TAG_RACE_OUTCOME, new)
+        self.window(beats[1], "first window after the write, either set")
+        self.config = new_config
+        return [self.window(items, "new set") for items in beats[2:]]
 
     def settle_config(self):
         self.emit(TAG_CONFIG_SETTLE, 0, "wait for CFG_PENDING 0")
@@ -162,11 +233,20 @@ class CaseFile:
             self.write_later(values)
         if which & BUS:
             self.registers.reset()
+        if which & CORE:
+            self.counters.clear()
         payload = which | kind << 8 | (delay & 0xFF) << 16
         self.emit(TAG_RESET_TRANSFER, payload, f"reset {which} in transfer {kind} delay {delay}")
         self.config = self.registers.config()
 
+    def check_counters(self, note=""):
+        self.checks += 1
+        self.emit(TAG_COUNTERS, self.counters.windows | self.counters.sweep_limited << 32,
+                  f"counters: windows {self.counters.windows}, "
+                  f"limited {self.counters.sweep_limited} {note}".rstrip())
+
     def write(self):
+        self.check_counters("at the end")
         self.emit(TAG_END, 0)
         if len(self.lines) > DEPTH:
             raise SystemExit(f"{self.name}: {len(self.lines)} entries, limit {DEPTH}")
@@ -179,8 +259,8 @@ class CaseFile:
                              if count)
         latencies = " ".join(f"{cycles}:{count}" for cycles, count in sorted(self.latencies.items()))
         print(f"{self.name}: {self.windows} windows, {self.records} kept, {self.dropped} dropped, "
-              f"{self.clones} clones, lengths {histogram}, latencies {latencies}, "
-              f"{len(self.lines)} entries")
+              f"{self.clones} clones, {self.limited} limited, lengths {histogram}, "
+              f"latencies {latencies}, {self.checks} counter checks, {len(self.lines)} entries")
 
 
 # record sources
@@ -452,16 +532,45 @@ def chain_window(rng, lengths, step=3, clusters=None):
     return beats
 
 
-def clone_window(rng):
-    """A chain of two and a lone record that shares its cluster, so that every counter moves."""
-    row = rng.randrange(ROWS - 1)
+def clone_window(rng, length=2):
+    """A chain and a lone record that shares its cluster, so that every counter moves."""
+    row = rng.randrange(ROWS - length + 1)
     position = rng.randrange(0x1000, 0x7000)
     cluster = rng.randrange(1024)
-    beats = [record(row, position, 5, 5, cluster, rng.randrange(1024)),
-             record(row + 1, position + 3, 5, 5, rng.randrange(1024), rng.randrange(1024)),
-             record(rng.randrange(ROWS), position + 0x8000, -200, 100, rng.randrange(1024), cluster)]
+    beats = [record(row, position, 5, 5, cluster, rng.randrange(1024))]
+    for step in range(1, length):
+        beats.append(record(row + step, position + 3 * step, 5, 5, rng.randrange(1024),
+                            rng.randrange(1024)))
+    beats.append(record(rng.randrange(ROWS), position + 0x8000, -200, 100, rng.randrange(1024),
+                        cluster))
     rng.shuffle(beats)
     return beats
+
+
+def staggered_window(rng, length):
+    """A chain from row 0, lone clones of it above, and a record in row 7 that is no clone, so
+    that CLONES rises one to three cycles before WINDOWS."""
+    position = rng.randrange(0x1000, 0x3000)
+    cluster = rng.randrange(1024)
+    spare = [value for value in range(1024) if value != cluster]
+    rng.shuffle(spare)
+    beats = [record(row, position + 3 * row, 5, 5, cluster if row == 0 else spare.pop(), spare.pop())
+             for row in range(length)]
+    rows = sorted(rng.sample(range(length + 1, ROWS - 1), rng.randrange(1, 4)))
+    for number, row in enumerate(rows):
+        beats.append(record(row, position + 0x3000 * (number + 1), -200, 100, spare.pop(), cluster))
+    beats.append(record(ROWS - 1, 0xF800, 200, -100, spare.pop(), spare.pop()))
+    rng.shuffle(beats)
+    return beats
+
+
+def limited_window(case, rng):
+    """A window one sweep short under the configuration in force, so that SWEEP_LIMITED moves."""
+    setting = case.config.max_sweeps
+    lengths = [setting + 1, 2] if setting < ROWS else [ROWS, 1]
+    window = case.window(chain_window(rng, lengths), "one sweep short")
+    assert window.limited == (setting < ROWS)
+    return window
 
 
 # case files
@@ -530,6 +639,7 @@ def backpressure():
 
 def core_reset():
     rng = random.Random(404)
+    limits = random.Random(414)
     case = CaseFile("core_reset.hex", "core reset in mid-traffic")
     case.set_config(6, 0x380, 0x30, 0x001)
     case.window(track_window(rng, [SLOTS] * ROWS))
@@ -541,17 +651,22 @@ def core_reset():
     ]
     for number, (phase, offset) in enumerate(plan):
         first_write = (0x00C, 0x38) if number == 5 else None
+        limited_window(case, limits)
         case.window_with_reset(track_window(rng, [SLOTS] * ROWS), CORE, phase, offset, first_write)
         configs = [case.registers.config(), RESET_CONFIG]
         case.window(sensitive_window(rng, configs), "after reset")
+        case.check_counters("after rst_n")
     for phase, offset in ((PHASE_INTAKE, 10), (PHASE_AFTER_LAST, 2), (PHASE_OUTPUT, 5)):
+        limited_window(case, limits)
         case.window_with_test_reset(track_window(rng, [SLOTS] * ROWS), CORE, phase, offset)
+        case.check_counters("after rst_n under test_mode")
     case.window(track_window(rng, partial_counts(rng)))
     case.write()
 
 
 def bus_reset():
     rng = random.Random(505)
+    limits = random.Random(515)
     case = CaseFile("bus_reset.hex", "bus reset in mid-traffic")
     plan = [
         (PHASE_INTAKE, 3, None), (PHASE_INTAKE, 50, None),
@@ -568,26 +683,32 @@ def bus_reset():
             registers.write(*first_write)
         configs = [before, registers.config()]
         case.window(sensitive_window(rng, configs, [SLOTS] * ROWS), "before reset")
+        limited_window(case, limits)
         case.window_with_reset(track_window(rng, partial_counts(rng, 4, SLOTS)), BUS, phase,
                                offset, first_write)
         case.window(sensitive_window(rng, configs), "after reset")
+        case.check_counters("after hresetn")
     for which, phase, offset in ((BUS, PHASE_INTAKE, 12), (BOTH, PHASE_OUTPUT, 3)):
         case.set_config(3, 0x300, 0x30, 0x001)
         configs = [case.registers.config(), RESET_CONFIG]
         case.window_with_test_reset(sensitive_window(rng, configs, [SLOTS] * ROWS), which, phase,
                                     offset)
         case.window(sensitive_window(rng, configs), "registers kept")
+        case.check_counters("after a reset under test_mode")
     case.write()
 
 
 def both_resets():
     rng = random.Random(606)
+    limits = random.Random(616)
     case = CaseFile("both_resets.hex", "both resets, and each reset during a transfer")
     case.set_config(4, 0x280, 0x38, 0x002)
     case.window(track_window(rng, [SLOTS] * ROWS))
     for phase, offset in ((PHASE_INTAKE, 20), (PHASE_AFTER_LAST, 5), (PHASE_OUTPUT, 10)):
+        limited_window(case, limits)
         case.window_with_reset(track_window(rng, [SLOTS] * ROWS), BOTH, phase, offset)
         case.window(track_window(rng, partial_counts(rng)), "reset configuration")
+        case.check_counters("after both resets")
         case.set_config(4, 0x280, 0x38, 0x002)
 
     # each reset in each cycle of a configuration transfer
@@ -599,6 +720,7 @@ def both_resets():
             new = Config.from_registers(*written)
             case.reset_in_transfer(which, 0, delay, write=written)
             case.window(sensitive_window(rng, [old, new, RESET_CONFIG]), "config in force")
+        case.check_counters(f"after resets {which} in configuration transfers")
 
     # each reset in each cycle of a transfer while a second write waits behind it
     for which, delays in ((CORE, range(16)), (BUS, range(8)), (BOTH, range(8))):
@@ -611,10 +733,13 @@ def both_resets():
             configs = [old, Config.from_registers(*first), Config.from_registers(*second),
                        RESET_CONFIG]
             case.window(sensitive_window(rng, configs), "config in force after two writes")
+        case.check_counters(f"after resets {which} with a second write waiting")
 
-    # each reset in each cycle of a counter snapshot
+    # each reset in each cycle of a counter snapshot, with one sweep so that SWEEP_LIMITED moves
     for which, delays in ((CORE, range(16)), (BUS, range(8)), (BOTH, range(8))):
         for delay in delays:
+            if case.registers.ctrl != 1:
+                case.set_config(1, 0x200, 0x40, 0)
             case.window(track_window(rng, partial_counts(rng, 0, 2)), "counted")
             case.reset_in_transfer(which, 1, delay)
     case.window(track_window(rng, partial_counts(rng)))
@@ -637,6 +762,24 @@ def ahb():
     case.set_config(8, 0x200, 0x40, 0)
     for _ in range(40):
         case.window(clone_window(rng), "short, with a clone")
+    case.check_counters()
+
+    # limit chains of three at two sweeps, and settle chains of two in the last one
+    case.set_config(2, 0x200, 0x40, 0)
+    for number in range(40):
+        length = 2 if number % 3 == 0 else 3
+        window = case.window(clone_window(rng, length), f"short, chain of {length}")
+        assert window.limited == (length == 3)
+    case.check_counters()
+
+    # raise CLONES just before WINDOWS and SWEEP_LIMITED, inside one snapshot period
+    staggers = random.Random(717)
+    for number in range(40):
+        length = 2 if number % 3 == 0 else 3
+        window = case.window(staggered_window(staggers, length), f"staggered, chain of {length}")
+        assert window.limited == (length == 3)
+        assert window.results[-1].row == ROWS - 1 and not window.results[-1].clone
+        assert window.results[-2].clone
     case.write()
 
 
@@ -667,12 +810,70 @@ def config_changes():
         case.settle_config()
         configs = [old, Config.from_registers(*first), Config.from_registers(*second)]
         case.window(sensitive_window(rng, configs), f"second write after {delay} hclk")
+
+    # write CTRL during a window whose limit changes with it
+    limits = random.Random(818)
+    case.check_counters()
+    for old, new, lengths in ((8, 3, [4, 2]), (3, 8, [4, 1]), (8, 7, [8, 3]), (7, 8, [8, 7]),
+                              (2, 1, [2, 2])):
+        case.set_config(old, 0x200, 0x40, 0)
+        case.set_config(new, 0x200, 0x40, 0, during=True)
+        before = case.window(chain_window(limits, lengths), f"MAX_SWEEPS {old}, {new} written")
+        after = case.window(chain_window(limits, lengths), f"MAX_SWEEPS {new}")
+        assert before.limited != after.limited
+        case.check_counters(f"after MAX_SWEEPS {old} and {new}")
+    case.write()
+
+
+def config_race():
+    rng = random.Random(1212)
+    case = CaseFile("config_race.hex", "configuration sets racing the first beat of a window")
+    case.set_config(8, 0x200, 0x40, 0)
+
+    # sweep the first beat across the arrival of a set that lowers MAX_SWEEPS to 1
+    for delay in range(48):
+        position = rng.randrange(0x1000, 0xF000)
+        beats = [record(0, position, 5, -5, rng.randrange(1024), rng.randrange(1024)),
+                 record(1, position + 3, 5, -5, rng.randrange(1024), rng.randrange(1024))]
+        old, new = case.race((1, 0x200, 0x40, 0), delay, beats)
+        assert (old.latency, old.limited, new.latency, new.limited) == (19, False, 17, True)
+
+        # A single record is offered to the core at an edge with no beat accepted, so it also
+        # catches a set taken while the input register holds a beat.
+        if delay % 2 == 0:
+            following = [record(rng.randrange(ROWS), rng.randrange(0x1000, 0xF000), 5, -5,
+                                rng.randrange(1024), rng.randrange(1024))]
+        else:
+            following = chain_window(rng, [2, 1])
+        old, new = case.follow(following)
+        assert old.latency in (18, 19) and new.latency == 17 and not old.limited
+
+        case.after_idle()
+        last = case.window(chain_window(rng, [2, 1]), "after one idle cycle, on the new set")
+        assert last.latency == 17 and last.limited
+        case.check_counters(f"after the race at {delay} clk")
+        case.set_config(8, 0x200, 0x40, 0)
+    case.write()
+
+
+def config_starve():
+    rng = random.Random(1313)
+    case = CaseFile("config_starve.hex", "a configuration written during continuous traffic")
+
+    # write MAX_SWEEPS 1 during the first of six windows sent back to back
+    for step in range(3):
+        case.set_config(8, 0x200, 0x40, 0)
+        beats = [chain_window(rng, [2, 1]) for window in range(6)]
+        later = case.set_config_in_traffic((1, 0x200, 0x40, 0), beats, f"step {step}")
+        assert all(window.latency == 17 and window.limited for window in later)
+        case.check_counters(f"after step {step}")
     case.write()
 
 
 def sweeps():
     rng = random.Random(909)
     stops = random.Random(919)
+    limits = random.Random(929)
     case = CaseFile("sweeps.hex", "MAX_SWEEPS below and at the chain lengths")
     for setting in (1, 2, 3, 4, 5, 6, 7, 8):
         case.set_config(setting, 0x200, 0x40, 0)
@@ -681,12 +882,27 @@ def sweeps():
         if setting <= 3:
             case.window(track_window(rng, [SLOTS] * ROWS, spread=30), "tracks")
             case.window(ghost_window(rng, [SLOTS] * ROWS), "ghosts")
+        case.check_counters(f"MAX_SWEEPS {setting}, long chains")
 
         # stop the sweeps after each count up to the setting
         for longest in range(1, setting + 1):
             lengths = [longest, max(1, longest - 2), 1]
             window = case.window(chain_window(stops, lengths), f"longest chain {longest}")
-            assert window.sweeps == longest
+            assert window.sweeps == longest and not window.limited
+
+        # settle in exactly the last allowed sweep, which is not counted
+        window = case.window(chain_window(limits, [setting, setting, 1]),
+                             f"longest chain {setting}, settled in the last sweep")
+        assert window.sweeps == setting and not window.limited
+        case.check_counters(f"MAX_SWEEPS {setting}, settled by the last sweep")
+
+        # stop one sweep short of the longest chain, which is counted
+        if setting < ROWS:
+            for lengths in ([setting + 1, 1], [setting + 1, setting, max(1, setting - 1)]):
+                window = case.window(chain_window(limits, lengths),
+                                     f"longest chain {setting + 1}, one sweep short")
+                assert window.sweeps == setting and window.limited
+            case.check_counters(f"MAX_SWEEPS {setting}, one sweep short")
     case.write()
 
 
@@ -829,7 +1045,7 @@ def clusters():
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     for build in (workload, partial, backpressure, core_reset, bus_reset, both_resets, ahb,
-                  config_changes, sweeps, ties, clusters):
+                  config_changes, config_race, config_starve, sweeps, ties, clusters):
         print(f"writing {build.__name__}")
         build()
 

@@ -6,8 +6,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from falaise_model import (Config, RESET_CONFIG, clamp_sweeps, decode_record,  # noqa: E402
-                           encode_record, run_window, ROWS, SLOTS)
+from falaise_model import (COUNTER_MODULUS, Config, Counters, RESET_CONFIG,  # noqa: E402
+                           clamp_sweeps, decode_record, encode_record, run_window, ROWS, SLOTS)
 
 
 def record(row, position, slope=0, curve=0, cluster_a=0, cluster_b=0, reserved=0):
@@ -246,11 +246,77 @@ def test_sweep_count_follows_longest_chain():
         else:
             beats = ghost_window(rng, [SLOTS] * ROWS)
         longest = max(result.length for result in run_window(beats).results)
+        settled = [result.length for result in run_window(beats).results]
         for max_sweeps in range(1, 9):
             window = run_window(beats, Config(max_sweeps=max_sweeps))
             assert window.sweeps == min(max_sweeps, longest)
             assert window.latency == 16 + min(max_sweeps, longest + 1)
             assert 17 <= window.latency <= 24
+            assert window.limited == (longest > max_sweeps)
+
+            # A window one sweep short has its final counts, but could not see that they were.
+            partial = [result.length for result in window.results] != settled
+            assert partial == (longest > max_sweeps + 1)
+
+
+def test_limited_windows():
+    # a window is limited only when its longest chain needs more than MAX_SWEEPS sweeps
+    for rows in range(1, ROWS + 1):
+        chain = [record(row, 500, 0, 0, row, row) for row in range(ROWS - rows, ROWS)]
+        lone = [record(row, 30000 + 4000 * row, 0, 0) for row in range(ROWS - rows)]
+        for max_sweeps in range(1, 9):
+            window = run_window(chain + lone, Config(max_sweeps=max_sweeps))
+            assert window.limited == (rows > max_sweeps), (rows, max_sweeps)
+            assert window.sweep_limited == int(rows > max_sweeps)
+            assert window.sweeps == min(rows, max_sweeps)
+
+    # settled in the last allowed sweep, and one sweep short, at 1 and at 7
+    pair = [record(3, 500), record(4, 500)]
+    assert not run_window(pair[:1], Config(max_sweeps=1)).limited
+    assert run_window(pair, Config(max_sweeps=1)).limited
+    assert not run_window(pair, Config(max_sweeps=2)).limited
+    seven = [record(row, 500) for row in range(7)]
+    eight = [record(row, 500) for row in range(8)]
+    assert not run_window(seven, Config(max_sweeps=7)).limited
+    assert run_window(eight, Config(max_sweeps=7)).limited
+    assert not run_window(eight, Config(max_sweeps=8)).limited
+    assert not run_window(eight).limited
+
+    # a short chain beside the long one does not change the verdict
+    assert run_window(eight + [record(0, 9000), record(1, 9000)], Config(max_sweeps=7)).limited
+
+
+def test_racing_window_outcomes():
+    from gen_cases import CaseFile
+    case = CaseFile("unused.hex", "racing window")
+    beats = [record(0, 700, 5, -5, 1, 2), record(1, 703, 5, -5, 3, 4)]
+    old, new = case.race((1, 0x200, 0x40, 0), 5, beats)
+
+    # the two sets differ in latency and limit alone
+    assert old.words == new.words
+    assert (old.latency, old.limited, new.latency, new.limited) == (19, False, 17, True)
+    assert case.config.max_sweeps == 1 and case.counters.sweep_limited == 0
+    assert [line[:2] for line in case.lines] == ["07", "08", "03", "10", "11", "20", "21"]
+
+
+def test_counters():
+    counters = Counters()
+    beats = [record(row, 500, 0, 0, row, 10 + row) for row in range(4)]
+    beats += [record(6, 9000, 0, 0, 100, 101)] * (SLOTS + 2)
+    window = run_window(beats, Config(max_sweeps=2))
+    assert window.limited and window.dropped == 2
+    counters.count(window)
+    counters.count(run_window(beats))
+    assert (counters.windows, counters.records, counters.dropped) == (2, 2 * (4 + SLOTS), 4)
+    assert counters.sweep_limited == 1 and counters.clones == 0
+    counters.clear()
+    assert counters == Counters()
+
+    # every counter wraps at 32 bits
+    counters = Counters(COUNTER_MODULUS - 1, COUNTER_MODULUS - 1, COUNTER_MODULUS - 2,
+                        COUNTER_MODULUS - 1, COUNTER_MODULUS - 1)
+    counters.count(window)
+    assert counters == Counters(0, 4 + SLOTS - 1, 0, COUNTER_MODULUS - 1, 0)
 
 
 def main():

@@ -5,7 +5,8 @@ The sign-off command draws 30 mutants over all modules and 20 more in control
 logic from the RTL text, so both levels draw the same set. Each round ran
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the
 testbench of that round, and ``--only coverage`` alongside. Round 4 ran both
-in one call, ``--only lock,design,bench,coverage,mutants -j 4``.
+in one call, ``--only lock,design,bench,coverage,mutants -j 4``, and rounds 5
+and 6 ``--only design,bench,coverage,mutants -j 4``.
 
 =====  ================================================  ===========  ===========
 Round  Testbench                                         All (26)     Control (14)
@@ -17,6 +18,14 @@ Round  Testbench                                         All (26)     Control (1
 4      exact latency of every window from the model's    30 of 30     18 of 20
        sweep count, windows that stop the sweeps after
        each count
+5a     ``SWEEP_LIMITED`` against the model, limited      30 of 30     19 of 20 (IHP),
+       windows before each reset, counter checks                      18 of 20 (ASAP7)
+5b     every pair of counters read next to each other,   30 of 30     19 of 20
+       more counter reads in traffic, CLONES rising
+       just before WINDOWS
+6      a set racing the first beat of a window           30 of 30     19 of 20
+       (``config_race``), held while windows follow
+       back to back
 =====  ================================================  ===========  ===========
 
 The round 1 survivors were a position ceiling bit stuck at 0, a minimum-tree
@@ -28,6 +37,199 @@ Round 4 gave the same scores on both levels. Its sign-off lines on IHP were::
     PASS  mutants      2 of 2 items passed, 128 s
             note: survivor 90 (control): rtl/csr_cdc.sv:136: u_cdc.snapshot_launch inverted as the condition of 'snapshot_held <= {clones_count, dropped_count, records_count, windows_count};', in the logic of u_cdc.snapshot_held
             note: survivor 96 (control): rtl/link_array.sv:123: u_link.up_count[113] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 3)
+
+Round 5, ``SWEEP_LIMITED``
+--------------------------
+
+Release 1.1 added the counter ``SWEEP_LIMITED`` and widened the snapshot to
+five counters (RTL of commit c638324). The draw follows the text of each
+expression, so it changed where the RTL changed. The snapshot load of
+``csr_cdc`` that survived rounds 1 to 4 is no longer drawn. Four mutants of
+the main draw lie in new or changed logic: a bit of ``sweep_limited_register``
+stuck at 1, the address match of ``mapped`` in ``csr_ahb``, the value of
+``window_limited``, and, in control logic, the load condition of
+``windows_register`` in the register block that now also loads
+``SWEEP_LIMITED``.
+
+Round 5a was the first testbench with the counter checks. On IHP every new
+mutant was caught. On ASAP7 one survived::
+
+    PASS  mutants      2 of 2 items passed, 148 s
+            note: survivor 95 (control): rtl/link_array.sv:123: u_link.up_count[113] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 3)
+            note: survivor 109 (control): rtl/csr_cdc.sv:153: u_cdc.snapshot_arrive inverted as the condition of 'end else if (snapshot_arrive) begin', in the logic of u_cdc.windows_register
+
+With mutant 109, ``WINDOWS`` is loaded in every ``hclk`` cycle except the one
+in which a snapshot arrives, so it shows the held snapshot up to two ``hclk``
+cycles before the other four counters do. The counter read check sees this
+only when another counter rises shortly before ``WINDOWS`` in the same
+snapshot period and the two are read next to each other in that order. A
+copy of ``csr_cdc`` with the same change, run with the testbench seeds 1 to
+9, failed at 6 of 9 seeds on ASAP7 (not at seed 1, which the sign-off
+command uses) and at 7 of 9 on IHP.
+
+Round 5b answered it in the testbench. The four read orders now put every
+pair of counters next to each other, half of the background reads are
+counter sequences, and the ``ahb`` run ends with 40 windows in which
+``CLONES`` rises one to three cycles before ``WINDOWS``. The same copy then
+failed the ``ahb`` run at every seed from 1 to 9 on both levels. Copies that
+load ``RECORDS`` or ``SWEEP_LIMITED`` the same way failed at least one run at
+every seed on both levels. Mutant 109 is caught on both levels (the failing
+run reported is ``backpressure`` on IHP and ``ahb`` on ASAP7). The sign-off
+lines of round 5b on ASAP7 were::
+
+    PASS  coverage     4 of 4 items passed, 34 s
+    PASS  mutants      2 of 2 items passed, 131 s
+            note: survivor 95 (control): rtl/link_array.sv:123: u_link.up_count[113] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 3)
+
+Before the mutants, each new check was seen to fail on a copy of the RTL made
+outside the repository, run in the four-state simulator.
+
+================================================  ==============================
+Fault in the copy                                 Runs that failed
+================================================  ==============================
+``window_limited`` set when the sweeps reach      all but ``clusters``
+``MAX_SWEEPS``, so L = ``MAX_SWEEPS`` counts
+``sweep_limited_count`` without its reset         all eleven
+``sweep_limited_register`` not cleared            ``core_reset``, ``bus_reset``,
+                                                  ``both_resets``
+``SWEEP_LIMITED`` counting kept records           all eleven, also on
+                                                  ``SWEEP_LIMITED`` > ``WINDOWS``
+``SWEEP_LIMITED`` reading the held ``CLONES``     all eleven
+``SWEEP_LIMITED`` taken from the live count       ``ahb``
+``0x034`` mapped as well                          ``ahb``
+the RTL of release 1.0 (``0x030`` gives ERROR)    all eleven
+================================================  ==============================
+
+The ``sweeps`` run also failed on a case file with one limited flag cleared,
+where the bench's count no longer equals the model's, and on a case file with
+no counter check entry.
+
+Round 6, a set racing the first beat
+------------------------------------
+
+Round 6 adds the run ``config_race`` and uses the same RTL (commit c638324).
+A set that lowers ``MAX_SWEEPS`` from 8 to 1 is written while the first beat
+of a two-record chain window is offered 0 to 47 ``clk`` cycles after the
+write begins. The racing window may take either set, as 19 cycles without a
+limit or 17 cycles with one.
+
+In its first form the run expected the next window, sent with TVALID high
+across TLAST, to take the new set. It failed on the RTL on both levels, so
+coverage and the mutants could not run. The IHP lines were::
+
+    FAIL  bench        15 of 16 items passed, 34 s
+            fail run/test=config_race,hclk_ns=20: BENCH FAIL config_race, cycle 159 at 907097: window 1: latency 19 cycles, expected 17 for 1 sweeps with MAX_SWEEPS 1, after: race: window 0, first beat 0 clk after the write began, latency 19, old set, accepted before the write
+    ERROR coverage     1 of 2 items passed, 34 s
+    ERROR mutants      0 of 1 items passed, 34 s
+    SIGNOFF FAIL falaise_ihp (not signed off): 1 passed; failed: bench, coverage, mutants
+
+The window after each racing window that took the old set (14 of 48 on IHP,
+11 on ASAP7) ran on the old set again. ``window_ctrl`` lets the core take a
+set only when ``config_allowed`` is high, that is in the idle phase with no
+beat in the input register and none accepted. With TVALID held high between
+windows no such cycle comes, so the set waits and ``CFG_PENDING`` stays 1.
+The specification now states this rule (Falaise-TCR interface specification,
+section Configuration transfer, and the table in section Where requests
+meet), and the RTL is not changed in this release.
+
+The run now checks that rule. The window sent back to back behind a racing
+window must take the racing window's set. After a racing window on the old
+set, ``CFG_PENDING`` must read 1 while that window is in flight, and no read
+may return 0 before its last result. In every other step that window is a
+single record. A third window, offered one cycle after ``s_axis_tready``
+rises with TVALID low at that edge, must take the new set. A user's
+expectation that a set written during continuous traffic is applied at a
+window boundary is kept as the known miss ``config_starve``, which ``make
+bench-misses`` and ``make bench-misses-asap7`` run outside the design files.
+It fails on both levels as expected::
+
+    bench: falaise_ihp miss config_starve: fails as known, expected miss
+    bench:   BENCH FAIL config_starve, cycle 186 at 1061375: window 2: latency 19 cycles, expected 17 for 1 sweeps with MAX_SWEEPS 1
+
+The figures of this round come from ``signoff run signoff/falaise_ihp.toml
+--only design,bench,coverage,mutants --out build/so_tb_ihp3 -j 4`` and then
+the same for ``falaise_asap7`` with ``--out build/so_tb_asap73``. The IHP
+lines were::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 25 s
+    PASS  coverage     4 of 4 items passed, 28 s
+    PASS  mutants      2 of 2 items passed, 126 s
+            note: survivor 95 (control): rtl/link_array.sv:123: u_link.up_count[113] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 3)
+
+ASAP7 gave the same verdicts and scores::
+
+    PASS  coverage     4 of 4 items passed, 29 s
+    PASS  mutants      2 of 2 items passed, 125 s
+            note: survivor 95 (control): rtl/link_array.sv:123: u_link.up_count[113] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 3)
+
+=============  ==========================  ==========  ==========  =========  ==========
+Level          Testbench                   All         Control     Lines      Branches
+=============  ==========================  ==========  ==========  =========  ==========
+falaise_ihp    round 5b                    30 of 30    19 of 20    100 %      100 %
+falaise_ihp    round 6, first form         not run     not run     not run    not run
+falaise_ihp    round 6                     30 of 30    19 of 20    100 %      100 %
+falaise_asap7  round 5b                    30 of 30    19 of 20    100 %      100 %
+falaise_asap7  round 6, first form         not run     not run     not run    not run
+falaise_asap7  round 6                     30 of 30    19 of 20    100 %      100 %
+=============  ==========================  ==========  ==========  =========  ==========
+
+Coverage is 470 of 470 lines and 172 of 172 branches on both levels. No
+mutant of the draw is reported as caught by ``config_race``.
+
+Its checks were seen to fail on copies made outside the repository, each run
+alone in the four-state simulator with the testbench of this round.
+
+==================================================  ============================
+Bad input                                           First failure on IHP
+==================================================  ============================
+``config_allowed`` ignoring the input register      window 1: latency 17 cycles,
+                                                    expected 18, and
+                                                    ``CFG_PENDING`` read 0 before
+                                                    its last result
+``config_allowed`` ignoring the beat accepted in    window 1: latency 17 cycles,
+that cycle                                          expected 18
+``config_allowed`` needing two idle cycles in a     window 2: latency 19 cycles,
+row                                                 expected 17
+``config_allowed`` also high in the compare phase   window 0: first beat accepted
+                                                    before the write, but latency
+                                                    17 is not the old set's 19
+``CFG_PENDING`` clearing once the set is launched   window 1 follows a racing
+                                                    window on the old set, but
+                                                    ``CFG_PENDING`` read 0 before
+                                                    its last result
+``CFG_PENDING`` never reading 1                     ``STATUS`` 0 right after
+                                                    power-up, then as above
+the core acknowledging a set it may not take yet    window 2: latency 19 cycles,
+                                                    expected 17
+case file with each racing window's two outcomes    window 0: first beat accepted
+swapped                                             before the write, but latency
+                                                    19 is not the old set's 17
+case file pairing the new set's latency with the    ``SWEEP_LIMITED`` reads 16 at
+old set's limit                                     check 15, expected 15
+case file giving the new set a latency of 18        window 42: latency 17 cycles
+                                                    fits neither set
+case file without the outcomes of the windows       window 43: latency 17 cycles,
+sent back to back                                   expected 18
+case file cut after step 5                          the racing windows did not
+                                                    span the write and the
+                                                    clearing of ``CFG_PENDING``
+case file with steps 30 to 47 alone, where every    as above, and no window
+racing window takes the new set                     followed a racing window on
+                                                    the old set with
+                                                    ``CFG_PENDING`` checked
+==================================================  ============================
+
+ASAP7 failed on each copy of the RTL in the same way, and on the two case
+files that were run there (the outcomes of the second windows left out, and
+the cut after step 5). The copy that ignores the beat accepted in that
+cycle passed every run of round 6 in its first form, because it took the
+held set at the next window's first beat. It is caught now, since the
+window sent back to back behind a racing window must keep the old set.
+``make bench-misses`` was seen to fail in both ways that it reports. With
+that copy, ``config_starve`` passes and the target reports that the miss is
+gone. With a set also taken in the compare phase, the run fails first on
+window 0 and the target reports a failure of another kind.
 
 Second draw
 -----------
@@ -41,6 +243,7 @@ Round  All          Control
 2      26 of 30     18 of 20
 3      28 of 30     18 of 20
 4      28 of 30     19 of 20
+5b     28 of 30     20 of 20
 =====  ===========  ===========
 
 Round 3's new tests came from this draw (a stuck valid bit of an empty slot,
@@ -63,11 +266,16 @@ Verilator, each on exactly the windows whose sweeps stop before
 
     BENCH FAIL sweeps, cycle 1491 at 8518145: window 15: latency 19 cycles, expected 18 for 1 sweeps with MAX_SWEEPS 3
 
+In round 5b the second draw kept the clock gate and the pair pipeline's
+reset value below, and caught its new mutants in the counter (a reset bit of
+``sweep_limited_count``) and the snapshot handshake.
+
 Survivors
 ---------
 
-Two control mutants of the main draw survive every round. The second draw
-keeps a variant of the first of them and two mutants of all modules.
+Two control mutants of the main draw survived rounds 1 to 4. The second draw
+kept a variant of the first of them and two mutants of all modules. Only the
+``link_array`` bit is left in the main draw of round 5.
 
 * ``csr_cdc`` line 136, the held snapshot load inverted (main draw), or stuck
   at 1 (second draw). The held snapshot is then reloaded on every ``clk`` edge
@@ -104,9 +312,13 @@ Coverage
 Coverage was 99.6% of lines and 99.4% of branches with the first testbench,
 and is 100% (454 of 454 lines, 166 of 166 branches) on both levels from round
 3 on, round 4 included, with one exclusion: the ``default`` item of the phase
-case in ``window_ctrl``, which no input reaches.
+case in ``window_ctrl``, which no input reaches. On the RTL of release 1.1 it
+is 100% (470 of 470 lines, 172 of 172 branches) on both levels in rounds 5a
+and 5b, with the same exclusion, and in round 6.
 
 Rounds 1 to 3 used the RTL of commit 6c847c1 (``SLOTS`` = 7) and the
-testbench of commit fbfa223. Round 4 used the same RTL, which has not changed
-since, with the testbench, model and case files that add the latency check.
-Its second draw ran ``--only lock,design,bench,mutants --seed 2``.
+testbench of commit fbfa223. Round 4 used the same RTL with the testbench,
+model and case files that add the latency check. Its second draw ran
+``--only lock,design,bench,mutants --seed 2``. Round 5 used the RTL of commit
+c638324 with the testbench, model and case files of release 1.1, and its
+second draw ran ``--only design,bench,mutants --seed 2 -j 4`` on IHP.
