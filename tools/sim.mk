@@ -75,6 +75,38 @@ bench-verilator-asap7:
 		|| { tail -20 $(BENCH_OUT)/falaise_asap7/verilator_build.log; exit 1; }
 	$(call bench_runs,falaise_asap7,verilator,$(call VERILATOR_RUN,falaise_asap7))
 
+# Known misses, each a run with the first failure line that it must print
+MISS_PLAN := 'config_starve|window 2: latency 19 cycles, expected 17 for 1 sweeps with MAX_SWEEPS 1'
+MISS_CLOCKS = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("+hclk_ns=%g +period_ns=%g" % (d["clocks"][1]["period_ns"], d["clocks"][0]["period_ns"]))'
+
+# Run every miss, which passes only while the run fails with its known line
+define bench_misses
+	@clocks=$$($(MISS_CLOCKS) $(BENCH_DESIGNS)/$(1).json); status=0; \
+	printf '%s\n' $(MISS_PLAN) | { \
+	while IFS='|' read -r run line; do \
+	  log=$(BENCH_OUT)/$(1)/miss_$$run.log; \
+	  $(2) +test=$$run $$clocks > $$log 2>&1 < /dev/null; code=$$?; \
+	  first=$$(grep -m 1 'BENCH FAIL' $$log); \
+	  if [ $$code -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && [ -z "$$first" ]; then \
+	    echo "bench: $(1) miss $$run: PASS, the miss is gone, move the run into the bench"; status=1; \
+	  elif printf '%s\n' "$$first" | grep -qF "$$line"; then \
+	    echo "bench: $(1) miss $$run: fails as known, expected miss"; echo "bench:   $$first"; \
+	  else \
+	    echo "bench: $(1) miss $$run: FAIL in another way, see $$log"; grep -m 5 'BENCH FAIL' $$log; status=1; \
+	  fi; \
+	done; exit $$status; }
+endef
+
+.PHONY: bench-misses bench-misses-asap7
+
+bench-misses:
+	$(call bench_prepare,falaise_ihp)
+	$(call bench_misses,falaise_ihp,$(call POPPY_RUN,falaise_ihp))
+
+bench-misses-asap7:
+	$(call bench_prepare,falaise_asap7)
+	$(call bench_misses,falaise_asap7,$(call POPPY_RUN,falaise_asap7))
+
 # Scan shift through every chain of a level's final netlist
 SCAN_OUT = build/scan/$(LEVEL)
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
