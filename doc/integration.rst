@@ -323,19 +323,20 @@ Clocks and budgets
 timing constraints guide count from the mean clock arrival at the block's
 registers, so you balance your clock tree to deliver each clock edge at the
 block's ports that much earlier than at your own registers. The mean
-arrivals from the clock port, from the release run:
+arrivals from the clock port in release 1.1, from its sign-off run:
 
 =====  ======  ==========  ==========  ==========
 Kit    Clock   Slow        Typical     Fast
 =====  ======  ==========  ==========  ==========
-IHP    clk     1.979 ns    1.296 ns    0.898 ns
-IHP    hclk    0.640 ns    0.405 ns    0.273 ns
-ASAP7  clk     249.2 ps    178.7 ps    139.4 ps
-ASAP7  hclk    97.8 ps     71.9 ps     57.5 ps
+IHP    clk     1.981 ns    1.298 ns    0.899 ns
+IHP    hclk    0.651 ns    0.412 ns    0.277 ns
+ASAP7  clk     249.8 ps    179.1 ps    139.7 ps
+ASAP7  hclk    100.5 ps    73.7 ps     58.9 ps
 =====  ======  ==========  ==========  ==========
 
-Every register on a port path lies within 151 ps (IHP) or 14.7 ps (ASAP7) of
-that mean at every corner (closure record, Port skew).
+These lie within 11 ps (IHP) and 3 ps (ASAP7) of release 1.0's. Every
+register on a port path lies within 153 ps (IHP) or 24.4 ps (ASAP7) of that
+mean at every corner (record of the change, runs/eco_1.1.rst).
 
 Resets
 ------
@@ -353,21 +354,27 @@ Test
 The block has eight scan chains, stitched by location, with every flop but
 the 14 flops of the synchronizers:
 
-=====  =====  ======  =====================================================
-Chain  Clock  Flops   ASAP7 output
-=====  =====  ======  =====================================================
-0-4    clk    1,063   inverted (the scan flops have only an inverted output)
-5, 6   clk    1,064   not inverted
-7      hclk   252     not inverted
-=====  =====  ======  =====================================================
+=====  =====  ==========  ==========  ================================================
+Chain  Clock  Flops, IHP  Flops,      ASAP7 output
+                          ASAP7
+=====  =====  ==========  ==========  ================================================
+0-3    clk    1,063       1,063       inverted (the scan flops have only an inverted
+                                      output)
+4      clk    1,064       1,063       inverted
+5      clk    1,065       1,064       not inverted
+6      clk    1,128       1,130       not inverted
+7      hclk   284         284         not inverted
+=====  =====  ==========  ==========  ================================================
 
-On IHP no chain inverts. In the ``shift`` mode, drive ``test_mode`` and
+Release 1.1 inserted its 98 new registers into chains 4 to 7 (IHP) and 5 to 7
+(ASAP7), so those chains are longer than in release 1.0. On IHP no chain
+inverts. In the ``shift`` mode, drive ``test_mode`` and
 ``scan_en`` high and shift each chain from ``scan_in[n]`` to ``scan_out[n]``
 at the shift clock (50 MHz on IHP, 100 MHz on ASAP7). ``test_mode`` holds both
 resets inactive inside the block. For capture, drive ``scan_en`` low and give
 it time to reach every scan flop before the capture edge: its tree takes at
-most 2.14 ns on IHP and 0.37 ns on ASAP7 at the slow corner (the finishing
-stage's report, release run). Keep ``scan_en`` and ``test_mode`` low in
+most 2.26 ns on IHP and 0.35 ns on ASAP7 at the slow corner (the finishing
+stage's report of release 1.1). Keep ``scan_en`` and ``test_mode`` low in
 functional mode.
 
 Power
@@ -375,12 +382,49 @@ Power
 
 Power at the sustained workload of the testbench (full windows back to back,
 ``clk`` at its sign-off period, ``hclk`` at 20 ns on IHP and 2.5 ns on
-ASAP7), at the typical corner, from the release run. The activity comes from
-a simulation without cell delays, so glitch power is left out.
+ASAP7), at the typical corner, from the sign-off run of release 1.1. The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
 
-=====  ============  ========  ===================  =======
-Kit    Per instance  Leakage   Instances            Product
-=====  ============  ========  ===================  =======
-IHP    25.3 mW       0.013 mW  36 per detector      911 mW
-ASAP7  4.72 mW       0.055 mW  32 per accelerator   151 mW
-=====  ============  ========  ===================  =======
+=====  ============  ========  ===================  =========  ==============
+Kit    Per instance  Leakage   Instances            Product    Release 1.0
+=====  ============  ========  ===================  =========  ==============
+IHP    25.85 mW      0.013 mW  36 per detector      930.5 mW   25.3, 911 mW
+ASAP7  4.82 mW       0.056 mW  32 per accelerator   154.2 mW   4.72, 151 mW
+=====  ============  ========  ===================  =========  ==============
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 adds the ``SWEEP_LIMITED`` register at ``0x030`` (interface
+specification, AHB-Lite), which answered ERROR in release 1.0. ``make signoff``
+compares the views of each level with release 1.0's (``make compare-views``).
+
+The abstract keeps its size, pins, pin shapes and pin order. Only its
+obstructions differ, inside the outline and on the layers that the block
+routes itself, where the change rerouted nets: Metal2 to Metal5 on IHP, M2 to
+M7 and the threshold-voltage implants on ASAP7. A top level that keeps to the
+block's routing rules sees no difference.
+
+The timing models differ where the change reaches the ports. The AHB-Lite
+address and control inputs now feed the new read and response cones, so their
+setup grows: ``haddr[2]`` against ``hclk`` takes 6.55 ns at the slow corner on
+IHP (3.49 ns in release 1.0) and 753 ps on ASAP7 (482 ps). Both stay within
+their port budgets, which sign-off checks. Other arcs moved by up to a few
+tens of ps with the new wires and the rewritten views (see above). The
+largest change at each corner, by ``make compare-views``:
+
+=====  ========  ==============================  ==============
+Kit    Corner    Largest change                  Arcs flagged
+=====  ========  ==============================  ==============
+IHP    slow      +3.06 ns, ``haddr[2]`` setup    231 of 1,016
+IHP    typical   +1.82 ns, ``haddr[2]`` setup    177 of 1,016
+IHP    fast      +1.15 ns, ``haddr[2]`` setup    117 of 1,016
+ASAP7  slow      +271 ps, ``haddr[2]`` setup     243 of 1,016
+ASAP7  typical   +178 ps, ``haddr[2]`` setup     220 of 1,016
+ASAP7  fast      +127 ps, ``haddr[2]`` setup     200 of 1,016
+=====  ========  ==============================  ==============
+
+Arcs are flagged above the view check's tolerance (14.3 ps on IHP, 2.4 ps on
+ASAP7). Take the release 1.1 models into your timing, and time your AHB-Lite
+paths to the block again.

@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Slack figures are the sign-off
 command's where the stage is ``signoff``, else the flow's own at its stage
-(slow corner for setup, fast for hold, ``func`` mode). Overflow is the
+(slow corner for setup, fast for hold, ``func`` mode; the change stage's TNS
+leaves out the flow's own ``scan_en`` budget). Overflow is the
 global-route overflow inside the ``network`` region, by the flow's router,
 in tracks. DRC counts the sign-off deck's markers. Area is standard-cell area.
 
@@ -28,6 +29,10 @@ closure, ECO to 0.1ps  806911a     ASAP7    signoff      +0.017      0          
 release 1.0            0302b5b     IHP      signoff      +0.242      0          +0.032      0         0             983,960
 release 1.0            0302b5b     ASAP7    signoff      +0.017      0          +0.005      0         0             5,875
 extra DRC rules        0302b5b     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
+1.1 change             97f122a     IHP      change       +0.211      0          +0.032      n/a       n/a           1,003,742
+1.1 change             97f122a     ASAP7    change       +0.025      0          +0.006      n/a       n/a           5,987
+1.1 sign-off, record   97f122a     IHP      signoff      +0.224      0          +0.032      0         0             1,003,742
+1.1 sign-off, record   97f122a     ASAP7    signoff      +0.025      0          +0.005      0         0             5,989
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 Records
@@ -41,6 +46,10 @@ Records
 * ``closure.rst``: the thin margins of the first sign-off fixed at their
   cause, with the worst paths of each kit.
 * ``release.rst``: the release run of 1.0.
+* ``eco_1.1.rst``: release 1.1 taken into release 1.0's layout by the change
+  stage, with the spare cells (``spares_falaise_ihp.inc``,
+  ``spares_falaise_asap7.inc``) and the figures before and after.
+* ``release_1.1.rst``: the release run of 1.1.
 
 The sign-off command compares its main figures with ``signoff.csv``, which a
 run with ``--record`` writes.

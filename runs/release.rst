@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Falaise-TCR is commit 0302b5b, tagged ``v1.0``. It was
+Release 1.0 of Falaise-TCR is commit 0302b5b. It was
 rebuilt from a fresh clone of that commit, into an empty build folder, with
 one command::
 

@@ -2,34 +2,34 @@ name,figure,value
 falaise_asap7,bench_latency_cycles,24
 falaise_asap7,bench_slots,7
 falaise_asap7,bench_window_cycles,137
-falaise_asap7,cell_area_um2,5874.72
+falaise_asap7,cell_area_um2,5988.71
 falaise_asap7,core_area_um2,12137.6
 falaise_asap7,die_area_um2,12625.1
-falaise_asap7,excepted_endpoints,696
+falaise_asap7,excepted_endpoints,824
 falaise_asap7,exceptions,12
-falaise_asap7,hold_slack_ns,0.005009
+falaise_asap7,hold_slack_ns,0.005463
 falaise_asap7,max_delays_ns,13.443
 falaise_asap7,period_ns,0.943
-falaise_asap7,power_mw,4.71552
-falaise_asap7,setup_slack_ns,0.016751
-falaise_asap7,synth_cells,29824
-falaise_asap7,timed_endpoints,31181
+falaise_asap7,power_mw,4.8188
+falaise_asap7,setup_slack_ns,0.025386
+falaise_asap7,synth_cells,30083
+falaise_asap7,timed_endpoints,31573
 falaise_asap7,window_cycles_per_budget,0.951389
-falaise_asap7,wire_length_um,289462
+falaise_asap7,wire_length_um,297854
 falaise_ihp,bench_latency_cycles,24
 falaise_ihp,bench_slots,7
 falaise_ihp,bench_window_cycles,137
-falaise_ihp,cell_area_um2,983960
+falaise_ihp,cell_area_um2,1.00374e+06
 falaise_ihp,core_area_um2,2.15613e+06
 falaise_ihp,die_area_um2,2.2017e+06
-falaise_ihp,excepted_endpoints,696
+falaise_ihp,excepted_endpoints,824
 falaise_ihp,exceptions,12
-falaise_ihp,hold_slack_ns,0.032273
+falaise_ihp,hold_slack_ns,0.032046
 falaise_ihp,max_delays_ns,25.714
 falaise_ihp,period_ns,5.714
-falaise_ihp,power_mw,25.3157
-falaise_ihp,setup_slack_ns,0.241807
-falaise_ihp,synth_cells,39320
-falaise_ihp,timed_endpoints,31181
+falaise_ihp,power_mw,25.8459
+falaise_ihp,setup_slack_ns,0.224326
+falaise_ihp,synth_cells,39650
+falaise_ihp,timed_endpoints,31573
 falaise_ihp,window_cycles_per_budget,0.951389
-falaise_ihp,wire_length_um,4.19565e+06
+falaise_ihp,wire_length_um,4.29728e+06

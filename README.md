@@ -9,73 +9,83 @@ and counters sit behind AHB-Lite. One SystemVerilog RTL is hardened flat, with
 no macros, as two levels: `falaise_ihp` on IHP SG13G2 at 175 MHz and
 `falaise_asap7` on ASAP7 at 1.06 GHz.
 
-![IHP SG13G2 layout](doc/images/falaise_ihp.png)
+![IHP SG13G2 layout of release 1.1, with the cells that the change added and the spare cells marked](doc/images/falaise_ihp.png)
 
 ## Targets and results
 
-Figures from the release run: `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit 0302b5b, which rebuilt both levels from RTL to GDS,
-gave SIGNOFF PASS on each and passed every one of the project's own checks
-(runs/release.rst). The testbench's figures come from the same run.
+Figures of release 1.1 from its sign-off run on the layout of commit 97f122a
+(runs/eco_1.1.rst), which the release run rebuilt from a clean checkout and
+signed off (runs/release_1.1.rst). Release 1.1 is release 1.0's layout with
+the `SWEEP_LIMITED` counter taken in by a functional change, so release 1.0's
+figures stand beside it.
 
-| Target | IHP SG13G2 | measured | ASAP7 | measured |
-|---|---|---|---|---|
-| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.242 ns | 1.06 GHz | +0.017 ns |
-| Hold slack, every corner and mode | 0 | +0.032 ns | 0 | +0.005 ns |
-| AHB-Lite clock, scan shift clock | 50 MHz, 50 MHz | met in both modes | 400 MHz, 100 MHz | met in both modes |
-| Port registers from the mean clock arrival | 300 ps | 151 ps | 47 ps | 14.7 ps |
-| Latency, last beat to first result | 28 cycles | 19 to 24, exactly as the sweep count sets it | 28 cycles | 19 to 24, exactly as the sweep count sets it |
-| Window period at 7 slots | 144 cycles | 137 | 144 cycles | 137 |
-| Planned cells (first estimate) | 39,320 (31,000) | 39,320 synthesized | 29,824 (45,000) | 29,824 synthesized |
-| Utilization over the core less its keep-out | 50% | 50.0% | 52% | 51.4% |
-| Outline, die area | 1.4:1, 2.19 to 2.203 mm2 | 1754.40 x 1254.96 um, 2.2017 mm2 | 1.4:1, 12,560 to 12,630 um2 | 132.84 x 95.04 um, 12,625 um2 |
-| Keep-out empty, pin sides, layers, scan chains | as specified | pass | as specified | pass |
-| SLVT share of cells | n/a | n/a | at most 28% | 8.1% |
-| Static IR drop per rail | 3% | 0.17% | 2% | 0.95% |
-| Global-route overflow in the network region | 0 on every layer | 0 | 0 on every layer | 0 |
-| DRC, LVS | clean | clean, extra rules included | no class beyond a stock block's | clean |
-| Coverage, mutants | 90%, 85% and 70% | 100%, 30 of 30, 18 of 20 | same | 100%, 30 of 30, 18 of 20 |
-| Power at the sustained workload, typical corner | | 25.3 mW | | 4.72 mW |
-| Sign-off | SIGNOFF PASS | **PASS** (release) | SIGNOFF PASS | **PASS** (release) |
+| Target | IHP SG13G2 | 1.1 | 1.0 | ASAP7 | 1.1 | 1.0 |
+|---|---|---|---|---|---|---|
+| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.224 ns | +0.242 ns | 1.06 GHz | +0.025 ns | +0.017 ns |
+| Hold slack, every corner and mode | 0 | +0.032 ns | +0.032 ns | 0 | +0.005 ns | +0.005 ns |
+| AHB-Lite clock, scan shift clock | 50 MHz, 50 MHz | met | met | 400 MHz, 100 MHz | met | met |
+| Port registers from the mean clock arrival | 300 ps | 153 ps | 151 ps | 47 ps | 24.4 ps | 14.7 ps |
+| Latency, last beat to first result, measured | 28 cycles | 17 to 24 | 19 to 24 | 28 cycles | 17 to 24 | 19 to 24 |
+| Window period at 7 slots | 144 cycles | 137 | 137 | 144 cycles | 137 | 137 |
+| Synthesized cells (planned 39,320 and 29,824) | 1.5 times planned | 39,650 | 39,320 | same | 30,083 | 29,824 |
+| Utilization over the core less its keep-out | 50% | 51.0% | 50.0% | 52% | 52.4% | 51.4% |
+| Outline, die area | 1.4:1, 2.19 to 2.203 mm2 | 2.2017 mm2, unchanged | 2.2017 mm2 | 1.4:1, 12,560 to 12,630 um2 | 12,625 um2, unchanged | 12,625 um2 |
+| Keep-out empty, pin sides, layers, scan chains | as specified | pass | pass | as specified | pass | pass |
+| Static IR drop per rail | 3% | 0.17% | 0.17% | 2% | 0.95% | 0.95% |
+| Global-route overflow in the network region | 0 on every layer | 0 | 0 | 0 on every layer | 0 | 0 |
+| DRC, LVS | clean | clean | clean, extra rules included | no class beyond a stock block's | clean | clean |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 18 of 20 | same | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 18 of 20 |
+| Power at the sustained workload, typical corner | | 25.85 mW | 25.32 mW | | 4.82 mW | 4.72 mW |
+| Sign-off | SIGNOFF PASS | **PASS** (release) | **PASS** (release) | SIGNOFF PASS | **PASS** (release) | **PASS** (release) |
 
-The overflow is zero both by the router's own global route and by the open
-global router of `make network-overflow`. The congestion maps are in
-`runs/images/`.
+Release 1.1 keeps release 1.0's pins, pin order, outline, placement and clock
+tree, which the sign-off command's frozen check confirms against the rebuilt
+release 1.0 layout: no cell of 1.0 moved or changed size, 255 (IHP) and 186
+(ASAP7) gates that drove only the old read cones were removed, and the new
+registers and spare flops joined the clock tree. The latency now ranges from
+17 cycles, because windows at `MAX_SWEEPS` = 1 are run. The congestion maps
+are in `runs/images/`, and the layout pictures mark the cells that the change
+added and the spare cells.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 0302b5b (tag `v1.0`). Both levels are signed off from
-it: the release run gave SIGNOFF PASS with the release bars on each, with
-nothing pending, and the floorplan, overflow, view, scan shift and four-state
-reset checks passed on the final layouts. You rebuild and sign off the
-release from a clean checkout with:
+Each release is named by its commit. A clean checkout of the commit rebuilds
+and signs off that release with:
 
-    git checkout 0302b5b
     make signoff SIGNOFF_FLAGS=--release
 
-Later commits change only runs/, doc/ and this file. The kit's extra DRC rules
-ran to completion on the final IHP GDS in a run of their own (`signoff run
-signoff/falaise_ihp_extra.toml --only drc`: 862 rules, 0 markers, 74 minutes;
-runs/closure.rst).
+| Release | Commit | What it holds |
+|---|---|---|
+| 1.0 | 0302b5b | Both levels from RTL to GDS in a whole flow, RTL frozen at 6c847c1, signed off with the release bars (runs/release.rst). The kit's extra DRC rules ran on its IHP GDS (0 markers, runs/closure.rst). |
+| 1.1 | see runs/release_1.1.rst | Release 1.0 with the `SWEEP_LIMITED` counter at `0x030`, taken into release 1.0's final layouts by a scripted functional change with about 1% spare cells, and signed off against them with the frozen check (runs/eco_1.1.rst). The RTL is frozen at the commit of the change, 013d173. |
 
-The RTL is frozen at commit 6c847c1. The outlines are fixed at RTL freeze and
-are goals of the limits.
+To rebuild release 1.0, check out 0302b5b and run the command above. Release
+1.1 does that by itself: `make start` takes release 1.0's sources from commit
+0302b5b with `git archive` into `build/release-1.0/src`, builds them at 4
+threads and compares the final DEF hashes with `flow/release-1.0.sha256`
+before the change stage starts. `make all LAYOUT_FROM=route` runs the whole
+flow on the current RTL instead.
 
-Closed since the first sign-off (runs/closure.rst): window_ctrl and the reset
-synchronizers are placed from the data flow instead of in the channels, port
-registers are balanced at the clock tree by query, the flow extracts as
-sign-off does so that its hold margin is sign-off's, the sweep early stop is
-specified and checked, scan_en is timed in the flow, the metal fill is kept
-out of the IHP keep-out, and the hand-off views are checked against the
-layout.
+Open, and written down:
 
-Open, and written down: ASAP7's setup slack is 17 ps (1.8% of the period);
-its worst paths are the comparators' score and the working configuration's
-fanout. Two control mutants survive, each with its reason in
-runs/mutants.rst. The view check times the models with the router's timer,
-whose cell delays differ from OpenROAD's by up to 15 ps on some ports
-(doc/integration.rst). Flat timing across levels does not apply, since each
-level is one flat block.
+- Under back-to-back windows a new configuration waits until the core is idle
+  with no beat offered, so continuous traffic keeps the earlier configuration
+  (doc/interface.rst, Configuration transfer). The RTL could change only for
+  the counter in this release, so the run that expects otherwise
+  (`make bench-misses`) fails as a listed miss.
+- ASAP7 utilization is 52.4% against 52%, within the floorplan check's point,
+  with the outline kept from release 1.0. Its setup slack is 25 ps (2.7% of
+  the period), and IHP's worst path is now the new counter's increment
+  (+0.224 ns).
+- On IHP one path of the `scan_en` tree ends 1 ps short of the flow's own
+  budget after metal fill. Sign-off holds `scan_en` constant.
+- The AHB-Lite inputs' setup arcs grew with the new read cones (doc/integration.rst,
+  Release 1.1 against release 1.0). On IHP a weak driver on the clock ports
+  puts the models up to 26 ps off flat timing (doc/integration.rst, Clock ports).
+- The kit's extra DRC rules were not run on release 1.1's IHP GDS.
+- One control mutant survives (runs/mutants.rst). `signoff validate
+  signoff/pending` reads the file as a configuration and errors; `signoff run`
+  reads it fine.
 
 ## Using the repository
 
@@ -87,9 +97,12 @@ command `signoff`, which is the project's sign-off and is required.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sources, design files and testbench through sign-off, synthesis and layout through global placement on both kits, equivalence of the placed netlist, early sign-off of the constraints, and the floorplan and scan check, with a list of every step and its result |
-| `make all LEVEL=falaise_ihp` | one level from RTL to GDS (`falaise_asap7` for the other) |
+| `make all LEVEL=falaise_ihp` | one level to GDS (`falaise_asap7` for the other): synthesis, then the change stage on release 1.0's layout; `LAYOUT_FROM=route` runs the whole flow instead |
+| `make start LEVEL=...` | release 1.0 rebuilt from commit 0302b5b and checked by its final DEF hash |
+| `make frozen-config LEVEL=...`, `make spare-table LEVEL=...` | the frozen section of the sign-off configuration and the spare cell table, from the change stage's records |
 | `make views LEVEL=...` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
 | `make bench`, `make bench-verilator` | the testbench in the four-state simulator or in Verilator |
+| `make bench-misses` | the listed misses, each of which must fail as recorded |
 | `make check-views LEVEL=...` | the check of the hand-off views against the final layout |
 | `make signoff` | both levels rebuilt from a clean checkout, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
@@ -107,4 +120,4 @@ Build results go to `build/`, which you can make a link to a cache folder.
 | `doc/verification.rst` | model, testbench, mutants, coverage and own checks |
 | `flow/README.rst` | the layout flow |
 | `tools/README.rst` | tool versions and which tool runs each step |
-| `runs/` | the table of runs and a record of each run that decided something, the closure record and the release record among them |
+| `runs/` | the table of runs and a record of each run that decided something: the closure record, the record of the change (`eco_1.1.rst`) with the spare cells, and the release records |
