@@ -22,12 +22,13 @@ $(START_DIR)/src/Makefile:
 	git archive $(START_COMMIT) | tar -x -C $(START_DIR)/src
 	@echo "start: release 1.0 sources from commit $(START_COMMIT) in $(START_DIR)/src"
 
-# Make finishes at once where the start is built, since its stages follow their inputs' content.
+# Build the start's layout and its views, which the views of a change are compared with. Make
+# finishes at once where they are built, since its stages follow their inputs' content.
 # The hash file is rewritten only when the hash changes.
 $(START_HASH): $(START_DIR)/src/Makefile flow/release-1.0.sha256 FORCE
 	@echo "start: building release 1.0 of $(LEVEL) at $(START_THREADS) threads"
 	@started=$$(date +%s); \
-	$(MAKE) --no-print-directory -C $(START_DIR)/src LEVEL=$(LEVEL) THREADS=$(START_THREADS) finish \
+	$(MAKE) --no-print-directory -C $(START_DIR)/src LEVEL=$(LEVEL) THREADS=$(START_THREADS) finish views \
 		> $(START_DIR)/$(LEVEL).log 2>&1 || { tail -20 $(START_DIR)/$(LEVEL).log; exit 1; }; \
 	echo "start: release 1.0 of $(LEVEL) ready after $$(( $$(date +%s) - started )) s"
 	@cd $(START_DIR)/src/build && sha256sum $(LEVEL)/6_final.def > ../../$(LEVEL).sha256.new
