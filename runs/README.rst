@@ -33,7 +33,13 @@ extra DRC rules        0302b5b     IHP      drc only     n/a         n/a        
 1.1 change             97f122a     ASAP7    change       +0.025      0          +0.006      n/a       n/a           5,987
 1.1 sign-off, record   97f122a     IHP      signoff      +0.224      0          +0.032      0         0             1,003,742
 1.1 sign-off, record   97f122a     ASAP7    signoff      +0.025      0          +0.005      0         0             5,989
+release 1.1            30d05ea     IHP      signoff      +0.224      0          +0.032      0         0             1,003,742
+release 1.1            30d05ea     ASAP7    signoff      +0.025      0          +0.005      0         0             5,989
+extra DRC rules        30d05ea     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
+
+The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the
+same hash as the release run's of 30d05ea (eco_1.1.rst).
 
 Records
 -------

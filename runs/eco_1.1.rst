@@ -138,5 +138,17 @@ Open
   ``u_cdc.clones_register[13]$_SDFFE_PP0P_/SCE``), and the tree takes
   2.26 ns against release 1.0's 2.14 ns. Sign-off holds ``scan_en`` constant
   in both modes (doc/constraints.rst).
-* The kit's extra DRC rules were not run on the IHP GDS of release 1.1. The
-  sign-off deck without them passed on both kits.
+* The kit's extra DRC rules ran once on the IHP GDS of release 1.1, in a run
+  of their own on a working copy whose final DEF has the hash of the release
+  run's (``df168faf6d8a``)::
+
+      signoff run signoff/falaise_ihp_extra.toml --only drc --out build/so_ihp_extra
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 4019 s
+             note: density was not checked
+
+  The nine report databases hold 862 rule categories and no marker. The run
+  took 67 minutes. Density is not checked by this run, as the note says; the
+  release run's sign-off deck passed on both kits.

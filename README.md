@@ -14,8 +14,9 @@ no macros, as two levels: `falaise_ihp` on IHP SG13G2 at 175 MHz and
 ## Targets and results
 
 Figures of release 1.1 from its sign-off run on the layout of commit 97f122a
-(runs/eco_1.1.rst), which the release run rebuilt from a clean checkout and
-signed off (runs/release_1.1.rst). Release 1.1 is release 1.0's layout with
+(runs/eco_1.1.rst), which the release run of commit 30d05ea rebuilt from a
+clean checkout and signed off with the same figures and the same final IHP
+DEF (runs/release_1.1.rst). Release 1.1 is release 1.0's layout with
 the `SWEEP_LIMITED` counter taken in by a functional change, so release 1.0's
 figures stand beside it.
 
@@ -57,7 +58,7 @@ and signs off that release with:
 | Release | Commit | What it holds |
 |---|---|---|
 | 1.0 | 0302b5b | Both levels from RTL to GDS in a whole flow, RTL frozen at 6c847c1, signed off with the release bars (runs/release.rst). The kit's extra DRC rules ran on its IHP GDS (0 markers, runs/closure.rst). |
-| 1.1 | see runs/release_1.1.rst | Release 1.0 with the `SWEEP_LIMITED` counter at `0x030`, taken into release 1.0's final layouts by a scripted functional change with about 1% spare cells, and signed off against them with the frozen check (runs/eco_1.1.rst). The RTL is frozen at the commit of the change, 013d173. |
+| 1.1 | 30d05ea | Release 1.0 with the `SWEEP_LIMITED` counter at `0x030`, taken into release 1.0's final layouts by a scripted functional change with about 1% spare cells, and signed off against them with the frozen check (runs/eco_1.1.rst). The RTL is frozen at the commit of the change, 013d173. |
 
 To rebuild release 1.0, check out 0302b5b and run the command above. Release
 1.1 does that by itself: `make start` takes release 1.0's sources from commit
@@ -82,7 +83,8 @@ Open, and written down:
 - The AHB-Lite inputs' setup arcs grew with the new read cones (doc/integration.rst,
   Release 1.1 against release 1.0). On IHP a weak driver on the clock ports
   puts the models up to 26 ps off flat timing (doc/integration.rst, Clock ports).
-- The kit's extra DRC rules were not run on release 1.1's IHP GDS.
+- The kit's extra DRC rules ran on release 1.1's IHP GDS in a run of their own
+  with 0 markers (runs/eco_1.1.rst); that run does not check density.
 - One control mutant survives (runs/mutants.rst). `signoff validate
   signoff/pending` reads the file as a configuration and errors; `signoff run`
   reads it fine.
