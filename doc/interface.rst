@@ -169,9 +169,11 @@ Stream timing
 ``s_axis_tready`` is high while the core is collecting a window. It falls at
 the clock edge that accepts the beat with ``s_axis_tlast``, so no beat
 follows TLAST within the same handshake: the next window starts only when
-ready rises again. Ready rises in the cycle after the last result of the
-window has been accepted on ``m_axis``, once the core holds a configuration
-(see Resets). Beats presented while ready is low are not taken.
+ready rises again. Ready is low in the window's boundary cycle, the cycle
+after the edge that accepts its last result on ``m_axis``, and rises at the
+edge that ends it, once the core holds a configuration (see Resets). The
+next window's first beat can be accepted at the edge after that at the
+earliest. Beats presented while ready is low are not taken.
 
 The latency from the edge that accepts the last beat of a window to the edge
 after which ``m_axis_tvalid`` first shows that window's first result is at
@@ -192,9 +194,14 @@ The latency therefore lies between 17 and 24 cycles. It does not depend on
 ``m_axis_tready``, because every result of the previous window has been
 accepted before the window's first beat is taken.
 
-With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, full
-windows (8 x S kept records) follow each other every 16 * S + 32 cycles or
-less, counted between the first beats of successive windows.
+With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, a window
+of B beats of which K are kept takes at most B + K + 25 cycles, counted
+between the first beats of successive windows (B + K + 1 plus the
+window's latency). Full windows (8 x S beats, all kept) therefore follow each other
+every 16 * S + 25 cycles or less, within the 16 * S + 32 of the
+requirements. Each dropped record adds one cycle, so a window of 8 beats in
+every row at S = 7 takes up to 145 cycles. Each cycle without a beat during
+intake adds one more.
 
 ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold steady while
 ``m_axis_tready`` is low. ``m_axis_tready`` may change in any cycle. While
@@ -257,23 +264,62 @@ the core has acknowledged a set that contains it. A write while a set is in
 flight is carried by the next set. The order of a write and an acknowledge in
 the same cycle is free: ``CFG_PENDING`` then stays 1 and another set follows.
 
-The core copies a received set into its working configuration only in a cycle
-in which it is idle and no beat is offered or accepted. A set that arrives
-while a window is in flight, or at an edge that offers or accepts a beat,
-waits for such a cycle. While windows follow each other with ``s_axis_tvalid``
-held high, a set therefore waits, ``CFG_PENDING`` stays 1, and the windows
-keep the earlier configuration. A window uses the working configuration in
-force at the edge that accepts its first record, for all of its phases. After
-``CFG_PENDING`` reads 0, every window whose first beat is presented later uses
-the new set.
+A set is launched at the first ``hclk`` edge after the write's data phase at
+which no set is in flight, so writes in successive cycles can share one set,
+and a value overwritten before its set is launched is never used. The set
+reaches the core at most 2 ``clk`` edges after its launch, and the
+acknowledge of a take reaches the ``hclk`` side at most 2 ``hclk`` edges
+after the take. A set that carries a later write is launched one ``hclk``
+edge after that, so the round trip between two takes is at most
+3 ``hclk`` plus 2 ``clk`` cycles (12.5 ``clk`` cycles on IHP, 10 on ASAP7),
+less than the shortest window (21 cycles for one beat).
+
+In release 1.2 the core copies a received set into its working configuration
+at the end of the first window boundary or idle cycle at or after its
+arrival. The boundary of a window is the cycle after the edge that accepts
+its last result. An idle cycle is one in which no window is in flight, and
+no beat is accepted in it or in the cycle before it. While the core holds no
+configuration ready is low, so every cycle without a window in flight is
+idle, whatever ``s_axis_tvalid`` does. A window uses the working
+configuration in force at the edge that accepts its first record, for all of
+its phases, so a set that arrives while a window is in flight, or at the
+edge that accepts a window's first beat, is taken at that window's boundary.
+The next window and every later one use it. Each window uses exactly one
+set. After ``CFG_PENDING`` reads 0, every window whose first beat is
+presented later uses the new set. A window whose first beat is accepted
+after a write and before ``CFG_PENDING`` reads 0 may use the earlier set or
+the new one.
+
+The take costs the stream no cycle, since ready rises at the same edge as
+the take. With ``m_axis_tready`` held high, a read of ``STATUS`` returns
+``CFG_PENDING`` = 0 if its address phase ends at least P1 + P2 + 4 ``clk``
+cycles plus 6 ``hclk`` cycles after the ``hclk`` edge that ends the write's
+data phase, unless another configuration write came in between. P1 and P2
+are the periods (see Stream timing) of the window in flight at the write
+and of the next one. The two periods arise when the write comes just after
+an earlier set has been launched: that set is taken at the next boundary,
+and the set carrying the write at the boundary after it. With
+``s_axis_tvalid`` held high and full windows at S = 7 the bound is 292
+``clk`` plus 6 ``hclk`` cycles (1.79 us on IHP, 0.29 us on ASAP7).
+
+Releases 1.0 and 1.1 take a set only in an idle cycle. Under back-to-back
+windows with ``s_axis_tvalid`` held high a set then waits, ``CFG_PENDING``
+stays 1, and the windows keep the earlier configuration. Release 1.2 takes
+it at the boundary as above. A set that arrives while the core is idle, and
+``rst_n``, behave the same in all three releases. After ``hresetn`` alone,
+release 1.2 can take the reset configuration at the boundary of the window
+in flight, where releases 1.0 and 1.1 take it in the idle cycle that
+follows, so ready can rise one cycle earlier.
 
 Counters
 ~~~~~~~~
 
 The five counters are 32 bits and wrap. ``RECORDS`` and ``DROPPED`` count at
 intake, ``CLONES`` when a result with clone = 1 is accepted, and ``WINDOWS``
-when the last result of a window is accepted. ``SWEEP_LIMITED`` counts at the
-same edge as ``WINDOWS``, by one for each window that was limited.
+at the edge after the one that accepts the last result of a window, which
+ends the window's boundary cycle. ``SWEEP_LIMITED`` counts at the same edge
+as ``WINDOWS``, by one for each window that was limited. A snapshot taken at
+that edge holds neither count of that window.
 
 A window is limited when its last allowed sweep, sweep ``MAX_SWEEPS``, still
 changed a count, that is when its longest chain spans L rows with
@@ -301,7 +347,8 @@ whose address phase ends at the edge where a snapshot is written returns the
 earlier snapshot. Each read returns the snapshot held at its address phase,
 so two reads, the beats of a burst included, can return different
 snapshots. Read ``SWEEP_LIMITED`` before ``WINDOWS`` to see
-``SWEEP_LIMITED`` <= ``WINDOWS``. ``SWEEP_LIMITED`` behaves as the other four
+``SWEEP_LIMITED`` <= ``WINDOWS``, unless ``rst_n`` falls between the two
+reads. ``SWEEP_LIMITED`` behaves as the other four
 counters under each reset alone and under both together (see Resets).
 
 Resets
@@ -326,17 +373,25 @@ clears the core's counters, and clears the counter registers and the
 ``clk``-facing half of the handshakes in the ``hclk`` domain. The counter
 registers are cleared within four ``hclk`` edges after ``rst_n`` falls, and
 a read whose address phase ends later returns 0 until the next snapshot. The registers
-keep their values. After release, the ``hclk`` side sends the whole
+keep their values. ``CFG_PENDING`` reads 1 in every read whose address phase
+ends at the fourth ``hclk`` edge after ``rst_n`` falls or later, until the
+core has acknowledged the configuration sent after release; an earlier read
+can return either value. After release, the ``hclk`` side sends the whole
 configuration once, and ``s_axis_tready`` stays low until the core has it.
+Where ``rst_n`` meets a take, ready stays low.
 AHB-Lite accesses complete normally throughout.
 
 ``hresetn`` alone returns the registers to their reset values, clears the
 counter registers until the next snapshot arrives, and, brought into the
-``clk`` domain, clears the core's half of both handshakes. The core finishes
-the window in flight with its working configuration, then takes no record of
+``clk`` domain, clears the core's half of both handshakes. It reaches the
+core at the second or third ``clk`` edge after it falls. A set taken before
+that edge is kept, and the window that it starts runs with it. From that
+edge on, a set that has not been taken is discarded. The core finishes the
+window in flight with its working configuration, then takes no record of
 the next window until it has received the reset configuration. The first
-AHB-Lite transfer after ``hresetn`` rises is served; while ``hresetn`` is low
-no transfer is accepted and ``hreadyout`` is high.
+AHB-Lite transfer after ``hresetn`` rises is served. A transfer presented
+while ``hresetn`` is low completes with OKAY and no wait state, a read
+returns 0 and a write is ignored.
 
 Both resets together give the state after power-up: registers at reset values,
 counters 0, no window in flight, ready low until the configuration has
@@ -351,11 +406,20 @@ Case                                           Outcome
 Write while a configuration set is in flight   Register updated at once; the next set
                                                carries it; the set in flight is unchanged.
 Write and acknowledge at the same edge         ``CFG_PENDING`` stays 1; a further set follows.
-Received set while a window is in flight       Held until the core is idle with no beat
-                                               offered, after the window's last result.
-Received set at the edge that accepts a        Held until the core is idle with no beat
-window's first beat                            offered; the window uses the configuration it
-                                               had before that edge.
+Received set while a window is in flight       Taken at the window's boundary, the cycle
+                                               after its last result is accepted (release
+                                               1.2). Releases 1.0 and 1.1 hold it until the
+                                               core is idle with no beat offered.
+Received set at the edge that accepts a        The window uses the configuration it had
+window's first beat                            before that edge; the set is taken at that
+                                               window's boundary (release 1.2).
+Received set in a window's boundary cycle      Taken at the end of that cycle; the next
+                                               window uses it (release 1.2).
+``CTRL`` write while a set is in flight or     The set in flight is unchanged; the write is
+being taken                                    carried by the next set.
+``hresetn`` at a take                          A set taken before ``hresetn`` reaches the
+                                               core is kept by its window; one not yet taken
+                                               is discarded.
 Read of a counter at a snapshot update         The earlier snapshot is returned.
 Read right after a write to the same register  The new value is returned.
 ``rst_n`` during a configuration transfer      The set is discarded; the whole configuration

@@ -49,10 +49,10 @@ sweep phase, with P + M = 6. The sweep phase takes n + 1 cycles when it stops
 early and ``MAX_SWEEPS`` cycles when it stops at the count, which gives the
 specification's 17 + n and 16 + ``MAX_SWEEPS``, at most 24 cycles against
 its budget of 28. A
-full window at S = 8 takes 64 intake cycles, at most 25 more to its first
-result and 63 to its last, and ready rises the cycle after the last result is
-accepted: about 16S + 27 cycles between first beats, within the 16S + 32
-(160 at S = 8) of the specification. The bench measures both figures.
+full window at S = 8 takes 64 intake cycles, 25 more at most to the edge that
+accepts its first result and 63 to its last, and ready rises at the end of the
+boundary cycle that follows: 16S + 25 cycles between first beats (153 at S = 8,
+137 at S = 7), within the 16S + 32 of the specification. The bench measures both figures.
 
 Units
 -----
@@ -108,13 +108,19 @@ Clocks and resets
 ``clk`` and ``hclk`` are asynchronous. The only crossings are in ``csr_cdc``
 and the reset synchronizers. The configuration moves from ``hclk`` to ``clk``
 as held data qualified by a synchronized toggle, and the core applies it only
-between windows. Counter snapshots move from ``clk`` to ``hclk`` by the same
+between windows. Releases 1.0 and 1.1 apply it in an idle cycle with no beat
+offered. Release 1.2 also applies it in a window's boundary cycle, the cycle
+after the window's last result is accepted, which ``window_ctrl`` already
+marks as ``window_clear``: ``config_allowed`` becomes the idle term or
+``window_clear``, with no beat accepted in that cycle. The take adds no
+register and no cycle, so the handshake and its held data keep their
+structure. Counter snapshots move from ``clk`` to ``hclk`` by the same
 scheme: since release 1.1 a snapshot holds five 32-bit counters (160 bits of
 held data under one toggle, against 128 before), and ``SWEEP_LIMITED`` is
 taken at the same ``clk`` edge as the other four. Held data changes only
 while request equals acknowledge, so every bit of it is stable for at least
 two destination cycles before it is sampled. The held data of both crossings
-has no reset: it loads only at a take, so a reset on one side never changes
+has no reset: it loads only at a launch or a take, so a reset on one side never changes
 it while the other side can sample it. Each crossing path is bounded in the
 constraints by a maximum delay of one destination period.
 
