@@ -19,10 +19,12 @@ endif
 include change.mk
 include tools/flow.mk
 include views.mk
+include release12.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include ci.mk
 -include signoff.mk
+-include masks.mk
 
 all: finish picture $(BUILD_DIR)/final.png
 synth: $(BUILD_DIR)/1_synth.v

@@ -156,6 +156,15 @@ if os.environ.get("PICTURE_START_DEF"):
     if not start_names:
         sys.exit(f"picture: no cells in {os.environ['PICTURE_START_DEF']}")
 
+# Cells to mark by name, such as the spares that a metal-only change wired in
+marked_names = set()
+if os.environ.get("PICTURE_MARKED"):
+    with open(os.environ["PICTURE_MARKED"]) as stream:
+        marked_names = {line.split()[1] for line in stream if line.strip()}
+    if not marked_names:
+        sys.exit(f"picture: no cells in {os.environ['PICTURE_MARKED']}")
+marked_cells = []
+
 # Sort the placed cells by region, leaving out fill, decap and tap cells
 physical_classes = {"SPACER", "WELLTAP", "ENDCAP"}
 cells = {name: [] for name in list(regions) + [None]}
@@ -182,6 +191,8 @@ for words in statements["COMPONENTS"]:
             found = name
             break
     cells[found].append(box)
+    if words[1] in marked_names:
+        marked_cells.append(box)
     if start_names is not None and words[1] not in start_names:
         (spare_cells if words[1].startswith("spare_") else added_cells).append(box)
 for name, boxes in cells.items():
@@ -284,6 +295,15 @@ if start_names is not None:
     for box in spare_cells:
         spare_layer.insert(box.enlarged(mark))
 
+# Mark the named cells larger still, since they are few
+if marked_names:
+    if len(marked_cells) != len(marked_names):
+        sys.exit(f"picture: {len(marked_names)} cells to mark, {len(marked_cells)} found in the layout")
+    print(f"picture: {len(marked_cells)} cells marked", flush=True)
+    marked_layer = add_layer(ADDED_COLOR, ADDED_COLOR)
+    for box in marked_cells:
+        marked_layer.insert(box.enlarged(round(die_width / 150)))
+
 # Name the regions and the keep-out where they have room
 label_back = add_layer(0xFFFFFF, 0xFFFFFF)
 label_text = add_layer(TEXT_COLOR, TEXT_COLOR)
@@ -346,6 +366,8 @@ legend_entry("keep-out", keepout_layers)
 if start_names is not None:
     legend_entry("added by the change", [added_layer])
     legend_entry("spare cells", [spare_layer])
+if marked_names:
+    legend_entry(os.environ.get("PICTURE_MARKED_LABEL", "marked cells"), [marked_layer])
 new_row()
 legend_entry("pins:", [])
 for label, patterns, color in PIN_GROUPS:
