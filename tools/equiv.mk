@@ -105,3 +105,55 @@ $(CHANGE_POINTS): $(BUILD_DIR)/1_synth.v $(CHANGE_START)/1_synth.v tools/equiv.m
 	@mv $@.new $@
 	@grep -c "^differ" $@ | sed 's/^/change points: registers that differ: /'
 	@grep "^rest" $@ | sed 's/^rest/change points: registers that read new registers:/'
+
+# Changed netlist of a metal-only change against the synthesis of the patched RTL, before routing.
+# Both lose their scan outputs, which only the layout's chains drive.
+METAL_EQUIV_DIR ?= $(BUILD_DIR)/metal_equiv
+METAL_EQUIV_CANDIDATE ?= $(BUILD_DIR)/changed.v
+$(METAL_EQUIV_DIR)/passed: $(METAL_EQUIV_CANDIDATE) $(BUILD_DIR)/1_synth.v tools/equiv.mk
+	@rm -rf $(METAL_EQUIV_DIR) && mkdir -p $(METAL_EQUIV_DIR)/in
+	@echo "metal equiv: proving the changed netlist of $(LEVEL) against the patched RTL's synthesis"
+	@for design in synth changed; do \
+		source=$(BUILD_DIR)/1_synth.v; [ $$design = changed ] && source=$(METAL_EQUIV_CANDIDATE); \
+		perl -0pe 's/(\bmodule\b[^;]*?)\bscan_out\b\s*,\s*/$$1/s; s/(\bmodule\b[^;]*?),\s*\bscan_out\b(\s*\))/$$1$$2/s; \
+			s/\boutput(\s*\[[^\]]*\])?\s*scan_out\s*;/wire$$1 scan_out;/' $$source > $(METAL_EQUIV_DIR)/in/$$design.v; \
+		grep -q "wire \[7:0\] scan_out;" $(METAL_EQUIV_DIR)/in/$$design.v \
+			|| { echo "metal equiv: scan_out was not taken off $$source"; exit 1; }; \
+	done
+	cp -r $(BUILD_DIR)/synth_stages $(METAL_EQUIV_DIR)/in/stages
+	@printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/synth.v']" \
+		"  - ['in/changed.v']" \
+		"verilog_design1_top: '$(TOP)'" \
+		"verilog_design2_top: '$(TOP)'" \
+		"liberty_files:" $(foreach lib,$(EQUIV_LIBS),"  - '$(lib)'") \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['clk', 'hclk']" \
+		"control_rule: off" \
+		"reset: {rst_n: 0, hresetn: 0}" \
+		"reset_cycles: 8" \
+		"constants: {scan_en: 0, test_mode: 0}" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: $(EQUIV_BUDGET_S)" \
+		"threads: $(THREADS)" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" \
+		> $(METAL_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(METAL_EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+		status=$$?; grep -a "Verdict" run.log | cut -c1-160; \
+		if [ $$status -ne 0 ]; then echo "metal equiv: $(LEVEL) not proved (exit $$status), see $(METAL_EQUIV_DIR)/run.log"; exit 1; fi
+	@touch $@
+	@echo "metal equiv: $(LEVEL) changed netlist proved equal to the patched RTL's synthesis"
+
+# The same proof must find release 1.1's unchanged netlist different from the patched RTL
+.PHONY: metal-equiv-bad
+metal-equiv-bad:
+	@$(MAKE) --no-print-directory METAL_EQUIV_CANDIDATE=$(METAL_START)/final.v METAL_EQUIV_DIR=$(BUILD_DIR)/metal_equiv_bad \
+		-o $(METAL_START)/final.v $(BUILD_DIR)/metal_equiv_bad/passed > $(BUILD_DIR)/logs/metal_equiv_bad.log 2>&1; \
+		grep -a "Verdict" $(BUILD_DIR)/metal_equiv_bad/run.log | cut -c1-120; \
+		if grep -aq "Verdict: NOT-EQUIVALENT (exit 1)" $(BUILD_DIR)/metal_equiv_bad/run.log; then \
+			echo "metal equiv: release 1.1's netlist of $(LEVEL) found different from the patched RTL, as it must"; \
+		else echo "metal equiv: the proof did not find release 1.1's netlist different, FAIL"; exit 1; fi
