@@ -89,6 +89,78 @@ check-views-bad:
 			echo "check-views-bad: the sign-off timer's check passed the faulty views"; exit 1; fi
 	@echo "check-views-bad: both checks failed on the moved pin and the wrong corner's model, as they must"
 
+# Shift-mode timing models, from shift.sdc and the parasitics that the functional views' session
+# writes. Give VIEWS_SHIFT_AFTER= to write them into views that are built already, without make
+# visiting the stages before them.
+VIEWS_SHIFT_AFTER ?= $(VIEWS_DIR)/$(TOP).lef
+VIEWS_SHIFT_SCRIPTS = flow/scripts/views_shift.tcl $(wildcard $(FLOW_HOOKS)/views.tcl)
+
+.PHONY: views-shift
+views-shift: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_shift_$(corner).lib)
+
+$(VIEWS_DIR)/model_shift.sdc: $(VIEWS_SHIFT_AFTER) $(VIEWS_SHIFT_SCRIPTS)
+	@mkdir -p $(LOGS)
+	VIEW_STEP=constraints $(PNR_RUN) flow/scripts/views_shift.tcl > $(LOGS)/views_shift_constraints.log 2>&1 < /dev/null \
+		|| { tail -20 $(LOGS)/views_shift_constraints.log; exit 1; }
+	@grep -E "^views_shift:" $(LOGS)/views_shift_constraints.log
+
+# Write each corner in a session of its own
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEWS_DIR)/model_shift.sdc $(VIEWS_SHIFT_SCRIPTS)
+	VIEW_STEP=$* $(PNR_RUN) flow/scripts/views_shift.tcl > $(LOGS)/views_shift_$*.log 2>&1 < /dev/null \
+		|| { tail -20 $(LOGS)/views_shift_$*.log; exit 1; }
+	@grep -E "^views_shift:" $(LOGS)/views_shift_$*.log
+	@test -s $@ || { echo "views_shift: no model written to $@"; exit 1; }
+
+# Shift-mode timing models against the block, at every corner in the router and in the sign-off
+# timer. The abstract and both modes' constraints are checked by check-views.
+CHECK_SHIFT_DIR ?= $(BUILD_DIR)/check_views_shift
+SHIFT_SIGNOFF_TIMER_DIR ?= $(BUILD_DIR)/check_views_shift_signoff_timer
+.PHONY: check-views-shift check-views-shift-signoff-timer check-views-shift-bad
+
+check-views-shift: CHECK_TIMING_MODE := shift
+check-views-shift:
+	@rm -rf $(CHECK_SHIFT_DIR) && mkdir -p $(CHECK_SHIFT_DIR)
+	@echo "check_views: $(LEVEL), shift-mode timing models in $(CHECKED_VIEWS), in the router"
+	@status=0; \
+	for corner in $(CHECK_VIEWS_CORNERS); do \
+		$(call check_views_corner,router,$(PNR_RUN),$(CHECK_SHIFT_DIR)) \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check_views: $(LEVEL) shift models failed in the router"; exit 1; fi; \
+	echo "check_views: every shift-mode timing model of $(LEVEL) agrees with the block in the router"
+
+check-views-shift-signoff-timer: CHECK_TIMING_MODE := shift
+check-views-shift-signoff-timer:
+	@rm -rf $(SHIFT_SIGNOFF_TIMER_DIR) && mkdir -p $(SHIFT_SIGNOFF_TIMER_DIR)
+	@echo "check_views: $(LEVEL), shift-mode timing models in $(CHECKED_VIEWS), in the sign-off timer"
+	@status=0; \
+	for corner in $(CHECK_VIEWS_CORNERS); do \
+		$(call check_views_corner,opensta,$(SIGNOFF_TIMER_RUN),$(SHIFT_SIGNOFF_TIMER_DIR)) \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check_views: $(LEVEL) shift models failed in the sign-off timer"; exit 1; fi; \
+	echo "check_views: every shift-mode timing model of $(LEVEL) agrees with the block in the sign-off timer"
+
+# Both timers must fail on shift models with the arcs of scan_out[5] moved from clk to hclk in the
+# typical model and the slow model standing in for the fast one. The moved arc must show in the
+# reports as timed in the block and untimed in the model.
+SHIFT_FAULTY_VIEWS = $(BUILD_DIR)/views_shift_faulty
+define check_views_shift_bad
+	@$(MAKE) --no-print-directory $(1) CHECKED_VIEWS=$(SHIFT_FAULTY_VIEWS) $(2)=$(3) CHECK_VIEWS_CORNERS="typical fast" \
+		> $(LOGS)/$(4).log 2>&1; \
+		status=$$?; grep -E "^FAIL" $(LOGS)/$(4).log; \
+		if [ $$status -eq 0 ] || ! grep -q "^FAIL  fast_stream_outputs_clock_to_output_min" $(LOGS)/$(4).log \
+				|| ! grep -q "^FAIL  typical_scan_clock_to_output_max" $(LOGS)/$(4).log \
+				|| ! grep -q "^port scan_out\[5\] clk output -\?[0-9.]* -\?[0-9.]*$$" $(3)/timing_block_typical.txt \
+				|| ! grep -q "^port scan_out\[5\] clk output none none$$" $(3)/timing_model_typical.txt; then \
+			echo "check-views-shift-bad: $(5) passed the faulty shift models"; exit 1; fi
+endef
+
+check-views-shift-bad:
+	@mkdir -p $(LOGS)
+	tclsh tests/cases/views_shift_faults.tcl $(CHECKED_VIEWS) $(SHIFT_FAULTY_VIEWS) $(TOP)
+	$(call check_views_shift_bad,check-views-shift,CHECK_SHIFT_DIR,$(BUILD_DIR)/check_views_shift_bad,check_views_shift_bad,the router's check)
+	$(call check_views_shift_bad,check-views-shift-signoff-timer,SHIFT_SIGNOFF_TIMER_DIR,$(BUILD_DIR)/check_views_shift_signoff_timer_bad,check_views_shift_signoff_timer_bad,the sign-off timer's check)
+	@echo "check-views-shift-bad: both checks failed on the moved scan arc and the wrong corner's shift model, as they must"
+
 # Abstract and timing models of a new release against a base release's, with every arc in
 # COMPARE_VIEWS_DIR and the ones over the tolerance flagged
 BASE_VIEWS ?=

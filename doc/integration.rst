@@ -255,6 +255,82 @@ Planted faults
 the router's check fails on both and the sign-off timer's check fails on the
 model.
 
+Shift-mode timing models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+To time your scan chains through the block, ``make views-shift LEVEL=...``
+adds a timing model of the shift mode at each corner to
+``build/LEVEL/views/``. The models are written from ``model_shift.sdc``, which
+is ``shift.sdc`` without the drivers of the ports, each corner in a router
+session of its own with only that corner's libraries and parasitics. Make
+builds the views of ``make views`` first. With ``VIEWS_SHIFT_AFTER=`` it
+writes the models into views that are already built, without looking at the
+stages before them.
+
+==================================  =============================================
+File                                Contents
+==================================  =============================================
+``falaise_tcr_shift_CORNER.lib``    shift-mode timing model at ``slow``,
+                                    ``typical`` and ``fast``, in the library
+                                    ``falaise_tcr_shift_CORNER``
+``model_shift.sdc``                 ``shift.sdc`` without the drivers of the
+                                    ports
+==================================  =============================================
+
+Time a shift model at the shift clock (20 ns on IHP, 10 ns on ASAP7) with
+``scan_en`` and ``test_mode`` held high. It carries the setup and hold of
+every ``scan_in`` and the clock-to-output of every ``scan_out``, against
+``clk`` for chains 0 to 6 and ``hclk`` for chain 7, and the other ports keep
+the arcs that the shift mode times. Some arcs are absent by construction:
+
+* ``scan_en`` and ``test_mode`` have no arc, because the mode holds them.
+* ``hresetn`` has no arc against ``hclk``, because ``test_mode`` keeps it from
+  the ``hclk`` registers. Its setup against ``clk`` stays.
+* The hold of both resets is false-pathed, as in the functional mode, so
+  neither the block nor a model times it.
+
+``make check-views-shift LEVEL=...`` and ``make
+check-views-shift-signoff-timer LEVEL=...`` check the shift models in the
+router and in OpenSTA exactly as the timing step above checks the functional
+ones, from the same part of ``shift.sdc``. The tolerance stays a quarter
+percent of the functional ``clk`` period (14.3 ps on IHP, 2.4 ps on ASAP7),
+and ``CHECKED_VIEWS`` and ``CHECK_VIEWS_CORNERS`` work as above. The hold of
+the resets passes only while it is untimed in both the block and the model.
+``make check-views-shift-bad`` moves both arcs of ``scan_out[5]`` from
+``clk`` to ``hclk`` in the typical model and puts the slow model in place of
+the fast one. It passes only when both checks fail, and the moved arc shows
+as timed in the block and untimed in the model.
+
+The largest optimism (+) and pessimism (-) in ps over all groups, from these
+targets on views written from release 1.1's final layout of its release run:
+
+=====  ========  ==============  ==============
+Kit    Corner    Router          OpenSTA
+=====  ========  ==============  ==============
+IHP    slow      +0.3 / -4.8     +9.7 / -6.0
+IHP    typical   +0.2 / -3.4     +3.5 / -4.1
+IHP    fast      +0.1 / -3.3     +0.6 / -3.3
+ASAP7  slow      +0.1 / -0.9     +1.3 / -1.2
+ASAP7  typical   +0.1 / -0.7     +0.8 / -0.8
+ASAP7  fast      +0.1 / -0.5     +0.4 / -0.6
+=====  ========  ==============  ==============
+
+Both IHP checks pass, and the ASAP7 router check passes. The ASAP7 check in
+OpenSTA fails at every corner on the scan group, and its figures above cover
+only the ports that both views time. OpenSTA disables the rising arc from
+``CLK`` to ``GCLK`` of the kit's clock gate (``ICGx1_ASAP7_75t_R``) while its
+``SE`` pin is held high, so every register behind a clock gate loses its
+clock in the flat block. ``scan_in[0]`` to ``scan_in[4]`` and ``scan_out[0]``,
+``[2]``, ``[4]`` and ``[6]`` then come out untimed in the block, while the
+models, which the router writes with the clock through the gate as the cell
+passes it, time them. On ASAP7, time those chains against the models rather
+than flat in OpenSTA. On the faulty views both checks fail on both faults for
+both kits, with the slow model up to 4.5 ns (IHP) and 391 ps (ASAP7) off the
+fast block (setup of ``haddr[11]`` and ``haddr[5]``).
+
+Writing the models takes about 7 s for each kit, the router check 4 s, and
+the OpenSTA check 1 minute on IHP and 2 minutes on ASAP7.
+
 Pins
 ----
 

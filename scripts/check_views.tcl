@@ -202,6 +202,15 @@ proc port_figures {port direction clock} {
     return [lmap figure [list $first $second] {expr {$figure eq "none" ? "none" : [format %.2f $figure]}}]
 }
 
+# Period of clk in a view's constraints, in the kit's time unit
+proc sdc_clk_period {sdc} {
+    set periods [regexp -all -inline -line {^create_clock -name clk -period ([0-9.]+) } [read_text $sdc]]
+    if {[llength $periods] != 2 || [lindex $periods 1] <= 0} {
+        error "$sdc gives no single period for clk"
+    }
+    return [lindex $periods 1]
+}
+
 # Ports of the block as the final netlist declares them: {name direction range}
 proc netlist_ports {netlist top} {
     set inside 0
@@ -348,11 +357,12 @@ if {[catch {
             } else {
                 # The model in the block's place, under a top with the same ports. The derates act on
                 # its output arcs, as at the top level, and its setup and hold arcs already hold them.
-                puts "check_views: $timer, $corner model ${top}_$corner.lib in the block's place"
+                set model [expr {$mode eq "func" ? "${top}_$corner.lib" : "${top}_${mode}_$corner.lib"}]
+                puts "check_views: $timer, $corner model $model in the block's place"
                 if {$timer eq "router"} {
                     read_lef $views/$top.lef
                 }
-                read_liberty $views/${top}_$corner.lib
+                read_liberty $views/$model
                 set names {}
                 set declarations {}
                 set connections {}
@@ -496,8 +506,20 @@ if {[catch {
             }
             set tolerance_share $::env(VIEW_TOLERANCE_SHARE)
             set tolerance [expr {$tolerance_share * [dict get $periods(block) clk]}]
-            puts [format "check_views: %s, %s mode, tolerance %.1f ps, %.2f%% of the clk period" \
-                $timer(block) $mode(block) $tolerance [expr {100 * $tolerance_share}]]
+            set basis "clk period"
+            if {$mode(block) ne "func"} {
+                # Scale to the functional clk period, so that every mode has the same tolerance
+                set ratio [expr {[sdc_clk_period $views/func.sdc] / [sdc_clk_period $views/$mode(block).sdc]}]
+                set tolerance [expr {$tolerance * $ratio}]
+                set basis "functional clk period"
+            }
+            puts [format "check_views: %s, %s mode, tolerance %.1f ps, %.2f%% of the %s" \
+                $timer(block) $mode(block) $tolerance [expr {100 * $tolerance_share}] $basis]
+
+            # Figures that a mode leaves untimed on every port of a group. In shift mode test_mode
+            # keeps hresetn from the hclk registers, and the hold of both resets is false-pathed
+            # at the reset synchronizers.
+            set untimed_figures {shift {resets_hold}}
 
             # Optimism is what the model gives away against the block: a shorter setup or hold,
             # an earlier latest output or a later earliest output
@@ -560,7 +582,10 @@ if {[catch {
                     if {$ports == 0} continue
                     set timed [expr {$ports - $untimed}]
                     if {$timed == 0} {
-                        item ${corner}_${group}_$label 0 "no port of $group is timed [lrange $faults 0 2]"
+                        set expected [expr {[dict exists $untimed_figures $mode(block)] \
+                            && "${group}_$label" in [dict get $untimed_figures $mode(block)]}]
+                        item ${corner}_${group}_$label $expected \
+                            "no port of $group is timed[expr {$expected ? ", in neither view, as the $mode(block) mode has no such check" : ""}]"
                         continue
                     }
                     item ${corner}_${group}_$label [expr {[llength $faults] == 0}] \
