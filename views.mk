@@ -208,4 +208,4 @@ pin-table:
 SPARE_DEF ?= $(BUILD_DIR)/6_final.def
 SPARE_TABLE ?= runs/spares_$(LEVEL).inc
 spare-table:
-	python3 scripts/spare_table.py --level $(LEVEL) --def $(SPARE_DEF) --output $(SPARE_TABLE)
+	python3 scripts/spare_table.py --level $(LEVEL) --def $(SPARE_DEF) --output $(SPARE_TABLE) $(if $(SPARE_USED),--used $(SPARE_USED))
