@@ -18,6 +18,8 @@ endef
 ci:
 	@echo "ci: checking $(LEVELS)"
 	@mkdir -p $(CI_OUT) && rm -f $(CI_STEPS)
+	@echo "ci: release 1.2 patched copy"
+	@$(call ci_step,release-1.2,patched-copy,$(MAKE) --no-print-directory patched-copy)
 	@$(MAKE) --no-print-directory --output-sync=line -j $(words $(LEVELS)) $(addprefix ci-,$(LEVELS))
 	@echo "ci: steps"
 	@sort -k2,2 -s $(CI_STEPS)
@@ -25,9 +27,15 @@ ci:
 		echo "ci: $$((passed + failed)) steps ran, $$passed passed, $$failed failed"; \
 		test $$failed -eq 0 && test $$passed -gt 0
 
+# Testbench of release 1.2 on the patched copy, which the ci target makes once for both levels
+CI_BENCH_1.2_falaise_ihp := bench-verilator-1.2
+CI_BENCH_1.2_falaise_asap7 := bench-verilator-1.2-asap7
+
 $(addprefix ci-,$(LEVELS)): ci-%:
 	@echo "ci: $* sources, design file, testbench, coverage and mutants"
 	@$(call ci_step,$*,sign-off $(CI_CHECKS),signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(CI_OUT)/$*/function)
+	@echo "ci: $* testbench of release 1.2 on the patched copy"
+	@$(call ci_step,$*,bench-1.2,$(MAKE) --no-print-directory PATCHED_FIRST= $(CI_BENCH_1.2_$*))
 	@echo "ci: $* four-state reset check on the RTL, and its bad case"
 	@$(call ci_step,$*,reset-x,$(MAKE) --no-print-directory LEVEL=$* reset-x)
 	@$(call ci_step,$*,reset-x-fault,$(MAKE) --no-print-directory LEVEL=$* reset-x-fault)
