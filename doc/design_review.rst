@@ -255,8 +255,12 @@ alone.
      - Config-race run: the first beat of a two-row window swept in steps of
        one ``clk`` cycle across the arrival of a set, each window's latency
        and count held to one configuration, and back-to-back windows held to
-       the earlier one. The starvation run (``make bench-misses``) fails, as
-       listed.
+       the earlier one. The starvation run (``make bench-misses``) fails on
+       release 1.1, as listed. Release 1.2 takes the set at the window
+       boundary (rows CB-1 to CB-13): its testbench on the patched copy runs
+       the starvation run as a passing run (``make bench-misses-1.2`` lists
+       no miss), and its config-race run holds back-to-back windows to the
+       new rule.
    * - SL-6
      - The time from ``rst_n`` falling to the counter registers reading 0
        was not given.
@@ -335,3 +339,151 @@ alone.
      - The specification says that a read of ``0x030`` that completes with
        OKAY tells release 1.1.
      - AHB-Lite run: ``0x030`` answers OKAY and ``0x03C`` ERROR.
+
+Release 1.2: the configuration taken at the window boundary
+-----------------------------------------------------------
+
+The change was reviewed before its patch was written, by reading only the
+requirements, the changed sections of the specification and the plan, and by
+working these cases through them: a set arriving in each phase of a window,
+at the edge that accepts a window's last result and at the edge that accepts
+the next window's first beat, ``s_axis_tvalid`` held high and with gaps of
+one cycle, a ``CTRL`` write at the take, each reset alone at the take,
+``MAX_SWEEPS`` 8, 1 and 8 on three back-to-back windows, a counter snapshot
+at the take, and the bound on the time to ``CFG_PENDING`` = 0. The cases that
+showed no fault include every phase of arrival, the take costing the stream
+no cycle, and the snapshot at the take. Where the RTL already behaved as the
+fixed text says, the fix is in the text alone. The covering runs are those of
+the patched copy's testbench (``make bench-1.2``), on both kits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CB-1
+     - After ``rst_n`` with the upstream block holding ``s_axis_tvalid``
+       high, no cycle is idle in the sense of "no beat offered", so the
+       configuration sent after release is never taken and ready never
+       rises. The same holds after ``hresetn`` late in a window.
+     - serious
+     - An idle cycle is one without a window in flight and with no beat
+       accepted in it or in the cycle before, which is what the RTL tests.
+       While the core holds no configuration ready is low, so such cycles
+       follow whatever ``s_axis_tvalid`` does.
+     - Core-reset, bus-reset and both-resets runs end with windows offered
+       from the release, ``hresetn`` alone in each of the last 30 results of
+       a window (``FIGURE reset_ready_cycles``). Power-up itself with
+       ``tvalid`` high is not run.
+   * - CB-2
+     - Stream timing read as ready high in the boundary cycle, the
+       configuration transfer as ready rising at its end: a set arriving in
+       that cycle had two outcomes, and the period 136 or 137 cycles.
+     - serious
+     - Ready is low in the boundary cycle and rises at the edge that ends it,
+       which is the take edge. The next first beat is accepted one edge
+       later at the earliest.
+     - Every run checks that a window offered by the boundary starts two
+       edges after the last result before it, and measures 137 cycles a
+       window.
+   * - CB-3
+     - ``hresetn`` whose clear reaches the core at or near a take had no
+       stated outcome: the next window could run on the written set or
+       wait for the reset configuration.
+     - serious
+     - ``hresetn`` reaches the core at the second or third ``clk`` edge after
+       it falls. A set taken before that edge is kept by the window that it
+       starts. A set not yet taken is then discarded.
+     - Bus-reset run, ``hresetn`` at 22 offsets around a boundary with a set
+       received: each window is held to one of the two allowed sets, and the
+       window after it to the reset set. Both outcomes occur.
+   * - CB-4
+     - Windows of 8 beats in every row at S = 7 (one dropped per row) take
+       145 cycles, beyond 16 * S + 32, and the bound on ``CFG_PENDING``
+       rested on 144.
+     - serious
+     - The period is B + K + 25 cycles at most for B beats with K kept. Full
+       windows (all kept) take 16 * S + 25. The ``CFG_PENDING`` bound is
+       given from the periods of the two windows concerned, with its figure
+       for full windows.
+     - Config-race run, twelve 64-beat windows: 145 cycles each
+       (``FIGURE config_clear_window_cycles``), ``CFG_PENDING`` within the
+       bound. Model test of the period with drops.
+   * - CB-5
+     - Software cannot tell which window first used a set, nor force 8, 1, 8
+       on three given windows, and two writes in successive cycles may share
+       one set.
+     - minor
+     - The specification says when a set is launched, that each window uses
+       exactly one set, and that a window started between a write and
+       ``CFG_PENDING`` reading 0 may use either set. No register is added.
+     - Config-race run: ``MAX_SWEEPS`` 8, 1, 8 on three full windows, each
+       held to its own latency, results and ``SWEEP_LIMITED``; racing
+       windows held to the allowed sets.
+   * - CB-6
+     - The bound assumed a round trip between two takes that was not stated,
+       so a short window between them could make the set wait one more
+       window.
+     - minor
+     - The round trip is at most 3 ``hclk`` plus 2 ``clk`` cycles (12.5
+       ``clk`` on IHP, 10 on ASAP7), shorter than the shortest window of 21
+       cycles.
+     - Config-race run, six one-record windows after a write; workload and
+       config-race runs time ``CFG_PENDING`` (worst 280.0 ``clk`` on IHP,
+       283.7 on ASAP7, against 313.0 and 307.9).
+   * - CB-7
+     - The plan gave about 16 * S + 27 cycles a window where its own count
+       gives 16 * S + 25.
+     - minor
+     - The plan gives the count and 16 * S + 25.
+     - ``FIGURE window_cycles`` 137 at S = 7.
+   * - CB-8
+     - The specification counted ``WINDOWS`` at the edge that accepts the
+       last result, the plan one edge later.
+     - minor
+     - ``WINDOWS`` and ``SWEEP_LIMITED`` count at the edge after it, which
+       ends the boundary cycle. A snapshot at that edge holds neither count
+       of the window.
+     - Counter reads held to the model in every run; the edge is not
+       measured on its own.
+   * - CB-9
+     - No time was given for ``CFG_PENDING`` to read 1 after ``rst_n``
+       falls, so a read just after a take could return 0.
+     - minor
+     - ``CFG_PENDING`` reads 1 from the fourth ``hclk`` edge after ``rst_n``
+       falls. Where ``rst_n`` meets a take, ready stays low.
+     - Core-reset run reads ``STATUS`` after each reset; a read in every
+       ``hclk`` cycle around the take is not run.
+   * - CB-10
+     - "Both resets behave the same in all three releases" did not hold for
+       ``hresetn`` under continuous traffic.
+     - minor
+     - The sentence covers ``rst_n``, and the ``hresetn`` difference (ready
+       up to one cycle earlier in release 1.2) is stated.
+     - Bus-reset run of both testbenches.
+   * - CB-11
+     - Reading ``SWEEP_LIMITED`` before ``WINDOWS`` can give
+       ``SWEEP_LIMITED`` > ``WINDOWS`` if ``rst_n`` falls between the reads.
+     - minor
+     - The exception is stated.
+     - None; the text alone changed.
+   * - CB-12
+     - A transfer presented while ``hresetn`` is low had no outcome:
+       "no transfer accepted" with ``hreadyout`` high is not an AHB-Lite
+       response.
+     - minor
+     - Such a transfer completes with OKAY, reads return 0 and writes are
+       ignored.
+     - None in this release; the response is that of the RTL since release
+       1.0.
+   * - CB-13
+     - "Take" named both the source's load of held data and the core's copy,
+       and one table row compared edges of the two asynchronous clocks.
+     - note
+     - The plan says launch for the first. The row speaks of a write while a
+       set is in flight or being taken.
+     - None needed.

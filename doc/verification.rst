@@ -516,3 +516,75 @@ of ``window_ctrl``. With a set also taken at the edge that accepts a first
 beat, ``config_starve`` passes and the target reports the miss as gone. With
 a set also taken in the compare phase, the run fails first on window 0 and
 the target reports another failure.
+
+In release 1.2 ``config_starve`` passes on both levels, and the patched
+copy's testbench lists no known miss.
+
+Release 1.2
+-----------
+
+Release 1.2 takes a configuration set at the window boundary (Falaise-TCR
+interface specification, section Configuration transfer). Its RTL, model,
+testbench and cases are patches in ``eco/`` that ``make patched-copy``
+applies to a copy in ``build/release-1.2/src``. The design files
+``designs/LEVEL_1.2.json`` point at that copy, and the twelve runs keep
+their names, so the starvation case and the new directed cases sit in the
+existing case files, and ``config_starve`` is a run of its own that must now
+pass.
+
+The copy's ``config_race`` run holds each racing window to the new rule. A
+window runs on the new set once the set has reached the core, never returns
+to the old set after a window on the new set, and sees ``CFG_PENDING`` read
+1 until its last result while it is on the old set. For a write of one
+register the set is also held to the edge at which it reaches the core,
+which rests on the handshake of the plan (launch one ``hclk`` edge after the
+write, two ``clk`` flip-flops). The run sweeps a write across a window of
+eight linked rows and the start of the next one, with TVALID held high and
+with one-cycle gaps. A probe on a scratch copy of the testbench showed that
+on both levels some step puts the arrival in each phase, in the boundary
+cycle and at the edge that accepts the next first beat. It also plays
+``MAX_SWEEPS`` 8, 1 and 8 on three full windows back to back, each held to
+its own latency, results and ``SWEEP_LIMITED``, six one-record windows after
+a write, and twelve 64-beat windows with a record dropped in every row.
+``workload`` writes two sets back to back during its full windows and times
+``CFG_PENDING`` against its bound. Every run checks that a window offered by
+the boundary starts two edges after the last result before it. The reset
+runs end with windows offered while the core waits for its configuration.
+
+=====================================  =======================================
+Command                                What it does
+=====================================  =======================================
+``make patched-copy``                  the copy of ``rtl/``, ``model/``,
+                                       ``tb/`` and ``tests/cases/`` with
+                                       ``eco/*.patch`` applied
+``make bench-1.2``                     the copy's IHP runs in the four-state
+                                       simulator (``-asap7`` for ASAP7)
+``make bench-verilator-1.2``           the same in Verilator
+``make bench-misses-1.2``              the copy's known misses, none
+=====================================  =======================================
+
+Figures of the copy's runs, the same on both kits where one value is given:
+
+==============================  ===============  ======================
+Figure                          IHP / ASAP7      Bound
+==============================  ===============  ======================
+``window_cycles``               137              144
+``latency_cycles``              24               28
+``config_clear_clk``, worst     280.0 / 283.7    313.0 / 307.9 ``clk``
+``config_clear_window_cycles``  145              B + K + 25 = 145
+``reset_ready_cycles``          16 / 12          none given
+==============================  ===============  ======================
+
+The worst ``CFG_PENDING`` time comes from ``config_race`` over seeds 1 to 9.
+The bound is 292 ``clk`` plus 6 ``hclk`` cycles, expressed in ``clk``
+cycles. On the copy, ``signoff run`` with the functional groups gave lines
+and branches 100%, mutants 30 of 30 and 19 of 20 on both kits. The one
+survivor is the known one (bit 2 of row 5's upward count stuck at 0, which
+no input can reach), and the draw puts no mutant on the changed line. Eight
+hand mutants of that line that change behaviour were all caught, three of
+them only once the exact arrival check was added. The 1.2 testbench fails
+on the release 1.1 RTL (``workload``: ``CFG_PENDING`` still 1 after 322
+``clk`` cycles, and ``config_race``), and ``make bench-misses-1.2`` fails
+there too. Power-up with TVALID already high is not run, only both resets
+mid-traffic. The copy's testbench has not been run at gate level outside the
+sign-off command.
