@@ -315,16 +315,16 @@ ASAP7  typical   +0.1 / -0.7     +0.8 / -0.8
 ASAP7  fast      +0.1 / -0.5     +0.4 / -0.6
 =====  ========  ==============  ==============
 
-Both IHP checks pass, and the ASAP7 router check passes. The ASAP7 check in
-OpenSTA fails at every corner on the scan group, and its figures above cover
-only the ports that both views time. OpenSTA disables the rising arc from
-``CLK`` to ``GCLK`` of the kit's clock gate (``ICGx1_ASAP7_75t_R``) while its
-``SE`` pin is held high, so every register behind a clock gate loses its
-clock in the flat block. ``scan_in[0]`` to ``scan_in[4]`` and ``scan_out[0]``,
-``[2]``, ``[4]`` and ``[6]`` then come out untimed in the block, while the
-models, which the router writes with the clock through the gate as the cell
-passes it, time them. On ASAP7, time those chains against the models rather
-than flat in OpenSTA. On the faulty views both checks fail on both faults for
+Both checks pass on both kits. On ASAP7 the kit's clock gate
+(``ICGx1_ASAP7_75t_R``) gives its falling arc from ``CLK`` to ``GCLK`` under
+a condition that is true while ``SE`` is high. With ``SE`` held high in
+shift mode, OpenSTA then disables the plain arc beside it, and every
+register behind a clock gate loses its rising clock in the flat block. The
+check therefore reads, in OpenSTA only, a copy of each library with that
+condition left out, written into the check's folder at run time. If you time
+the block flat in OpenSTA in shift mode on ASAP7, do the same, or time the
+scan chains against the models, which the router writes with the clock
+through the gate. On the faulty views both checks fail on both faults for
 both kits, with the slow model up to 4.5 ns (IHP) and 391 ps (ASAP7) off the
 fast block (setup of ``haddr[11]`` and ``haddr[5]``).
 

@@ -212,6 +212,66 @@ proc sdc_clk_period {sdc} {
 }
 
 # Ports of the block as the final netlist declares them: {name direction range}
+# Copy a library for OpenSTA without the SE condition on a clock gate's one-edge arc from CLK to
+# GCLK. With that condition true, OpenSTA disables the plain arc beside it, so with SE held high
+# in shift mode the rising clock stops at every gate of the kit's ASAP7 cells.
+proc opensta_library {library folder} {
+    if {[file extension $library] eq ".gz"} {
+        return $library
+    }
+    set text [read_text $library]
+    if {[string first clock_gating_integrated_cell $text] < 0} {
+        return $library
+    }
+    set kept {}
+    set gate 0
+    set group {}
+    set depth 0
+    set dropped 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*cell\s*\(} $line]} {
+            set gate 0
+        }
+        if {[string match *clock_gating_integrated_cell* $line]} {
+            set gate 1
+        }
+        if {$gate && $group eq "" && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+            set group [list $line]
+            set depth 1
+            continue
+        }
+        if {$group ne ""} {
+            lappend group $line
+            incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            if {$depth > 0} continue
+            set body [join $group \n]
+            if {[regexp {related_pin\s*:\s*"CLK"} $body] && [regexp {timing_type\s*:\s*combinational_(rise|fall)\s*;} $body]} {
+                set filtered {}
+                foreach entry $group {
+                    if {[regexp {^\s*when\s*:\s*"([^"]*)"} $entry -> condition] && [regexp {(^|[^!A-Za-z_])SE\M} $condition]} {
+                        incr dropped
+                        continue
+                    }
+                    lappend filtered $entry
+                }
+                set group $filtered
+            }
+            lappend kept {*}$group
+            set group {}
+            continue
+        }
+        lappend kept $line
+    }
+    if {$dropped == 0} {
+        return $library
+    }
+    file mkdir $folder
+    set copy [file join $folder [file tail $library]]
+    write_text $copy [join $kept \n]
+    puts "check_views: $dropped clock gate arcs read without their SE condition from $copy"
+    return $copy
+}
+
 proc netlist_ports {netlist top} {
     set inside 0
     set ports {}
@@ -346,6 +406,9 @@ if {[catch {
 
             # Read the corner's cells, which also drive the ports
             foreach library $libraries($corner) {
+                if {$timer eq "opensta"} {
+                    set library [opensta_library $library $::env(CHECK_DIR)/liberty]
+                }
                 read_liberty $library
             }
             if {$view eq "block"} {

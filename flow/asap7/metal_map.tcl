@@ -21,3 +21,6 @@ set metal_loads {
 
 # Clearance around the changed nets in which the metal fill is taken out and drawn again, in um
 set metal_fill_margin 5.0
+
+# Layers whose fill the change may take out and draw again
+set metal_fill_layers {M1 M2 M3 M4 M5 M6 M7}

@@ -22,3 +22,6 @@ set metal_loads {
 
 # Clearance around the changed nets in which the metal fill is taken out and drawn again, in um
 set metal_fill_margin 5.0
+
+# Layers whose fill the change may take out and draw again
+set metal_fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

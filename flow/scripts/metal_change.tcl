@@ -233,6 +233,7 @@ set clear_boxes [lmap box $boxes {grow $box $margin}]
 proc clear_fill {boxes} {
     set removed 0
     foreach fill [[ord::get_db_block] getFills] {
+        if {[[$fill getTechLayer] getName] ni $::metal_fill_layers} continue
         set rect [$fill getRect]
         set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         foreach box $boxes {
@@ -244,6 +245,17 @@ proc clear_fill {boxes} {
         }
     }
     return $removed
+}
+# Fill on the layers above the signal layers must stay as it is, so note it first
+proc fill_key {fill} {
+    set rect [$fill getRect]
+    return "[[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+}
+set fixed_fill {}
+foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] ni $metal_fill_layers} {
+        dict set fixed_fill [fill_key $fill] 1
+    }
 }
 set fills_before [llength [$block getFills]]
 puts "metal: [clear_fill $clear_boxes] of $fills_before fill shapes taken out around the changed nets"
@@ -271,6 +283,14 @@ if {[info exists fill_rules]} {
         density_fill -rules $fill_rules -area [lmap value $box {microns $value}]
     }
 }
+set added 0
+foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] ni $metal_fill_layers && ![dict exists $fixed_fill [fill_key $fill]]} {
+        odb::dbFill_destroy $fill
+        incr added
+    }
+}
+puts "metal: $added fill shapes drawn above the signal layers taken out again"
 
 # Keep the fill out of the keep-out, which belongs to the top level
 set keepouts {}
