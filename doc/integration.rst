@@ -504,3 +504,30 @@ ASAP7  fast      +127 ps, ``haddr[2]`` setup     200 of 1,016
 Arcs are flagged above the view check's tolerance (14.3 ps on IHP, 2.4 ps on
 ASAP7). Take the release 1.1 models into your timing, and time your AHB-Lite
 paths to the block again.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 changes what your software sees under continuous traffic. With
+``s_axis_tvalid`` held high, releases 1.0 and 1.1 never take a new
+configuration, so a cut or ``MAX_SWEEPS`` written during the stream never
+reaches a window and ``CFG_PENDING`` stays 1. Release 1.2 takes the set at
+the next window boundary, so the window after the one in flight uses it, and
+``CFG_PENDING`` reads 0 within two window periods of the write (at most 292
+``clk`` plus 6 ``hclk`` cycles with full windows, 1.79 us on IHP and 0.29 us
+on ASAP7; interface specification, Configuration transfer). Write, poll
+``STATUS`` until ``CFG_PENDING`` is 0, and count every window whose first
+beat you present after that as running on the new set. A window started
+between the write and that read may run on either set. The stream loses no
+cycle, and nothing else at the ports or registers changes.
+
+Release 1.2 is a metal-only change: its base layers, cells, pins, outline and
+clock tree are those of release 1.1, which the sign-off command's frozen
+check confirms. ``make signoff`` compares the views of each level with
+release 1.1's. On IHP the abstract and the timing models are unchanged, with
+no difference in the abstract and no arc flagged at any corner. On ASAP7 the
+abstract keeps its size, pins, pin shapes and pin order, and only its
+obstructions on M4 and M5 differ, inside the outline, where the change routed
+its nets. No arc of the ASAP7 models is flagged either, so a top level that
+has taken release 1.1's views needs no new timing run for the block's ports.
+The shift-mode models above are new in this release.
