@@ -56,7 +56,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 doc-images:
 	@mkdir -p doc/images runs/images
 	@for level in $(LEVELS); do \
-		convert build/$$level/final.png -resize 640x -colors 64 doc/images/$$level.png || exit 1; \
-		convert build/$$level/congestion.png -resize 640x -colors 64 runs/images/congestion_$$level.png || exit 1; \
+		convert build/$${level}_1.2/final.png -resize 640x -colors 64 doc/images/$$level.png || exit 1; \
+		convert build/$${level}_1.2/congestion.png -resize 640x -colors 64 runs/images/congestion_$$level.png || exit 1; \
 		echo "doc-images: $$level"; \
 	done

@@ -302,7 +302,7 @@ the fast one. It passes only when both checks fail, and the moved arc shows
 as timed in the block and untimed in the model.
 
 The largest optimism (+) and pessimism (-) in ps over all groups, from these
-targets on views written from release 1.1's final layout of its release run:
+targets on release 1.2's views in its release run (runs/release_1.2.rst):
 
 =====  ========  ==============  ==============
 Kit    Corner    Router          OpenSTA

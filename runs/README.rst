@@ -36,6 +36,11 @@ extra DRC rules        0302b5b     IHP      drc only     n/a         n/a        
 release 1.1            30d05ea     IHP      signoff      +0.224      0          +0.032      0         0             1,003,742
 release 1.1            30d05ea     ASAP7    signoff      +0.025      0          +0.005      0         0             5,989
 extra DRC rules        30d05ea     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
+1.2 first sign-off     4c6fb93     IHP      signoff      +0.229      0          +0.032      0         0             1,003,742
+1.2 sign-off, record   62b0d34     IHP      signoff      +0.229      0          +0.032      0         0             1,003,742
+1.2 sign-off, record   62b0d34     ASAP7    signoff      +0.025      0          +0.005      0         0             5,989
+release 1.2            62b0d34     IHP      signoff      +0.229      0          +0.032      0         0             1,003,742
+release 1.2            62b0d34     ASAP7    signoff      +0.025      0          +0.005      0         0             5,989
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the
@@ -56,6 +61,20 @@ Records
   stage, with the spare cells (``spares_falaise_ihp.inc``,
   ``spares_falaise_asap7.inc``) and the figures before and after.
 * ``release_1.1.rst``: the release run of 1.1.
+* ``eco_1.2.rst``: release 1.2 wired into release 1.1's layout in metal,
+  with the spares used (``spares_1.2_falaise_ihp.inc``,
+  ``spares_1.2_falaise_asap7.inc``), the changed masks and the figures before
+  and after.
+* ``release_1.2.rst``: the release run of 1.2.
+
+The 1.2 first sign-off row stands for two IHP runs on working copies up to
+commit 4c6fb93, which failed the frozen check. The first named the layers
+that the change may use under ``layers``, which the command holds as they
+were; the configuration now names the supply layers there. The second found
+the fill of TopMetal1 and TopMetal2 drawn again by the stage (eco_1.2.rst,
+Routing and fill). The checks that ran besides it passed in both. The
+1.2 record rows ran on layouts built from the files that commit 62b0d34
+holds.
 
 The sign-off command compares its main figures with ``signoff.csv``, which a
 run with ``--record`` writes.

@@ -9,44 +9,45 @@ and counters sit behind AHB-Lite. One SystemVerilog RTL is hardened flat, with
 no macros, as two levels: `falaise_ihp` on IHP SG13G2 at 175 MHz and
 `falaise_asap7` on ASAP7 at 1.06 GHz.
 
-![IHP SG13G2 layout of release 1.1, with the cells that the change added and the spare cells marked](doc/images/falaise_ihp.png)
+![IHP SG13G2 layout of release 1.2, with the two spare gates that the metal-only change wired in marked](doc/images/falaise_ihp.png)
 
 ## Targets and results
 
-Figures of release 1.1 from its sign-off run on the layout of commit 97f122a
-(runs/eco_1.1.rst), which the release run of commit 30d05ea rebuilt from a
-clean checkout and signed off with the same figures and the same final IHP
-DEF (runs/release_1.1.rst). Release 1.1 is release 1.0's layout with
-the `SWEEP_LIMITED` counter taken in by a functional change, so release 1.0's
-figures stand beside it.
+Figures of release 1.2 from its sign-off runs with `--record` (runs/eco_1.2.rst),
+which the release run of commit 62b0d34 rebuilt from a clean checkout and
+signed off (runs/release_1.2.rst). Release 1.2 is release 1.1's layout with the
+configuration taken at the window boundary, wired into spare gates in metal
+alone, so release 1.1's figures, from its own release run, stand beside it.
 
-| Target | IHP SG13G2 | 1.1 | 1.0 | ASAP7 | 1.1 | 1.0 |
+| Target | IHP SG13G2 | 1.2 | 1.1 | ASAP7 | 1.2 | 1.1 |
 |---|---|---|---|---|---|---|
-| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.224 ns | +0.242 ns | 1.06 GHz | +0.025 ns | +0.017 ns |
+| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.229 ns | +0.224 ns | 1.06 GHz | +0.025 ns | +0.025 ns |
 | Hold slack, every corner and mode | 0 | +0.032 ns | +0.032 ns | 0 | +0.005 ns | +0.005 ns |
 | AHB-Lite clock, scan shift clock | 50 MHz, 50 MHz | met | met | 400 MHz, 100 MHz | met | met |
-| Port registers from the mean clock arrival | 300 ps | 153 ps | 151 ps | 47 ps | 24.4 ps | 14.7 ps |
-| Latency, last beat to first result, measured | 28 cycles | 17 to 24 | 19 to 24 | 28 cycles | 17 to 24 | 19 to 24 |
+| Port registers from the mean clock arrival | 300 ps | 153 ps | 153 ps | 47 ps | 24.4 ps | 24.4 ps |
+| Latency, last beat to first result, measured | 28 cycles | 17 to 24 | 17 to 24 | 28 cycles | 17 to 24 | 17 to 24 |
 | Window period at 7 slots | 144 cycles | 137 | 137 | 144 cycles | 137 | 137 |
-| Synthesized cells (planned 39,320 and 29,824) | 1.5 times planned | 39,650 | 39,320 | same | 30,083 | 29,824 |
-| Utilization over the core less its keep-out | 50% | 51.0% | 50.0% | 52% | 52.4% | 51.4% |
+| New configuration under continuous traffic, write to `CFG_PENDING` = 0 | 292 clk + 6 hclk (1.79 us) | 280.0 clk worst | never | 292 clk + 6 hclk (0.29 us) | 283.7 clk worst | never |
+| Cells added, removed, resized, moved by the change; nets rerouted | 0; at most 20 | 0; 8 | (functional change) | 0; at most 20 | 0; 5 | (functional change) |
+| Masks changed against the previous release | metal and via only | metal and via only | | metal and via only | metal and via only | |
+| Utilization over the core less its keep-out | 50% | 51.0% | 51.0% | 52% | 52.4% | 52.4% |
 | Outline, die area | 1.4:1, 2.19 to 2.203 mm2 | 2.2017 mm2, unchanged | 2.2017 mm2 | 1.4:1, 12,560 to 12,630 um2 | 12,625 um2, unchanged | 12,625 um2 |
 | Keep-out empty, pin sides, layers, scan chains | as specified | pass | pass | as specified | pass | pass |
 | Static IR drop per rail | 3% | 0.17% | 0.17% | 2% | 0.95% | 0.95% |
 | Global-route overflow in the network region | 0 on every layer | 0 | 0 | 0 on every layer | 0 | 0 |
-| DRC, LVS | clean | clean | clean, extra rules included | no class beyond a stock block's | clean | clean |
-| Coverage, mutants | 90%, 85% and 70% | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 18 of 20 | same | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 18 of 20 |
-| Power at the sustained workload, typical corner | | 25.85 mW | 25.32 mW | | 4.82 mW | 4.72 mW |
+| DRC, LVS | clean | clean | clean | no class beyond a stock block's | clean | clean |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20 | same | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20 |
+| Power at the sustained workload, typical corner | | 25.85 mW | 25.85 mW | | 4.81 mW | 4.82 mW |
 | Sign-off | SIGNOFF PASS | **PASS** (release) | **PASS** (release) | SIGNOFF PASS | **PASS** (release) | **PASS** (release) |
 
-Release 1.1 keeps release 1.0's pins, pin order, outline, placement and clock
-tree, which the sign-off command's frozen check confirms against the rebuilt
-release 1.0 layout: no cell of 1.0 moved or changed size, 255 (IHP) and 186
-(ASAP7) gates that drove only the old read cones were removed, and the new
-registers and spare flops joined the clock tree. The latency now ranges from
-17 cycles, because windows at `MAX_SWEEPS` = 1 are run. The congestion maps
-are in `runs/images/`, and the layout pictures mark the cells that the change
-added and the spare cells.
+Release 1.2 keeps release 1.1's base layers, cells, placement, pins, pin
+order, outline, clock tree and supply layers, which the sign-off command's
+frozen check confirms against the rebuilt release 1.1 layout. The change
+takes two spare gates on IHP (a NOR2 and an inverter) and one on ASAP7 (a
+NAND2), and the equivalence checker proves the edited netlist equal to the
+patched RTL's synthesis before routing. A layer-by-layer XOR of the two
+releases' GDS changes only metal and via layers on both kits. The congestion
+maps are in `runs/images/`.
 
 ## Releases
 
@@ -58,33 +59,39 @@ and signs off that release with:
 | Release | Commit | What it holds |
 |---|---|---|
 | 1.0 | 0302b5b | Both levels from RTL to GDS in a whole flow, RTL frozen at 6c847c1, signed off with the release bars (runs/release.rst). The kit's extra DRC rules ran on its IHP GDS (0 markers, runs/closure.rst). |
-| 1.1 | 30d05ea | Release 1.0 with the `SWEEP_LIMITED` counter at `0x030`, taken into release 1.0's final layouts by a scripted functional change with about 1% spare cells, and signed off against them with the frozen check (runs/eco_1.1.rst). The RTL is frozen at the commit of the change, 013d173. |
+| 1.1 | 30d05ea | Release 1.0 with the `SWEEP_LIMITED` counter at `0x030`, taken into release 1.0's final layouts by a scripted functional change with about 1% spare cells, and signed off against them with the frozen check (runs/eco_1.1.rst, runs/release_1.1.rst). The RTL is frozen at the commit of the change, 013d173. |
+| 1.2 | 62b0d34 | Release 1.1 with a configuration set taken at the window boundary, so that it reaches the next window under continuous traffic. The RTL, model, testbench and cases of release 1.1 stay in `rtl/`, `model/`, `tb/` and `tests/cases/`; the change is a set of patches in `eco/`, applied to a copy, and a metal-only change on release 1.1's layout, signed off with its own configurations `signoff/LEVEL_1.2.toml` (runs/eco_1.2.rst, runs/release_1.2.rst). |
 
-To rebuild release 1.0, check out 0302b5b and run the command above. Release
-1.1 does that by itself: `make start` takes release 1.0's sources from commit
-0302b5b with `git archive` into `build/release-1.0/src`, builds them at 4
-threads and compares the final DEF hashes with `flow/release-1.0.sha256`
-before the change stage starts. `make all LAYOUT_FROM=route` runs the whole
-flow on the current RTL instead.
+The command above on release 1.2's commit rebuilds all three: release 1.0
+from commit 0302b5b (`make start`, checked against `flow/release-1.0.sha256`),
+release 1.1 with this checkout's flow, whose final DEF is checked against
+`flow/release-1.1.sha256`, and then the change (`make release-1.2
+LEVEL=...`). It signs off release 1.2 alone, since releases 1.0 and 1.1 are
+signed off from their own commits. To rebuild release 1.0 or 1.1 on its
+own, check out its commit and run the same command.
 
 Open, and written down:
 
-- Under back-to-back windows a new configuration waits until the core is idle
-  with no beat offered, so continuous traffic keeps the earlier configuration
-  (doc/interface.rst, Configuration transfer). The RTL could change only for
-  the counter in this release, so the run that expects otherwise
-  (`make bench-misses`) fails as a listed miss.
+- Under continuous traffic a window started between a configuration write
+  and the read of `CFG_PENDING` = 0 may run on either set; software must wait
+  for that read (doc/interface.rst, Configuration transfer). Power-up with
+  `s_axis_tvalid` already high is not run in the testbench, only both resets
+  mid-traffic.
+- Windows with records dropped take one cycle more for each, so 64 beats at
+  7 slots take 145 cycles (doc/interface.rst, Stream timing); full windows
+  take 137 of 144.
 - ASAP7 utilization is 52.4% against 52%, within the floorplan check's point,
   with the outline kept from release 1.0. Its setup slack is 25 ps (2.7% of
-  the period), and IHP's worst path is now the new counter's increment
-  (+0.224 ns).
-- On IHP one path of the `scan_en` tree ends 1 ps short of the flow's own
+  the period).
+- On IHP one path of the `scan_en` tree is within 3 ps of the flow's own
   budget after metal fill. Sign-off holds `scan_en` constant.
-- The AHB-Lite inputs' setup arcs grew with the new read cones (doc/integration.rst,
-  Release 1.1 against release 1.0). On IHP a weak driver on the clock ports
-  puts the models up to 26 ps off flat timing (doc/integration.rst, Clock ports).
-- The kit's extra DRC rules ran on release 1.1's IHP GDS in a run of their own
-  with 0 markers (runs/eco_1.1.rst); that run does not check density.
+- On IHP a weak driver on the clock ports puts the models up to 26 ps off flat
+  timing (doc/integration.rst, Clock ports). On ASAP7 the view check in
+  OpenSTA reads the kit's clock gate without the `SE` condition of one arc,
+  which otherwise leaves the gated registers unclocked in shift mode
+  (doc/integration.rst, Shift-mode timing models).
+- The kit's extra DRC rules were not run on release 1.2's IHP GDS; they ran on
+  release 1.1's with 0 markers (runs/eco_1.1.rst).
 - One control mutant survives (runs/mutants.rst). `signoff validate
   signoff/pending` reads the file as a configuration and errors; `signoff run`
   reads it fine.
@@ -99,14 +106,18 @@ command `signoff`, which is the project's sign-off and is required.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sources, design files and testbench through sign-off, synthesis and layout through global placement on both kits, equivalence of the placed netlist, early sign-off of the constraints, and the floorplan and scan check, with a list of every step and its result |
-| `make all LEVEL=falaise_ihp` | one level to GDS (`falaise_asap7` for the other): synthesis, then the change stage on release 1.0's layout; `LAYOUT_FROM=route` runs the whole flow instead |
+| `make all LEVEL=falaise_ihp` | release 1.1 of one level to GDS (`falaise_asap7` for the other): synthesis, then the change stage on release 1.0's layout; `LAYOUT_FROM=route` runs the whole flow instead |
+| `make release-1.2 LEVEL=...` | release 1.2: release 1.1 built and checked by its final DEF hash, the patched copy synthesized, the change mapped onto spares, proved, routed, and its GDS, picture and views in `build/LEVEL_1.2` |
+| `make patched-copy`, `make bench-1.2` | the copy of the sources with `eco/*.patch` applied, and its testbench |
+| `make mask-compare BASE_GDS=... NEW_GDS=...` | the layers that differ between two GDS files, by XOR |
+| `make views-shift LEVEL=...`, `make check-views-shift LEVEL=...` | the shift-mode timing models and their check |
 | `make start LEVEL=...` | release 1.0 rebuilt from commit 0302b5b and checked by its final DEF hash |
 | `make frozen-config LEVEL=...`, `make spare-table LEVEL=...` | the frozen section of the sign-off configuration and the spare cell table, from the change stage's records |
 | `make views LEVEL=...` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
 | `make bench`, `make bench-verilator` | the testbench in the four-state simulator or in Verilator |
 | `make bench-misses` | the listed misses, each of which must fail as recorded |
 | `make check-views LEVEL=...` | the check of the hand-off views against the final layout |
-| `make signoff` | both levels rebuilt from a clean checkout, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | releases 1.0, 1.1 and 1.2 of both levels rebuilt from a clean checkout, the sign-off command on release 1.2 of each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 
@@ -122,4 +133,4 @@ Build results go to `build/`, which you can make a link to a cache folder.
 | `doc/verification.rst` | model, testbench, mutants, coverage and own checks |
 | `flow/README.rst` | the layout flow |
 | `tools/README.rst` | tool versions and which tool runs each step |
-| `runs/` | the table of runs and a record of each run that decided something: the closure record, the record of the change (`eco_1.1.rst`) with the spare cells, and the release records |
+| `runs/` | the table of runs and a record of each run that decided something: the closure record, the records of the changes (`eco_1.1.rst`, `eco_1.2.rst`) with the spare cells, and the release records |
