@@ -20,6 +20,7 @@ include change.mk
 include tools/flow.mk
 include views.mk
 include release12.mk
+include recovery.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include ci.mk

@@ -7,6 +7,11 @@ set reports $build/reports
 file mkdir $reports
 source $flow/$kit/setup.tcl
 
+# A report may time more corners than the stages do, such as the typical one
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+
 # Run a hook of the tool in use, from the folder that the make include names
 proc hook {name} {
     set file [file join $::env(FLOW_HOOKS) $name.tcl]

@@ -156,12 +156,22 @@ if os.environ.get("PICTURE_START_DEF"):
     if not start_names:
         sys.exit(f"picture: no cells in {os.environ['PICTURE_START_DEF']}")
 
-# Cells to mark by name, such as the spares that a metal-only change wired in
+# Cells to mark by name, such as the spares that a metal-only change wired in. A line that
+# begins with 'removed' marks the place of a cell that is no longer there: removed NAME MASTER X Y,
+# in um.
 marked_names = set()
+marked_spots = []
 if os.environ.get("PICTURE_MARKED"):
     with open(os.environ["PICTURE_MARKED"]) as stream:
-        marked_names = {line.split()[1] for line in stream if line.strip()}
-    if not marked_names:
+        for line in stream:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "removed":
+                marked_spots.append((fields[2], float(fields[3]), float(fields[4])))
+            else:
+                marked_names.add(fields[1])
+    if not marked_names and not marked_spots:
         sys.exit(f"picture: no cells in {os.environ['PICTURE_MARKED']}")
 marked_cells = []
 
@@ -296,10 +306,17 @@ if start_names is not None:
         spare_layer.insert(box.enlarged(mark))
 
 # Mark the named cells larger still, since they are few
-if marked_names:
+if marked_names or marked_spots:
     if len(marked_cells) != len(marked_names):
         sys.exit(f"picture: {len(marked_names)} cells to mark, {len(marked_cells)} found in the layout")
-    print(f"picture: {len(marked_cells)} cells marked", flush=True)
+    for master, x, y in marked_spots:
+        if master not in macros:
+            sys.exit(f"picture: no view of {master}, a removed cell's master")
+        kind, width, height = macros[master]
+        x0 = round(x * units)
+        y0 = round(y * units)
+        marked_cells.append(db.Box(x0, y0, x0 + round(width * units), y0 + round(height * units)))
+    print(f"picture: {len(marked_names)} cells and {len(marked_spots)} places of removed cells marked", flush=True)
     marked_layer = add_layer(ADDED_COLOR, ADDED_COLOR)
     for box in marked_cells:
         marked_layer.insert(box.enlarged(round(die_width / 150)))
@@ -366,7 +383,7 @@ legend_entry("keep-out", keepout_layers)
 if start_names is not None:
     legend_entry("added by the change", [added_layer])
     legend_entry("spare cells", [spare_layer])
-if marked_names:
+if marked_names or marked_spots:
     legend_entry(os.environ.get("PICTURE_MARKED_LABEL", "marked cells"), [marked_layer])
 new_row()
 legend_entry("pins:", [])

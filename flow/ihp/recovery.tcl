@@ -1,0 +1,28 @@
+# Power and area recovery, IHP SG13G2
+
+# The guard: no endpoint below the smaller of its start slack and this share of the clk period
+set guard_share 0.05
+
+# Setup slack, in ns, that an edited cell keeps above the guard. A removal changes nets, whose
+# wires the edit step can only estimate until the router draws them; a new size keeps every net
+# and its extracted wires.
+set removal_margin 0.03
+set sizing_margin 0.02
+
+# Hold slack, in ns, that an edited cell's output keeps at every corner
+set hold_floor 0.08
+
+# Extra setup slack, in ns, that a buffer needs before its removal is tried
+set removal_slack_extra 0.0
+
+# Classes of cells that may be taken out, and that may get a smaller drive. Hold buffers keep
+# their place and size.
+set removal_classes {repair setup buffer}
+set sizing_classes {repair setup buffer logic}
+
+# Signal layers, whose metal fill is drawn again after routing
+set metal_fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Setup slack, in ns, above the guard that the timing ECO after routing asks of each endpoint,
+# undoing the edits on the worst path of every endpoint below it
+set restore_margin 0.02

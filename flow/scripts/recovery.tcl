@@ -1,0 +1,400 @@
+# Power and area recovery on a routed layout, in one session of two steps that each save a database:
+#   edit   removes repair buffers and inverter pairs, gives cells a smaller drive of the same
+#          function at their own origin, and on ASAP7 a slower threshold of the same footprint,
+#          each kept only where the slack, hold and electrical checks allow (7_1_edit.odb)
+#   route  fills the gaps, routes the changed nets again, redraws metal fill around them, and
+#          writes the final layout (7_2_route.odb, then 6_final.odb)
+# The router follows the edits from the start of the session, so both steps run together.
+# RECOVERY_START names the routed layout to start from.
+
+source [file join [file dirname [info script]] load.tcl]
+source $flow/scripts/recovery_lib.tcl
+source $flow/$kit/recovery.tcl
+set step $::env(RECOVERY_STEP)
+set start $::env(RECOVERY_START)
+set work $build/recovery
+file mkdir $work
+set start_time [clock seconds]
+puts "recovery: $::env(LEVEL), step $step, from $start"
+
+proc elapsed {} {
+    return [expr {[clock seconds] - $::start_time}]
+}
+
+# Cells, places and nets of a layout, to find what the step changed
+proc placement_of {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [placement_of $inst]"
+    }
+    return [lsort $pins]
+}
+
+read_db $start/6_final.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $flow/$kit/clock.tcl
+
+# ---------------------------------------------------------------------------------------------
+# Edit step
+# ---------------------------------------------------------------------------------------------
+set start_signatures {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set start_signatures [$net getName] [net_signature $net]
+    }
+}
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+global_route -start_incremental
+if {1} {
+    # Time both modes at both corners on the start's extracted wires
+    write_extraction recovery_start
+    read_modes recovery_start
+    report_modes recovery start
+    set classes [cell_classes]
+
+    # Starting signatures and cells
+    set start_cells {}
+    foreach inst [$block getInsts] {
+        dict set start_cells [$inst getName] [placement_of $inst]
+    }
+
+    # Cells that the recovery may change: buffers and inverters of repair, setup repair and
+    # synthesis, and other logic. Registers, the clock network, clock gates, hold and port
+    # buffers, spares, ties, taps and fill stay as they are.
+    set editable_classes {repair setup buffer logic}
+    set clock_period [expr {[get_property [get_clocks clk] period] / $time_unit}]
+    set guard [expr {$guard_share * $clock_period}]
+    set removal_floor [expr {$guard + $removal_margin}]
+    set sizing_floor [expr {$guard + $sizing_margin}]
+    set setup_floor $removal_floor
+    puts [format "recovery: setup floor at every edited cell %.3f ns for removals and %.3f ns for sizes (guard %.3f ns), hold floor %.3f ns" \
+        $removal_floor $sizing_floor $guard $hold_floor]
+
+    # Slack in ns at a cell's output pins, worst over every scene
+    proc pin_slacks {inst} {
+        global time_unit
+        set setup ""
+        set hold ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            foreach {property name} {slack_max setup slack_min hold} {
+                set value [get_property $pin $property]
+                if {$value eq "" || $value eq "INF" || abs($value) > 1e20} continue
+                set value [expr {$value / $time_unit}]
+                if {[set $name] eq "" || $value < [set $name]} {
+                    set $name $value
+                }
+            }
+        }
+        return [list $setup $hold]
+    }
+    proc port_slacks {net} {
+        global time_unit
+        set setup ""
+        set hold ""
+        foreach bterm [$net getBTerms] {
+            set port [get_ports -quiet [$bterm getName]]
+            if {$port eq ""} continue
+            foreach {property name} {slack_max setup slack_min hold} {
+                set value [get_property $port $property]
+                if {$value eq "" || $value eq "INF" || abs($value) > 1e20} continue
+                set value [expr {$value / $time_unit}]
+                if {[set $name] eq "" || $value < [set $name]} {
+                    set $name $value
+                }
+            }
+        }
+        return [list $setup $hold]
+    }
+
+    # Whether slack, hold and the electrical limits allow the edit just made, judged at the
+    # output pins of the given cells
+    proc edit_allowed {insts} {
+        global setup_floor hold_floor
+        foreach inst $insts {
+            lassign [pin_slacks $inst] setup hold
+            if {$setup ne "" && $setup < $setup_floor} {
+                dict incr ::refusals setup
+                return 0
+            }
+            if {$hold ne "" && $hold < $hold_floor} {
+                dict incr ::refusals hold
+                return 0
+            }
+        }
+        set counts [electrical_violations]
+        foreach {kind count} $counts {
+            if {$count > [dict get $::violations_before $kind]} {
+                dict incr ::refusals $kind
+                return 0
+            }
+        }
+        set ::violations_before $counts
+        return 1
+    }
+    proc is_inverter {master_name} {
+        return [expr {[buffer_kind $master_name] eq "inverter"}]
+    }
+
+    # Log of every edit
+    set log [open $work/edits.tsv w]
+    puts $log "edit\tinstance\tclass\tfrom\tto\tarea_saved_um2\tsetup_slack_ns\tx_um\ty_um"
+    proc master_area {master} {
+        return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+
+    # Electrical violations at the start, which no edit may add to. Sign-off holds slew and
+    # capacitance to Liberty and the constraints; the flow's own fanout limit is tighter on ASAP7.
+    set start_violations [electrical_violations]
+    set violations_before $start_violations
+    set refusals {}
+    puts "recovery: violations at the start: $start_violations"
+    if {[dict get $start_violations slew] || [dict get $start_violations capacitance]} {
+        error "recovery: the start already breaks a slew or capacitance limit"
+    }
+
+    # Candidates with their slack, best first
+    proc candidates {wanted} {
+        global classes block
+        set found {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict get $classes $name] ni $wanted} continue
+            lassign [pin_slacks $inst] setup hold
+            if {$setup eq ""} continue
+            lappend found [list $name $setup]
+        }
+        return [lsort -real -decreasing -index 1 $found]
+    }
+
+    # A buffer or inverter pair whose removal is worth trying: free nets, no port on the nets
+    # it joins, a driver that is a cell, and a fanout that stays within the limit
+    proc removable_chain {inst} {
+        global block classes max_fanout editable_classes
+        lassign [buffer_pins $inst] input output
+        if {$input eq "NULL" || $output eq "NULL"} {
+            return {}
+        }
+        set in_net [$input getNet]
+        set out_net [$output getNet]
+        if {![signal_net_free $in_net] || ![signal_net_free $out_net]} {
+            return {}
+        }
+        if {[llength [$out_net getBTerms]] || [llength [$in_net getBTerms]]} {
+            return {}
+        }
+        set chain [list $inst]
+        if {[is_inverter [[$inst getMaster] getName]]} {
+            # An inverter goes only with the inverter that feeds it, alone on its net
+            set driver [net_driver $in_net]
+            if {$driver eq "NULL"} {
+                return {}
+            }
+            set first [$driver getInst]
+            if {[dict get $classes [$first getName]] ni $editable_classes
+                    || ![is_inverter [[$first getMaster] getName]]
+                    || [llength [$in_net getITerms]] != 2} {
+                return {}
+            }
+            lassign [buffer_pins $first] first_input -
+            set in_net [$first_input getNet]
+            if {![signal_net_free $in_net] || [llength [$in_net getBTerms]]} {
+                return {}
+            }
+            set chain [list $first $inst]
+        }
+        set driver [net_driver $in_net]
+        if {$driver eq "NULL" || [dict get $classes [[$driver getInst] getName]] in {tie clock_tree clock_gate}} {
+            return {}
+        }
+        set fanout [expr {[llength [$in_net getITerms]] - 2 + [llength [$out_net getITerms]]}]
+        if {$fanout > $max_fanout} {
+            return {}
+        }
+        return $chain
+    }
+
+    # ---- Removal of buffers and inverter pairs ----
+    # Each removal is written down with what it takes to undo it
+    set records [open $work/removals.tcl w]
+    set removed 0
+    set removed_area 0.0
+    set tried 0
+    set gone {}
+    foreach entry [candidates $removal_classes] {
+        lassign $entry name slack
+        if {$slack < $setup_floor + $removal_slack_extra} break
+        if {[dict exists $gone $name]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [buffer_kind [[$inst getMaster] getName]] eq ""} continue
+        set chain [removable_chain $inst]
+        if {[llength $chain] == 0} continue
+        incr tried
+        lassign [buffer_pins [lindex $chain 0]] first_input -
+        set driver [[net_driver [$first_input getNet]] getInst]
+        foreach cell $chain {
+            $cell setDoNotTouch 0
+        }
+        set area [tcl::mathop::+ {*}[lmap cell $chain {master_area [$cell getMaster]}]]
+        set names [lmap cell $chain {$cell getName}]
+        set masters [lmap cell $chain {[$cell getMaster] getName}]
+        set places [lmap cell $chain {lmap value [$cell getLocation] {format %.3f [microns $value]}}]
+        set record [take_out $chain]
+        est::estimate_parasitic_net [get_nets [lindex $record 0]]
+        if {[edit_allowed [list $driver]]} {
+            puts $records [list $record]
+            incr removed [llength $chain]
+            set removed_area [expr {$removed_area + $area}]
+            foreach cell_name $names master $masters place $places {
+                dict set gone $cell_name 1
+                puts $log [join [list remove $cell_name [dict get $classes $cell_name] $master "" \
+                    [format %.4f [expr {$area / [llength $names]}]] [format %.4f $slack] {*}$place] \t]
+            }
+        } else {
+            put_back $record
+            # The nets get estimated wires, since their extracted ones went with the edit
+            est::estimate_parasitic_net [get_nets [lindex $record 0]]
+            est::estimate_parasitic_net [get_nets [lindex $record 4]]
+            foreach name [lindex $record 3] {
+                est::estimate_parasitic_net [get_nets $name]
+            }
+            set violations_before [electrical_violations]
+            foreach cell_name $names {
+                [$block findInst $cell_name] setDoNotTouch 1
+            }
+        }
+    }
+    close $records
+    puts "recovery: edits refused by setup, hold or electrical limits: $refusals"
+    set refusals {}
+    puts [format "recovery: removed %d buffers and inverters (%.1f um2) of %d chains tried, after %d s" \
+        $removed $removed_area $tried [elapsed]]
+
+    # ---- Smaller drive of the same function, at the cell's own origin ----
+    # Masters by family, smallest first, of the same height, allowed and of the cell's flavour
+    set families {}
+    foreach lib_cell [get_lib_cells */*] {
+        set name [get_name $lib_cell]
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL" || [get_property $lib_cell dont_use]} continue
+        lassign [master_parts $name] family drive vt
+        if {$drive eq ""} continue
+        dict lappend families "$family $vt" [list $name [$master getWidth] [$master getHeight]]
+    }
+    foreach key [dict keys $families] {
+        dict set families $key [lsort -unique -integer -index 1 [dict get $families $key]]
+    }
+    set resized 0
+    set resized_area 0.0
+    set setup_floor $sizing_floor
+    foreach entry [candidates $sizing_classes] {
+        lassign $entry name slack
+        if {$slack < $setup_floor} break
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        lassign [master_parts [$master getName]] family drive vt
+        if {![dict exists $families "$family $vt"]} continue
+        set width [$master getWidth]
+        set smaller {}
+        foreach option [dict get $families "$family $vt"] {
+            lassign $option option_name option_width option_height
+            if {$option_width < $width && $option_height == [$master getHeight]} {
+                lappend smaller $option_name
+            }
+        }
+        if {[llength $smaller] == 0} continue
+        $inst setDoNotTouch 0
+        set done 0
+        foreach option $smaller {
+            replace_cell $name $option
+            if {[edit_allowed [list $inst]]} {
+                set saved [expr {[master_area $master] - [master_area [$inst getMaster]]}]
+                puts $log [join [list resize $name [dict get $classes $name] [$master getName] $option \
+                    [format %.4f $saved] [format %.4f $slack] {*}[lmap value [$inst getLocation] {format %.3f [microns $value]}]] \t]
+                incr resized
+                set resized_area [expr {$resized_area + $saved}]
+                set done 1
+                break
+            }
+        }
+        if {!$done} {
+            replace_cell $name [$master getName]
+            set violations_before [electrical_violations]
+        }
+        $inst setDoNotTouch 1
+    }
+    puts "recovery: edits refused by setup, hold or electrical limits: $refusals"
+    set refusals {}
+    puts [format "recovery: resized %d cells to a smaller drive (%.1f um2), after %d s" $resized $resized_area [elapsed]]
+
+    # ---- Slower threshold of the same footprint ----
+    set swapped 0
+    if {[info exists slower_thresholds]} {
+        foreach entry [candidates $sizing_classes] {
+            lassign $entry name slack
+            if {$slack < $setup_floor} break
+            set inst [$block findInst $name]
+            set master [$inst getMaster]
+            lassign [master_parts [$master getName]] family drive vt
+            if {![dict exists $slower_thresholds $vt]} continue
+            $inst setDoNotTouch 0
+            set done 0
+            foreach slower [dict get $slower_thresholds $vt] {
+                set option [regsub {_[A-Z]+$} [$master getName] "_$slower"]
+                set option_master [[ord::get_db] findMaster $option]
+                if {$option_master eq "NULL" || [$option_master getWidth] != [$master getWidth]} continue
+                replace_cell $name $option
+                if {[edit_allowed [list $inst]]} {
+                    puts $log [join [list threshold $name [dict get $classes $name] [$master getName] $option \
+                        0.0000 [format %.4f $slack] {*}[lmap value [$inst getLocation] {format %.3f [microns $value]}]] \t]
+                    incr swapped
+                    set done 1
+                    break
+                }
+            }
+            if {!$done} {
+                replace_cell $name [$master getName]
+                set violations_before [electrical_violations]
+            }
+            $inst setDoNotTouch 1
+        }
+        puts "recovery: edits refused by setup, hold or electrical limits: $refusals"
+        set refusals {}
+        puts "recovery: $swapped cells moved to a slower threshold, after [elapsed] s"
+    }
+    close $log
+
+    # Every cell that stays keeps its origin and orientation
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set was [dict get $start_cells $name]
+        if {[lrange $was 1 end] ne [lrange [placement_of $inst] 1 end]} {
+            error "recovery: cell $name moved"
+        }
+    }
+    check_placement -verbose
+    report_modes recovery edited
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout input_pins} -digits 3 \
+        > $reports/recovery_edited_setup.txt
+    report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew capacitance fanout input_pins} -digits 3 \
+        > $reports/recovery_edited_hold.txt
+    write_db $build/7_1_edit.odb
+    puts "recovery: wrote $build/7_1_edit.odb after [elapsed] s"
+}
+
+# ---------------------------------------------------------------------------------------------
+# Route step
+# ---------------------------------------------------------------------------------------------
+finish_edits $start_signatures $start_cells 7_2_route.odb
+puts "recovery: took [elapsed] s"
+puts "recovery: wrote $build/6_final.odb, $build/6_final.def and $build/final.v; the final timing is the report step's"

@@ -1,0 +1,487 @@
+# Cell classes, drive strengths, threshold flavours and endpoint slack, for the power and area
+# recovery and its reports. Sourced after load.tcl.
+
+# Classes in the order that they are tested. A cell belongs to the first that takes it.
+set recovery_classes {
+    fill        "fill and decap"
+    tap         "tap"
+    tie         "tie"
+    spare       "spares"
+    clock_gate  "clock gates"
+    clock_tree  "clock tree buffers"
+    register    "registers"
+    port_buffer "port buffers"
+    hold        "hold buffers"
+    repair      "slew, capacitance and fanout repair buffers"
+    setup       "setup repair buffers and inverters"
+    buffer      "other buffers and inverters"
+    logic       "other logic"
+}
+
+# Names that the tools give inserted cells, by the step that inserted them
+set repair_prefixes {fanout load_slew max_cap wire split eco_scan_enable}
+set setup_prefixes {rebuffer}
+set hold_prefixes {hold}
+set port_prefixes {input output}
+
+proc name_prefix {name} {
+    regsub {[0-9_]+$} $name {} prefix
+    return $prefix
+}
+
+# Buffers and inverters by the Liberty function of their one output
+proc buffer_kind {master_name} {
+    set cells [get_lib_cells -quiet */$master_name]
+    if {[llength $cells] == 0} {
+        return ""
+    }
+    set cell [lindex $cells 0]
+    if {[get_property $cell is_buffer]} {
+        return buffer
+    }
+    if {[get_property $cell is_inverter]} {
+        return inverter
+    }
+    return ""
+}
+
+# Drivers of clock nets, found once
+proc clock_drivers {} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    return $drivers
+}
+
+# Class of every cell, as a dictionary from instance name to class
+proc cell_classes {} {
+    global fill_cells decap_cells tap_cell tie_high tie_low repair_prefixes setup_prefixes hold_prefixes port_prefixes
+    set ties [list [lindex $tie_high 0] [lindex $tie_low 0]]
+    set clock [clock_drivers]
+    set kinds {}
+    set classes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        set type [$master getType]
+        set prefix [name_prefix $name]
+        if {$type eq "CORE_SPACER" || $master_name in $fill_cells || $master_name in $decap_cells} {
+            set class fill
+        } elseif {$type eq "CORE_WELLTAP" || $master_name in $tap_cell || $type eq "ENDCAP" || [string match "ENDCAP*" $type]} {
+            set class tap
+        } elseif {$master_name in $ties || [string match "CORE_TIE*" $type]} {
+            set class tie
+        } elseif {[string match spare_* $name]} {
+            set class spare
+        } elseif {[dict exists $clock $name] && [$master isSequential]} {
+            set class clock_gate
+        } elseif {[dict exists $clock $name]} {
+            set class clock_tree
+        } elseif {[$master isSequential]} {
+            set class register
+        } else {
+            if {![dict exists $kinds $master_name]} {
+                dict set kinds $master_name [buffer_kind $master_name]
+            }
+            set kind [dict get $kinds $master_name]
+            if {$kind ne "" && $prefix in $port_prefixes} {
+                set class port_buffer
+            } elseif {$prefix in $hold_prefixes} {
+                set class hold
+            } elseif {$kind ne "" && $prefix in $repair_prefixes} {
+                set class repair
+            } elseif {$kind ne "" && $prefix in $setup_prefixes} {
+                set class setup
+            } elseif {$kind ne ""} {
+                set class buffer
+            } else {
+                set class logic
+            }
+        }
+        dict set classes $name $class
+    }
+    return $classes
+}
+
+# Function family, drive and threshold flavour from a master's name:
+# IHP sg13g2_FUNC_DRIVE, ASAP7 FUNCxDRIVE_ASAP7_75t_VT
+proc master_parts {master_name} {
+    if {[regexp {^(sg13g2_.+)_([0-9]+)$} $master_name -> family drive]} {
+        return [list $family $drive ""]
+    }
+    if {[regexp {^(.+)x([0-9p]+)_ASAP7_75t_([A-Z]+)$} $master_name -> family drive vt]} {
+        return [list $family [string map {p .} $drive] $vt]
+    }
+    return [list $master_name "" ""]
+}
+
+proc vt_name {vt} {
+    return [dict get {L LVT R RVT SL SLVT} $vt]
+}
+
+# Region of a cell, by the floorplan's regions, or "other"
+proc cell_region {inst} {
+    set region [$inst getRegion]
+    if {$region ne "NULL"} {
+        return [$region getName]
+    }
+    return other
+}
+
+# Worst setup slack over every scene at a cell's output pins, in ns, or "" where none is timed
+proc cell_setup_slack {inst} {
+    global time_unit
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} continue
+        set slack [expr {$slack / $time_unit}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Each endpoint's worst slack in one scene, in ns, as a dictionary from pin to {slack clock}
+proc endpoint_slacks {scene side} {
+    global time_unit
+    set slacks {}
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 10000000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        set pin [get_full_name [$path_end pin]]
+        set slack [expr {[$path_end slack] * 1e9}]
+        set target [$path_end target_clk]
+        set clock [expr {$target eq "NULL" ? "none" : [get_name $target]}]
+        if {![dict exists $slacks $pin] || $slack < [lindex [dict get $slacks $pin] 0]} {
+            dict set slacks $pin [list $slack $clock]
+        }
+    }
+    return $slacks
+}
+
+# Write every endpoint's setup slack at the slow corner, and hold slack at every corner, in both modes
+proc write_endpoints {folder} {
+    global corners
+    file mkdir $folder
+    foreach mode {func shift} {
+        foreach corner $corners {
+            set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
+            foreach side {max min} check {setup hold} {
+                if {$check eq "setup" && $corner ne "slow"} continue
+                set slacks [endpoint_slacks $scene $side]
+                set file [open $folder/${check}_${mode}_$corner.tsv w]
+                puts $file "endpoint\tclock\tslack_ns"
+                foreach pin [lsort [dict keys $slacks]] {
+                    lassign [dict get $slacks $pin] slack clock
+                    puts $file [format "%s\t%s\t%.4f" $pin $clock $slack]
+                }
+                close $file
+                puts "endpoints: $check $mode $corner, [dict size $slacks] endpoints in $folder"
+            }
+        }
+    }
+}
+
+# One line a cell: name, master, class, region, area, family, drive, flavour, setup slack
+proc write_cell_table {file classes} {
+    set channel [open $file w]
+    puts $channel "instance\tmaster\tclass\tregion\tarea_um2\tfamily\tdrive\tvt\tsetup_slack_ns\tx_um\ty_um"
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        set class [dict get $classes $name]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        lassign [master_parts [$master getName]] family drive vt
+        set slack [expr {$class in {fill tap tie} ? "" : [cell_setup_slack $inst]}]
+        lassign [$inst getLocation] x y
+        puts $channel [join [list $name [$master getName] $class [cell_region $inst] [format %.4f $area] \
+            $family $drive $vt [expr {$slack eq "" ? "" : [format %.4f $slack]}] \
+            [format %.3f [microns $x]] [format %.3f [microns $y]]] \t]
+    }
+    close $channel
+    puts "cells: wrote $file"
+}
+
+# Slew, capacitance and fanout violators, by kind, or an error where the report can't be read
+proc electrical_violations {} {
+    set counts {}
+    foreach {kind command} {slew sta::max_slew_violation_count capacitance sta::max_capacitance_violation_count \
+            fanout sta::max_fanout_violation_count} {
+        dict set counts $kind [$command]
+    }
+    return $counts
+}
+
+# Removal of buffers and inverter pairs, and its undoing
+# The one input and one output of a buffer or inverter
+proc buffer_pins {inst} {
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    return [list $input $output]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc signal_net_free {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]}]
+}
+
+# Take a chain of buffers, or of two inverters, out of the netlist: the loads of the last
+# go onto the net that feeds the first. Returns what is needed to put them back.
+proc take_out {insts} {
+    set block [ord::get_db_block]
+    lassign [buffer_pins [lindex $insts 0]] first_input -
+    lassign [buffer_pins [lindex $insts end]] - last_output
+    set feed [$first_input getNet]
+    set out_net [$last_output getNet]
+    set record [list [$feed getName] [$out_net getName] {}]
+    set moved {}
+    foreach iterm [$out_net getITerms] {
+        if {$iterm eq $last_output} continue
+        lappend moved "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $feed
+        $load setDoNotTouch $held
+    }
+    set cells {}
+    foreach inst $insts {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+            }
+        }
+        lappend cells [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    }
+    set inner_nets {}
+    foreach inst [lrange $insts 0 end-1] {
+        lassign [buffer_pins $inst] - output
+        lappend inner_nets [[$output getNet] getName]
+    }
+    foreach inst $insts {
+        odb::dbInst_destroy $inst
+    }
+    foreach name [concat $inner_nets [list [$out_net getName]]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    return [list [$feed getName] $moved $cells $inner_nets [lindex $record 1]]
+}
+proc net_named {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+    }
+    return $net
+}
+proc put_back {record} {
+    set block [ord::get_db_block]
+    lassign $record feed moved cells inner_nets out_name
+    foreach cell $cells {
+        lassign $cell name master_name location orient pins
+        set master [[ord::get_db] findMaster $master_name]
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        foreach {pin net_name} $pins {
+            [$inst findITerm $pin] connect [net_named $net_name]
+        }
+    }
+    set out_net [net_named $out_name]
+    foreach entry $moved {
+        lassign $entry inst_name pin
+        set load [$block findInst $inst_name]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        set iterm [$load findITerm $pin]
+        $iterm disconnect
+        $iterm connect $out_net
+        $load setDoNotTouch $held
+    }
+}
+
+
+# Fill the gaps that the edits left, route every net whose pins changed since the start signatures,
+# draw the metal fill of the signal layers again, and write the layout. The router must have been
+# following the edits since global_route -start_incremental.
+proc finish_edits {start_signatures start_cells routed_db} {
+    global build reports fill_cells fill_rules metal_fill_layers tech_lef cell_lefs gds_files layer_map work
+    set block [ord::get_db_block]
+    # Fill the gaps that smaller and removed cells left, and count what was added
+    set before_fill {}
+    foreach inst [$block getInsts] {
+        dict set before_fill [$inst getName] 1
+    }
+    filler_placement $fill_cells
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before_fill [$inst getName]]} {
+            dict incr added [[$inst getMaster] getName]
+        }
+    }
+    set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
+    puts "recovery: $added_count filler cells added ([join [lmap {master count} $added {format "%s %d" $master $count}] {, }])"
+    foreach master [dict keys $added] {
+        if {$master ni $fill_cells} {
+            error "recovery: a cell of $master was added, which is no filler"
+        }
+    }
+
+    # Unroute every net whose pins changed, and note where its pins are
+    set changed {}
+    set boxes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $start_signatures $name] && [dict get $start_signatures $name] eq [net_signature $net]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend changed $name
+        set box [$net getTermBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set channel [open $work/changed_nets.txt w]
+    puts $channel [join $changed \n]
+    close $channel
+    puts "recovery: [llength $changed] nets to route again"
+
+    # Metal fill on the signal layers is drawn again over the whole die once the changed nets are
+    # routed, since their boxes reach most of it; fill on the layers above stays as it is
+    proc fill_key {fill} {
+        set rect [$fill getRect]
+        return "[[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
+    proc clear_fill {boxes} {
+        set removed 0
+        foreach fill [[ord::get_db_block] getFills] {
+            if {[[$fill getTechLayer] getName] ni $::metal_fill_layers} continue
+            set rect [$fill getRect]
+            set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            foreach box $boxes {
+                if {[overlap $shape $box] > 0} {
+                    odb::dbFill_destroy $fill
+                    incr removed
+                    break
+                }
+            }
+        }
+        return $removed
+    }
+    set fixed_fill {}
+    foreach fill [$block getFills] {
+        if {[[$fill getTechLayer] getName] ni $metal_fill_layers} {
+            dict set fixed_fill [fill_key $fill] 1
+        }
+    }
+    set fills_before [llength [$block getFills]]
+    set die [$block getDieArea]
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    puts "recovery: [clear_fill [list $die_box]] of $fills_before fill shapes taken out of the signal layers"
+
+    # Route the changed nets globally and in detail
+    global_route -end_incremental
+    detailed_route -output_drc $reports/recovery_drc.rpt -droute_end_iter 64
+    puts "recovery: [detailed_route_num_drvs] violations left by the router, after [elapsed] s"
+    check_antennas -report_file $reports/recovery_antennas.rpt
+    write_db $build/$routed_db
+
+    # Draw the fill again, and keep only what lies on the signal layers
+    if {[info exists fill_rules]} {
+        density_fill -rules $fill_rules
+    }
+    set redrawn 0
+    foreach fill [$block getFills] {
+        if {[[$fill getTechLayer] getName] ni $metal_fill_layers && ![dict exists $fixed_fill [fill_key $fill]]} {
+            odb::dbFill_destroy $fill
+            incr redrawn
+        }
+    }
+    puts "recovery: $redrawn fill shapes drawn above the signal layers taken out again"
+
+    # Keep the fill out of the keep-out, which belongs to the top level
+    set keepouts {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] > 0} continue
+        set box [$blockage getBBox]
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "recovery: [clear_fill $keepouts] fill shapes taken out of the keep-out, [llength [$block getFills]] left against $fills_before before"
+
+    # No cell of the start moved
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 end] ne [lrange [placement_of $inst] 1 end]} {
+            error "recovery: cell $name moved"
+        }
+    }
+    check_placement -verbose
+
+    # Save the layout and the netlist without fill
+    global_connect
+    write_db $build/6_final.odb
+    write_def $build/6_final.def
+    write_verilog -remove_cells $fill_cells $build/final.v
+    # The netlist without physical cells, for the proof against release 1.2's function
+    write_verilog -remove_cells [concat $::tap_cell $fill_cells $::decap_cells $::antenna_cell] $build/recovered.v
+
+    report_wire_length -summary -detailed_route
+
+    # List the views that the stream merge needs
+    set views [open $build/gds_views.txt w]
+    puts $views "technology $layer_map"
+    puts $views "lef $tech_lef"
+    foreach lef $cell_lefs {
+        puts $views "lef $lef"
+    }
+    foreach gds $gds_files {
+        puts $views "gds $gds"
+    }
+    close $views
+}
+
+# Take out the filler cells that overlap a box in dbu, other than the given cell
+proc remove_fillers_in {box keep} {
+    global fill_cells
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst eq $keep} continue
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER" && [$master getName] ni $fill_cells} continue
+        set bbox [$inst getBBox]
+        if {[overlap [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $box] > 0} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
