@@ -52,7 +52,7 @@ $(addprefix ci-,$(LEVELS)): ci-%:
 # Hold the placed layout to the floorplan and scan targets
 FLOORPLAN_DEF ?= $(BUILD_DIR)/3_place.def
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	KIT=$(KIT) FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_FINAL=$(FLOORPLAN_FINAL) $(FLOORPLAN_CHECK) \
+	KIT=$(KIT) FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_FINAL=$(FLOORPLAN_FINAL) FLOORPLAN_AT_MOST=$(FLOORPLAN_AT_MOST) $(FLOORPLAN_CHECK) \
 		-log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 		status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
 

@@ -233,7 +233,11 @@ if {[catch {
     set utilization [expr {$cell_area / $free_area}]
     # A placed layout must leave room for the tree and repair, and a final
     # layout must land on the specification's figure within one point.
-    if {[info exists ::env(FLOORPLAN_FINAL)] && [string is true -strict $::env(FLOORPLAN_FINAL)]} {
+    # A recovered layout must land at or under the figure, within one point below it
+    if {[info exists ::env(FLOORPLAN_AT_MOST)] && [string is true -strict $::env(FLOORPLAN_AT_MOST)]} {
+        item utilization [expr {$utilization <= $utilization_limit && $utilization >= $utilization_limit - 0.01}] \
+            [format "%.2f%% of the core less its keep-out, at most %.0f%% and within one point below" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+    } elseif {[info exists ::env(FLOORPLAN_FINAL)] && [string is true -strict $::env(FLOORPLAN_FINAL)]} {
         item utilization [expr {abs($utilization - $utilization_limit) <= 0.01}] \
             [format "%.2f%% of the core less its keep-out, %.0f%% within one point" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
     } else {
