@@ -21,34 +21,36 @@ signoff:
 	@echo "signoff: every step passed on $(LEVELS)"
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	@echo "signoff: $* release 1.0 and 1.1 rebuilt from RTL to GDS, then release 1.2's metal-only change"
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) release-1.2 \
+	@echo "signoff: $* releases 1.0, 1.1 and 1.2 rebuilt, then release 1.3's recovery"
+	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) release-1.3 \
 		|| { echo "$* layout" >> $(SIGNOFF_MISSES); exit 1; }
-	@echo "signoff: $* sign-off command on release 1.2"
-	@signoff run signoff/$*_1.2.toml $(SIGNOFF_FLAGS) || echo "$* signoff" >> $(SIGNOFF_MISSES)
-	@echo "signoff: $* own checks on release 1.2"
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) FLOORPLAN_DEF=build/$*_1.2/6_final.def \
-		FLOORPLAN_FINAL=1 check-floorplan || echo "$* check_floorplan" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) network-overflow-1.2 \
+	@echo "signoff: $* sign-off command on release 1.3"
+	@signoff run signoff/$*_1.3.toml $(SIGNOFF_FLAGS) || echo "$* signoff" >> $(SIGNOFF_MISSES)
+	@echo "signoff: $* own checks on release 1.3"
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) FLOORPLAN_DEF=build/$*_1.3/6_final.def \
+		FLOORPLAN_FINAL=1 FLOORPLAN_AT_MOST=1 check-floorplan || echo "$* check_floorplan" >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) network-overflow-1.3 \
 		|| echo "$* network_overflow" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$*_1.2 THREADS=$(SIGNOFF_THREADS) \
+	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) guard guard-bad \
+		|| echo "$* guard" >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) recovery-equiv \
+		|| echo "$* recovery_equiv" >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$*_1.3 THREADS=$(SIGNOFF_THREADS) \
 		check-views check-views-signoff-timer check-views-bad || echo "$* check_views" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$*_1.2 THREADS=$(SIGNOFF_THREADS) \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$*_1.3 THREADS=$(SIGNOFF_THREADS) \
 		check-views-shift check-views-shift-signoff-timer check-views-shift-bad || echo "$* check_views_shift" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$*_1.2 THREADS=$(SIGNOFF_THREADS) scan-shift scan-shift-fault \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$*_1.3 THREADS=$(SIGNOFF_THREADS) scan-shift scan-shift-fault \
 		|| echo "$* scan_shift" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) RESET_X_NETLIST=build/$*_1.2/final.v reset-x-netlist \
+	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) RESET_X_NETLIST=build/$*_1.3/final.v reset-x-netlist \
 		|| echo "$* reset_x" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$*_1.2 DESIGN_FILE=designs/$*_1.2.json THREADS=$(SIGNOFF_THREADS) \
-		METAL_START=build/$* -o build/$*_1.2/1_synth.v metal-equiv-bad || echo "$* metal_equiv_bad" >> $(SIGNOFF_MISSES)
-	@echo "signoff: $* masks and views against release 1.1's"
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) BASE_GDS=build/$*/6_final.gds \
-		NEW_GDS=build/$*_1.2/6_final.gds MASK_DIR=build/$*_1.2/masks MASK_ALLOWED=metal,via mask-compare \
+	@echo "signoff: $* masks and views against release 1.2's"
+	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) BASE_GDS=build/$*_1.2/6_final.gds \
+		NEW_GDS=build/$*_1.3/6_final.gds MASK_DIR=build/$*_1.3/masks mask-compare \
 		|| echo "$* mask_compare" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) MASK_SELFTEST_GDS=build/$*/6_final.gds \
-		MASK_DIR=build/$*_1.2/masks_selftest mask-compare-selftest || echo "$* mask_compare_selftest" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$*_1.2 THREADS=$(SIGNOFF_THREADS) \
-		compare-views BASE_VIEWS=build/$*/views NEW_VIEWS=build/$*_1.2/views \
+	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) MASK_SELFTEST_GDS=build/$*_1.2/6_final.gds \
+		MASK_DIR=build/$*_1.3/masks_selftest mask-compare-selftest || echo "$* mask_compare_selftest" >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$*_1.3 THREADS=$(SIGNOFF_THREADS) \
+		compare-views BASE_VIEWS=build/$*_1.2/views NEW_VIEWS=build/$*_1.3/views \
 		|| echo "$* compare_views" >> $(SIGNOFF_MISSES)
 
 # Reduce the final layout pictures and congestion maps for the documents
@@ -56,7 +58,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 doc-images:
 	@mkdir -p doc/images runs/images
 	@for level in $(LEVELS); do \
-		convert build/$${level}_1.2/final.png -resize 640x -colors 64 doc/images/$$level.png || exit 1; \
-		convert build/$${level}_1.2/congestion.png -resize 640x -colors 64 runs/images/congestion_$$level.png || exit 1; \
+		convert build/$${level}_1.3/final.png -resize 640x -colors 64 doc/images/$$level.png || exit 1; \
+		convert build/$${level}_1.3/congestion.png -resize 640x -colors 64 runs/images/congestion_$$level.png || exit 1; \
 		echo "doc-images: $$level"; \
 	done
