@@ -53,7 +53,7 @@ $(RECOVERY_DIR)/start/cells.tsv: $(RELEASE_13_DIR)/stamps/recovery
 # The recovery, then the report and the guard after each round of the timing ECO. The stage ends
 # with the guard's verdict on the last layout; the guard target below repeats it.
 $(RELEASE_13_DIR)/6_final.odb: $(RELEASE_13_DIR)/stamps/recovery $(RECOVERY_DIR)/start/cells.tsv
-	@rm -f $(RECOVERY_DIR)/guard.txt
+	@rm -rf $(RECOVERY_DIR)/guard*.txt $(RECOVERY_DIR)/restore* $(RECOVERY_DIR)/round* $(RECOVERY_DIR)/final
 	env RECOVERY_START=build/$(LEVEL)_1.2 RECOVERY_STEP=all $(RECOVERY_RUN) -log $(RELEASE_13_DIR)/logs/recovery.log \
 		flow/scripts/recovery.tcl > /dev/null 2>&1 || { tail -30 $(RELEASE_13_DIR)/logs/recovery.log; exit 1; }
 	@grep -E "^recovery: (removed|resized|edits|[0-9]+ (cells|filler|nets|violations|fill))" $(RELEASE_13_DIR)/logs/recovery.log
@@ -71,6 +71,7 @@ $(RELEASE_13_DIR)/6_final.odb: $(RELEASE_13_DIR)/stamps/recovery $(RECOVERY_DIR)
 			-log $(RELEASE_13_DIR)/logs/restore_$$round.log flow/scripts/recovery_restore.tcl > /dev/null 2>&1 \
 			|| { tail -30 $(RELEASE_13_DIR)/logs/restore_$$round.log; exit 1; }; \
 		grep -E "^restore: ([0-9]+ (endpoints|edits)|round)" $(RELEASE_13_DIR)/logs/restore_$$round.log; \
+		if [ -f $(RECOVERY_DIR)/restore_stuck ]; then round=$$((round - 1)); cat $(RECOVERY_DIR)/restore_stuck; break; fi; \
 	done; \
 	rm -rf $(RECOVERY_DIR)/final && cp -r $(RECOVERY_DIR)/round$$round $(RECOVERY_DIR)/final
 

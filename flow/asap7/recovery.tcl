@@ -17,15 +17,35 @@ set removal_slack_extra 0.0
 
 # Classes of cells that may be taken out, and that may get a smaller drive. Hold buffers keep
 # their place and size.
-set removal_classes {repair setup buffer}
+set removal_classes {}
 set sizing_classes {repair setup buffer logic}
 
 # Slower thresholds of the same footprint to try, slowest first; no cell goes to SLVT
 set slower_thresholds {SL {R L} L {R}}
 
-# Signal layers, whose metal fill is drawn again after routing
-set metal_fill_layers {M1 M2 M3 M4 M5 M6 M7}
+# Metal fill that comes nearer to a new wire than this, in um, is taken out: the fill rules'
+# spacing to other shapes
+set fill_wire_spacing 0.0
 
 # Setup slack, in ns, above the guard that the timing ECO after routing asks of each endpoint,
-# undoing the edits on the worst path of every endpoint below it
+# undoing the edits on its failing paths; from the second round also the edits within the radius,
+# in um, of their cells (0 leaves that out)
 set restore_margin 0.002
+set restore_radius 0.0
+
+# Paths that the guard protects: setup slack within this margin of the guard, or hold slack
+# within this margin of the start's worst, in ns, up to this many paths an endpoint; no cell
+# within the radius, in um, of their cells is edited
+set protect_setup 0.015
+set protect_hold 0.005
+set protect_paths 10
+set protect_radius 0.3
+
+# Distance, in um, within which the wires of an edit's nets count as beside a failing path's wires
+set restore_coupling 0.0
+
+# Pin layers, and the distance in um from a changed net's pin within which a clock wire on them
+# is left free for the router
+set pin_layers_held {M1 M2 M3}
+set clock_hold_margin 0.3
+set threshold_classes {repair setup buffer logic}

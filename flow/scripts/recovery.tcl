@@ -22,8 +22,10 @@ proc elapsed {} {
 }
 
 # Cells, places and nets of a layout, to find what the step changed
+# A cell's master and place. Masters that differ only in threshold share a footprint, so they
+# count as one, and a threshold swap leaves the cell's nets as they are routed.
 proc placement_of {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    return [list [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation] [$inst getOrient]]
 }
 proc net_signature {net} {
     set pins {}
@@ -163,12 +165,146 @@ if {1} {
     }
 
     # Candidates with their slack, best first
-    proc candidates {wanted} {
+    # Cells on the paths that the guard protects, those whose setup slack at the slow corner lies
+    # within a margin of the guard and those whose hold slack lies within a margin of the start's
+    # worst, and every cell within a radius of them, are left as they are: an edit there, or the
+    # new wires of one, would move the paths' own timing.
+    set protected_pins {}
+    foreach scene {slow shift_slow} {
+        foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 10000000 \
+                -endpoint_path_count $protect_paths -unique_paths_to_endpoint \
+                -slack_max [expr {($guard + $protect_setup) * $time_unit}]] {
+            foreach pin [[$path_end path] pins] {
+                dict set protected_pins [get_full_name $pin] 1
+            }
+        }
+    }
+    foreach scene {fast shift_fast slow shift_slow} {
+        set worst [lindex [scene_slack $scene min] 0]
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000000 \
+                -endpoint_path_count $protect_paths -unique_paths_to_endpoint \
+                -slack_max [expr {($worst + $protect_hold) * $time_unit}]] {
+            foreach pin [[$path_end path] pins] {
+                dict set protected_pins [get_full_name $pin] 1
+            }
+        }
+    }
+    # Every wire of the paths' nets goes into bins of the protection radius, and so does every
+    # cell on the paths. The clock nets are held while the router works (finish_edits).
+    set protected_nets {}
+    set protected_cells {}
+    foreach name [dict keys $protected_pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set cell [get_cells -of_objects $pin]
+        dict set protected_cells [get_full_name $cell] 1
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set protected_nets [get_full_name $net] 1
+        }
+    }
+    set protect_bin [dbu $protect_radius]
+    set protected_bins {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach name [dict keys $protected_nets] {
+        set net [sta::sta_to_db_net [get_nets $name]]
+        if {$net eq "" || $net eq "NULL" || [$net getWire] eq "NULL"} continue
+        $iterator begin [$net getWire]
+        while {[$iterator next $shape]} {
+            for {set bx [expr {[$shape xMin] / $protect_bin}]} {$bx <= [$shape xMax] / $protect_bin} {incr bx} {
+                for {set by [expr {[$shape yMin] / $protect_bin}]} {$by <= [$shape yMax] / $protect_bin} {incr by} {
+                    dict set protected_bins "$bx $by" 1
+                }
+            }
+        }
+    }
+    foreach name [dict keys $protected_cells] {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        if {$inst eq "" || $inst eq "NULL"} continue
+        set box [$inst getBBox]
+        for {set bx [expr {[$box xMin] / $protect_bin}]} {$bx <= [$box xMax] / $protect_bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $protect_bin}]} {$by <= [$box yMax] / $protect_bin} {incr by} {
+                dict set protected_bins "$bx $by" 1
+            }
+        }
+    }
+    # A cell is protected where it, or a pin of a net that an edit of it would reroute, lies in
+    # or beside a protected bin
+    proc bin_near {x y} {
+        global protected_bins protect_bin
+        set bx [expr {$x / $protect_bin}]
+        set by [expr {$y / $protect_bin}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $protected_bins "[expr {$bx + $dx}] [expr {$by + $dy}]"]} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+    # Clock wires on the pin layers, grown by the margin within which the router must be free to
+    # move them for a pin's access: an edit whose nets have a pin there is left out, so that every
+    # clock net can be held while the changed nets are routed (finish_edits)
+    set clock_bin [dbu $clock_hold_margin]
+    set clock_bins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        $iterator begin [$net getWire]
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} continue
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni $pin_layers_held} continue
+            for {set bx [expr {[$shape xMin] / $clock_bin - 1}]} {$bx <= [$shape xMax] / $clock_bin + 1} {incr bx} {
+                for {set by [expr {[$shape yMin] / $clock_bin - 1}]} {$by <= [$shape yMax] / $clock_bin + 1} {incr by} {
+                    dict set clock_bins "$bx $by" 1
+                }
+            }
+        }
+    }
+    proc beside_clock {iterm} {
+        global clock_bins clock_bin
+        set box [$iterm getBBox]
+        for {set bx [expr {[$box xMin] / $clock_bin}]} {$bx <= [$box xMax] / $clock_bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $clock_bin}]} {$by <= [$box yMax] / $clock_bin} {incr by} {
+                if {[dict exists $clock_bins "$bx $by"]} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+    proc protected {inst} {
+        if {[bin_near {*}[$inst getLocation]]} {
+            return 1
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                if {[bin_near {*}[[$other getInst] getLocation]] || [beside_clock $other]} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+    puts "recovery: [dict size $protected_pins] pins and [dict size $protected_nets] nets on protected paths, [dict size $protected_bins] bins of $protect_radius um held"
+
+    # A threshold of the same footprint reroutes no net, so only the slack checks judge it
+    proc candidates {wanted {check_protection 1}} {
         global classes block
         set found {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {[dict get $classes $name] ni $wanted} continue
+            if {$check_protection && [protected $inst]} continue
             lassign [pin_slacks $inst] setup hold
             if {$setup eq ""} continue
             lappend found [list $name $setup]
@@ -241,6 +377,15 @@ if {1} {
         incr tried
         lassign [buffer_pins [lindex $chain 0]] first_input -
         set driver [[net_driver [$first_input getNet]] getInst]
+        lassign [buffer_pins [lindex $chain end]] - last_output
+        set near 0
+        foreach iterm [concat [[$first_input getNet] getITerms] [[$last_output getNet] getITerms]] {
+            if {[protected [$iterm getInst]]} {
+                set near 1
+                break
+            }
+        }
+        if {$near} continue
         foreach cell $chain {
             $cell setDoNotTouch 0
         }
@@ -340,7 +485,7 @@ if {1} {
     # ---- Slower threshold of the same footprint ----
     set swapped 0
     if {[info exists slower_thresholds]} {
-        foreach entry [candidates $sizing_classes] {
+        foreach entry [candidates $threshold_classes 0] {
             lassign $entry name slack
             if {$slack < $setup_floor} break
             set inst [$block findInst $name]

@@ -334,7 +334,7 @@ proc put_back {record} {
 # draw the metal fill of the signal layers again, and write the layout. The router must have been
 # following the edits since global_route -start_incremental.
 proc finish_edits {start_signatures start_cells routed_db} {
-    global build reports fill_cells fill_rules metal_fill_layers tech_lef cell_lefs gds_files layer_map work
+    global build reports fill_cells tech_lef cell_lefs gds_files layer_map work
     set block [ord::get_db_block]
     # Fill the gaps that smaller and removed cells left, and count what was added
     set before_fill {}
@@ -375,16 +375,12 @@ proc finish_edits {start_signatures start_cells routed_db} {
     close $channel
     puts "recovery: [llength $changed] nets to route again"
 
-    # Metal fill on the signal layers is drawn again over the whole die once the changed nets are
-    # routed, since their boxes reach most of it; fill on the layers above stays as it is
-    proc fill_key {fill} {
-        set rect [$fill getRect]
-        return "[[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
-    }
+    # Metal fill stays where it is, so that the wires that keep their route keep their
+    # capacitance. Once the changed nets are routed, the fill shapes that their new wires reach,
+    # or come nearer to than the fill's own spacing to wires, are taken out.
     proc clear_fill {boxes} {
         set removed 0
         foreach fill [[ord::get_db_block] getFills] {
-            if {[[$fill getTechLayer] getName] ni $::metal_fill_layers} continue
             set rect [$fill getRect]
             set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
             foreach box $boxes {
@@ -397,36 +393,76 @@ proc finish_edits {start_signatures start_cells routed_db} {
         }
         return $removed
     }
-    set fixed_fill {}
-    foreach fill [$block getFills] {
-        if {[[$fill getTechLayer] getName] ni $metal_fill_layers} {
-            dict set fixed_fill [fill_key $fill] 1
-        }
-    }
     set fills_before [llength [$block getFills]]
-    set die [$block getDieArea]
-    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-    puts "recovery: [clear_fill [list $die_box]] of $fills_before fill shapes taken out of the signal layers"
 
-    # Route the changed nets globally and in detail
+    # Route the changed nets globally, then in detail with the clock nets held as they are: the
+    # router otherwise moves clock wires beside the changed nets, and with them the clock
+    # arrivals of registers far from any edit. A held net's wire stands as special wiring, which
+    # the router's pin access takes as fixed, so a clock net with a wire on the pin layers near a
+    # pin of a changed net is left free.
     global_route -end_incremental
+    set held [hold_clock_nets $changed]
     detailed_route -output_drc $reports/recovery_drc.rpt -droute_end_iter 64
-    puts "recovery: [detailed_route_num_drvs] violations left by the router, after [elapsed] s"
+    release_nets $held
+    set violations [detailed_route_num_drvs]
+    puts "recovery: $violations violations left by the router, after [elapsed] s"
     check_antennas -report_file $reports/recovery_antennas.rpt
     write_db $build/$routed_db
 
-    # Draw the fill again, and keep only what lies on the signal layers
-    if {[info exists fill_rules]} {
-        density_fill -rules $fill_rules
-    }
-    set redrawn 0
+    # Fill by layer in bins of the grid, then each shape of the changed nets' new wires, grown by
+    # the spacing, against the fill of its layer
+    set bin [dbu 20]
+    set spacing [dbu $::fill_wire_spacing]
+    set fills_by_bin {}
     foreach fill [$block getFills] {
-        if {[[$fill getTechLayer] getName] ni $metal_fill_layers && ![dict exists $fixed_fill [fill_key $fill]]} {
-            odb::dbFill_destroy $fill
-            incr redrawn
+        set rect [$fill getRect]
+        set layer [[$fill getTechLayer] getName]
+        for {set bx [expr {[$rect xMin] / $bin}]} {$bx <= [$rect xMax] / $bin} {incr bx} {
+            for {set by [expr {[$rect yMin] / $bin}]} {$by <= [$rect yMax] / $bin} {incr by} {
+                dict lappend fills_by_bin "$layer $bx $by" $fill
+            }
         }
     }
-    puts "recovery: $redrawn fill shapes drawn above the signal layers taken out again"
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set doomed {}
+    foreach name $changed {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        $iterator begin [$net getWire]
+        while {[$iterator next $shape]} {
+            set layers {}
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via ne "NULL"} {
+                    lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+                }
+            } else {
+                lappend layers [[$shape getTechLayer] getName]
+            }
+            set box [list [expr {[$shape xMin] - $spacing}] [expr {[$shape yMin] - $spacing}] \
+                [expr {[$shape xMax] + $spacing}] [expr {[$shape yMax] + $spacing}]]
+            lassign $box x0 y0 x1 y1
+            foreach layer $layers {
+                for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                        if {![dict exists $fills_by_bin "$layer $bx $by"]} continue
+                        foreach fill [dict get $fills_by_bin "$layer $bx $by"] {
+                            if {[dict exists $doomed $fill]} continue
+                            set rect [$fill getRect]
+                            if {[overlap [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $box] > 0} {
+                                dict set doomed $fill 1
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    foreach fill [dict keys $doomed] {
+        odb::dbFill_destroy $fill
+    }
+    puts "recovery: [dict size $doomed] of $fills_before fill shapes taken out where the new wires reach"
 
     # Keep the fill out of the keep-out, which belongs to the top level
     set keepouts {}
@@ -451,6 +487,8 @@ proc finish_edits {start_signatures start_cells routed_db} {
     write_db $build/6_final.odb
     write_def $build/6_final.def
     write_verilog -remove_cells $fill_cells $build/final.v
+    # Extracted wires of the final layout for each corner, which the hand-off views read
+    write_extraction finish
     # The netlist without physical cells, for the proof against release 1.2's function
     write_verilog -remove_cells [concat $::tap_cell $fill_cells $::decap_cells $::antenna_cell] $build/recovered.v
 
@@ -484,4 +522,87 @@ proc remove_fillers_in {box keep} {
         }
     }
     return $removed
+}
+
+
+# Hold the routed clock nets for the detailed router: each net's wire is taken off and its shapes
+# stand as special wiring, which the router treats as fixed. A clock net with a shape on the pin
+# layers within the margin of a pin of a changed net stays free. Returns what release_nets needs
+# to give each net its own wire back.
+proc hold_clock_nets {changed} {
+    global pin_layers_held clock_hold_margin
+    set block [ord::get_db_block]
+    set margin [dbu $clock_hold_margin]
+    set bin [dbu 2]
+    set pin_bins {}
+    foreach name $changed {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            for {set bx [expr {([$box xMin] - $margin) / $bin}]} {$bx <= ([$box xMax] + $margin) / $bin} {incr bx} {
+                for {set by [expr {([$box yMin] - $margin) / $bin}]} {$by <= ([$box yMax] + $margin) / $bin} {incr by} {
+                    dict set pin_bins "$bx $by" 1
+                }
+            }
+        }
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set held {}
+    set free 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes {}
+        set near 0
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} continue
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                lappend shapes [list via $via [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+                lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+            if {[llength [lsearch -all -inline -exact $pin_layers_held [lindex $layers 0]]] == 0} continue
+            for {set bx [expr {[$shape xMin] / $bin}]} {$bx <= [$shape xMax] / $bin && !$near} {incr bx} {
+                for {set by [expr {[$shape yMin] / $bin}]} {$by <= [$shape yMax] / $bin} {incr by} {
+                    if {[dict exists $pin_bins "$bx $by"]} {
+                        set near 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$near} {
+            incr free
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        foreach entry $shapes {
+            if {[lindex $entry 0] eq "via"} {
+                odb::dbSBox_create $special [lindex $entry 1] [lindex $entry 2] [lindex $entry 3] NONE
+            } else {
+                odb::dbSBox_create $special {*}[lrange $entry 1 end] NONE
+            }
+        }
+        odb::dbWire_detach $wire
+        $net setSpecial
+        lappend held [list $net $wire $special]
+    }
+    puts "recovery: [llength $held] clock nets held as they are while the changed nets are routed, $free left free beside their pins"
+    return $held
+}
+
+proc release_nets {held} {
+    foreach entry $held {
+        lassign $entry net wire special
+        odb::dbSWire_destroy $special
+        $net clearSpecial
+        odb::dbWire_attach $wire $net
+    }
 }

@@ -16,8 +16,10 @@ set start_time [clock seconds]
 proc elapsed {} {
     return [expr {[clock seconds] - $::start_time}]
 }
+# A cell's master and place. Masters that differ only in threshold share a footprint, so they
+# count as one, and a threshold swap leaves the cell's nets as they are routed.
 proc placement_of {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    return [list [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation] [$inst getOrient]]
 }
 proc net_signature {net} {
     set pins {}
@@ -186,6 +188,128 @@ foreach name [dict keys $path_nets] {
     }
 }
 
+# Edits near the cells of those paths: their rerouted nets can push the paths' own wires aside,
+# so they are undone as well
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+# From the second round on, when the paths' own edits have been undone
+set radius [dbu [expr {$round >= 2 ? $restore_radius : 0.0}]]
+set path_places {}
+foreach name [expr {$radius > 0 ? [dict keys $path_insts] : {}}] {
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    dict set path_places "[expr {$x / $radius}] [expr {$y / $radius}]" 1
+}
+proc near_paths {x y} {
+    global radius path_places
+    if {$radius == 0} {
+        return 0
+    }
+    set bx [expr {$x / $radius}]
+    set by [expr {$y / $radius}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            if {[dict exists $path_places "[expr {$bx + $dx}] [expr {$by + $dy}]"]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set near 0
+foreach name [dict keys $resized] {
+    if {[dict exists $path_insts $name]} continue
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} continue
+    if {[near_paths {*}[$inst getLocation]]} {
+        dict set path_insts $name 1
+        incr near
+    }
+}
+puts "restore: $near resized cells near the paths"
+
+# Edits whose nets now run beside the paths' own wires: their coupling moves the paths' delay,
+# so they are undone as well. Wires of the paths' nets go into bins by layer, grown by the
+# distance; the wires of each edit's nets are then looked up in them.
+set coupling [dbu $restore_coupling]
+set coupling_bin [dbu 2]
+set path_wire_bins {}
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+proc shape_layers {shape} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            return {}
+        }
+        return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+    return [list [[$shape getTechLayer] getName]]
+}
+foreach name [expr {$coupling > 0 ? [dict keys $path_nets] : {}}] {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    if {$net eq "NULL" || $net eq "" || [$net getWire] eq "NULL"} continue
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        foreach layer [shape_layers $shape] {
+            for {set bx [expr {([$shape xMin] - $coupling) / $coupling_bin}]} {$bx <= ([$shape xMax] + $coupling) / $coupling_bin} {incr bx} {
+                for {set by [expr {([$shape yMin] - $coupling) / $coupling_bin}]} {$by <= ([$shape yMax] + $coupling) / $coupling_bin} {incr by} {
+                    dict set path_wire_bins "$layer $bx $by" 1
+                }
+            }
+        }
+    }
+}
+proc runs_beside_paths {net} {
+    global iterator shape path_wire_bins coupling_bin coupling
+    if {$coupling == 0 || $net eq "NULL" || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        foreach layer [shape_layers $shape] {
+            for {set bx [expr {[$shape xMin] / $coupling_bin}]} {$bx <= [$shape xMax] / $coupling_bin} {incr bx} {
+                for {set by [expr {[$shape yMin] / $coupling_bin}]} {$by <= [$shape yMax] / $coupling_bin} {incr by} {
+                    if {[dict exists $path_wire_bins "$layer $bx $by"]} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+set beside 0
+foreach name [dict keys $resized] {
+    if {[dict exists $path_insts $name]} continue
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[runs_beside_paths [$iterm getNet]]} {
+            dict set path_insts $name 1
+            incr beside
+            break
+        }
+    }
+}
+set coupled_removals {}
+set index 0
+foreach record $removals {
+    if {[runs_beside_paths [[ord::get_db_block] findNet [lindex $record 0]]]} {
+        dict set coupled_removals $index 1
+    }
+    incr index
+}
+puts "restore: [expr {$beside + [dict size $coupled_removals]}] edits whose nets run beside the paths"
+
 # Give resized cells on the paths their start master again
 set log [open $work/restored_$round.tsv w]
 puts $log "undo\tinstance\tmaster"
@@ -219,8 +343,22 @@ foreach record $removals {
 set chosen {}
 set index 0
 foreach record $removals {
-    if {[dict exists $path_nets [plain_name [lindex $record 0]]]} {
+    if {[dict exists $path_nets [plain_name [lindex $record 0]]] || [dict exists $coupled_removals $index]} {
         dict set chosen $index 1
+    }
+    foreach cell [lindex $record 2] {
+        if {[near_paths {*}[lindex $cell 2]]} {
+            dict set chosen $index 1
+        }
+    }
+    incr index
+}
+# Nets that each removal destroyed, by the removal
+set destroyed_by {}
+set index 0
+foreach record $removals {
+    foreach name [concat [lindex $record 3] [list [lindex $record 4]]] {
+        dict set destroyed_by [plain_name $name] $index
     }
     incr index
 }
@@ -228,10 +366,22 @@ set grown 1
 while {$grown} {
     set grown 0
     foreach index [dict keys $chosen] {
+        set needed {}
+        # A later removal of a cell that this one moved onto its feed
         foreach entry [lindex $removals $index 1] {
             set load [plain_name [lindex $entry 0]]
-            if {[dict exists $removed_by $load] && ![dict exists $chosen [dict get $removed_by $load]]} {
-                dict set chosen [dict get $removed_by $load] 1
+            if {[dict exists $removed_by $load]} {
+                lappend needed [dict get $removed_by $load]
+            }
+        }
+        # A later removal that destroyed this one's feed net, taking out the feed's driver
+        set feed [plain_name [lindex $removals $index 0]]
+        if {[dict exists $destroyed_by $feed]} {
+            lappend needed [dict get $destroyed_by $feed]
+        }
+        foreach other $needed {
+            if {$other > $index && ![dict exists $chosen $other]} {
+                dict set chosen $other 1
                 set grown 1
             }
         }
@@ -267,7 +417,12 @@ foreach record $kept {
 close $channel
 puts "restore: $undone edits undone on those paths, after [elapsed] s"
 if {$undone == 0 && $failing > 0} {
-    error "restore: $failing endpoints break the guard and no edit on their paths is left to undo"
+    # Nothing left to undo: the layout stays as the last round left it, and the guard fails
+    set channel [open $work/restore_stuck w]
+    puts $channel "round $round: $failing endpoints or pins break the guard and no edit on their paths is left to undo"
+    close $channel
+    puts "restore: $failing endpoints or pins break the guard and no edit on their paths is left to undo; the layout stays as it is"
+    exit 0
 }
 
 finish_edits $round_signatures $round_cells 7_3_restore_$round.odb
