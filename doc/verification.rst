@@ -588,3 +588,23 @@ on the release 1.1 RTL (``workload``: ``CFG_PENDING`` still 1 after 322
 there too. Power-up with TVALID already high is not run, only both resets
 mid-traffic. The copy's testbench has not been run at gate level outside the
 sign-off command.
+
+Release 1.3 (open)
+------------------
+
+Release 1.3 changes no function: its testbench and case files are release
+1.2's, held by the sign-off command's lock. Its sign-off configurations run
+the copy's twelve runs and ``config_starve``; the sign-off command takes at
+most twelve bench runs, so its ``design`` check fails on the thirteenth,
+which stands as a pending row starting with ``tool:``, and ``config_starve``
+runs in ``make bench-misses-1.2`` on the copy's RTL instead. On the layouts
+of commit 8eebaea the sign-off command's ``bench``, ``gatesim``,
+``coverage``, ``mutants``, ``equiv`` and ``rtl`` checks passed on both kits,
+and the equivalence checker proved both recovered netlists equal to release
+1.2's patched synthesis (``make recovery-equiv``).
+
+The recovery's guard (``make guard``, ``scripts/guard_check.py``) compares
+the final timing reports with release 1.2's, endpoint by endpoint, and
+``make guard-bad`` plants one endpoint 10 ps under its bound in a copy of the
+reports, which the guard must fail and name; it did on both kits. On the
+layouts of commit 8eebaea the guard itself fails (runs/recovery_1.3.rst).

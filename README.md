@@ -49,6 +49,38 @@ patched RTL's synthesis before routing. A layer-by-layer XOR of the two
 releases' GDS changes only metal and via layers on both kits. The congestion
 maps are in `runs/images/`.
 
+## Release 1.3, power and area recovery: open
+
+Release 1.3 was to bring utilization and power back to the specification's
+figures on release 1.2's routed layouts, with the function of release 1.2
+unchanged and no endpoint's setup slack below the smaller of its release
+1.2 slack and 5% of the period (the guard). It is not released: the stage,
+its checks and its record are in place (`make release-1.3 LEVEL=...`,
+`make guard`, runs/recovery_1.3.rst), but on neither kit does a layout meet
+its targets with the guard holding. Figures of the committed stage, from
+working runs of commit 8eebaea at 4 threads (runs/recovery_1.3.rst):
+
+| Target | IHP SG13G2 | 1.2 | 1.3 stage | ASAP7 | 1.2 | 1.3 stage |
+|---|---|---|---|---|---|---|
+| Utilization over the core less its keep-out | at most 50.0% | 51.11% | 50.90% | at most 52.0% | 52.37% | 52.37% |
+| Power at the workload, typical corner | at most 25.32 mW | 25.85 mW | 25.86 mW | at most 4.72 mW | 4.81 mW | 4.76 mW |
+| Guard: endpoints under their 1.2 slack or 5% of the period | 0 | | 2 (1 to 3 ps) | 0 | | 6 (1 ps) |
+| Guard: worst hold against 1.2's, every corner and mode | not below | +32.1 ps fast | +30.7 ps fast | not below | +5.5 ps fast | +5.1 ps fast |
+| Setup slack, slow corner with OCV (sign-off) | | +0.229 ns | +0.252 ns | | +0.025 ns | +0.025 ns |
+| Cells moved, added; resized, removed | 0, filler only | | 0, 0; 313, 0 | 0, filler only | | 0, 0; 4,317, 0 |
+| Function against release 1.2 (sign-off equiv and rtl, equivalence checker) | equal | | proved | equal | | proved |
+| Sign-off command, without `--release` | SIGNOFF PASS | PASS | OPEN: power goal, 13 bench runs (pending rows) | SIGNOFF PASS | PASS | OPEN: the same |
+
+What stands in the way, in short: a removed buffer's merged net is judged on
+estimated wires, which came out up to 0.8 ns slower once routed, and the
+router moves wires beside every changed net, clock wires among them, which
+moves endpoints that no edit touched by 1 to 3 ps. Endpoints whose release
+1.2 slack is under 5% of the period may not lose even that. The attempts
+that removed 2,400 buffers on IHP reached 50.0% and 25.68 mW before the
+timing ECO, but never held the guard; the committed settings resize only
+(IHP) or resize and swap thresholds (ASAP7), and still leave a few
+endpoints 1 to 3 ps and the worst hold 1 ps under release 1.2's.
+
 ## Releases
 
 Each release is named by its commit. A clean checkout of the commit rebuilds
@@ -92,9 +124,13 @@ Open, and written down:
   (doc/integration.rst, Shift-mode timing models).
 - The kit's extra DRC rules were not run on release 1.2's IHP GDS; they ran on
   release 1.1's with 0 markers (runs/eco_1.1.rst).
-- One control mutant survives (runs/mutants.rst). `signoff validate
-  signoff/pending` reads the file as a configuration and errors; `signoff run`
-  reads it fine.
+- One control mutant survives (runs/mutants.rst).
+- Release 1.3 is open (above). Its utilization targets (50.0%, 52.0%) and
+  power targets (25.32 mW, 4.72 mW) are missed, and its guard fails by 1 to
+  3 ps; its sign-off configurations list the missed power goal and a `tool:`
+  row: the sign-off command takes at most twelve bench runs, and release
+  1.3's bench adds `config_starve` to release 1.2's twelve, so
+  `config_starve` runs in `make bench-misses-1.2` instead.
 
 ## Using the repository
 
@@ -117,7 +153,10 @@ command `signoff`, which is the project's sign-off and is required.
 | `make bench`, `make bench-verilator` | the testbench in the four-state simulator or in Verilator |
 | `make bench-misses` | the listed misses, each of which must fail as recorded |
 | `make check-views LEVEL=...` | the check of the hand-off views against the final layout |
-| `make signoff` | releases 1.0, 1.1 and 1.2 of both levels rebuilt from a clean checkout, the sign-off command on release 1.2 of each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make release-1.3 LEVEL=...` | release 1.2 built and checked by its final DEF hash (`flow/release-1.2.sha256`), then the recovery stage, its timing ECO rounds, GDS, picture and views in `build/LEVEL_1.3` |
+| `make guard LEVEL=...`, `make guard-bad LEVEL=...` | the recovery's guard on the final timing reports against release 1.2's, and the same check failing on a planted endpoint |
+| `make recovery-equiv LEVEL=...` | the recovered netlist proved equal to release 1.2's patched synthesis |
+| `make signoff` | releases 1.0, 1.1 and 1.2 of both levels rebuilt from a clean checkout, then release 1.3's recovery, the sign-off command on release 1.3 of each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars. Release 1.2 is signed off from its own commit, 62b0d34 |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 
@@ -133,4 +172,4 @@ Build results go to `build/`, which you can make a link to a cache folder.
 | `doc/verification.rst` | model, testbench, mutants, coverage and own checks |
 | `flow/README.rst` | the layout flow |
 | `tools/README.rst` | tool versions and which tool runs each step |
-| `runs/` | the table of runs and a record of each run that decided something: the closure record, the records of the changes (`eco_1.1.rst`, `eco_1.2.rst`) with the spare cells, and the release records |
+| `runs/` | the table of runs and a record of each run that decided something: the closure record, the records of the changes (`eco_1.1.rst`, `eco_1.2.rst`) with the spare cells, the release records, and the recovery's analysis and attempts (`recovery_1.3.rst`) |
