@@ -343,7 +343,11 @@ patched synthesis and RTL; the equivalence checker proved the recovered
 netlists against the same synthesis as well (``make recovery-equiv``, exit 0
 on both). The network-region overflow is 0 on every layer on both. The kit's
 extra IHP DRC rules were started on the 1.3 GDS in the background (``signoff run
-signoff/falaise_ihp_extra.toml -D layout=build/falaise_ihp_1.3 --only drc``); EXTRA_DRC.
+signoff/falaise_ihp_extra.toml -D layout=build/falaise_ihp_1.3 --only drc``); the run had
+not finished when this record was written, after more than an hour on one
+core, so its result is not read here and the extra rules stay unrun on 1.3 as
+far as this record goes. ``.ci/run`` on a fresh clone of commit 2776f91,
+with an empty home folder, ran 19 steps and passed all 19.
 
 What limits the targets: on IHP the registers, clock tree, clock gates and
 ties, which the recovery leaves as they are, take 617,600 of the 1,003,742
