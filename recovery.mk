@@ -13,13 +13,14 @@ GUARD_NS_asap7 := 0.04715
 GUARD_SLVT_asap7 := --slvt-limit 0.28
 GUARD_ARGS = --guard-ns $(GUARD_NS_$(KIT)) $(GUARD_SLVT_$(KIT))
 
-# Rounds of the timing ECO after routing, each undoing the edits on the paths below the guard
-RESTORE_ROUNDS := 5
+# Rounds of the timing ECO after routing, each leaving out the edits on the paths below the guard
+# in a new run of the stage
+RESTORE_ROUNDS := 8
 
 RECOVERY_INPUTS = $(RELEASE_12_HASH) $(KIT_FILES) flow/scripts/recovery.tcl flow/scripts/recovery_lib.tcl \
 	flow/scripts/recovery_restore.tcl flow/scripts/recovery_report.tcl flow/$(KIT)/recovery.tcl flow/$(KIT)/clock.tcl \
 	scripts/guard_check.py
-RECOVERY_RUN = env BUILD_DIR=$(RELEASE_13_DIR) $(PNR_RUN)
+RECOVERY_RUN = env BUILD_DIR=$(RELEASE_13_DIR) FLOW_CORNERS="slow typical fast" $(PNR_RUN)
 REPORT_RUN = env BUILD_DIR=$(RELEASE_13_DIR) FLOW_CORNERS="slow typical fast" $(PNR_RUN)
 
 .PHONY: release-1.3 release-1.3-start release-1.3-views recovery-reports guard guard-bad network-overflow-1.3
@@ -50,14 +51,19 @@ $(RECOVERY_DIR)/start/cells.tsv: $(RELEASE_13_DIR)/stamps/recovery
 		flow/scripts/recovery_report.tcl > /dev/null 2>&1 || { tail -20 $(RELEASE_13_DIR)/logs/report_start.log; exit 1; }
 	@grep -E "^report_start: (all|[0-9]+ cells)" $(RELEASE_13_DIR)/logs/report_start.log
 
-# The recovery, then the report and the guard after each round of the timing ECO. The stage ends
-# with the guard's verdict on the last layout; the guard target below repeats it.
+# The recovery, then the report and the guard after each round. Where the guard fails, a round
+# of the timing ECO finds the edits on and beside the failing paths, and the stage runs again from
+# release 1.2's layout with those cells left out (excluded.txt), so that their nets keep their
+# start wires exactly. The stage ends with the guard's verdict on the last layout; the guard
+# target below repeats it.
+RECOVERY_STAGE = env RECOVERY_START=build/$(LEVEL)_1.2 RECOVERY_STEP=all $(RECOVERY_RUN)
 $(RELEASE_13_DIR)/6_final.odb: $(RELEASE_13_DIR)/stamps/recovery $(RECOVERY_DIR)/start/cells.tsv
-	@rm -rf $(RECOVERY_DIR)/guard*.txt $(RECOVERY_DIR)/restore* $(RECOVERY_DIR)/round* $(RECOVERY_DIR)/final
-	env RECOVERY_START=build/$(LEVEL)_1.2 RECOVERY_STEP=all $(RECOVERY_RUN) -log $(RELEASE_13_DIR)/logs/recovery.log \
-		flow/scripts/recovery.tcl > /dev/null 2>&1 || { tail -30 $(RELEASE_13_DIR)/logs/recovery.log; exit 1; }
-	@grep -E "^recovery: (removed|resized|edits|[0-9]+ (cells|filler|nets|violations|fill))" $(RELEASE_13_DIR)/logs/recovery.log
+	@rm -rf $(RECOVERY_DIR)/guard*.txt $(RECOVERY_DIR)/restore* $(RECOVERY_DIR)/round* $(RECOVERY_DIR)/final \
+		$(RECOVERY_DIR)/excluded.txt $(RELEASE_13_DIR)/logs/recovery_*.log
 	@round=0; while :; do \
+		$(RECOVERY_STAGE) -log $(RELEASE_13_DIR)/logs/recovery_$$round.log flow/scripts/recovery.tcl > /dev/null 2>&1 \
+			|| { tail -30 $(RELEASE_13_DIR)/logs/recovery_$$round.log; exit 1; }; \
+		grep -E "^recovery: (removed|resized|after settling|[0-9]+ (cells|filler|nets|violations|fill))" $(RELEASE_13_DIR)/logs/recovery_$$round.log; \
 		env REPORT_LAYOUT=$(RELEASE_13_DIR) REPORT_OUT=$(RECOVERY_DIR)/round$$round REPORT_LABEL=round$$round \
 			$(REPORT_RUN) -log $(RELEASE_13_DIR)/logs/report_round$$round.log flow/scripts/recovery_report.tcl \
 			> /dev/null 2>&1 || { tail -20 $(RELEASE_13_DIR)/logs/report_round$$round.log; exit 1; }; \
@@ -65,14 +71,15 @@ $(RELEASE_13_DIR)/6_final.odb: $(RELEASE_13_DIR)/stamps/recovery $(RECOVERY_DIR)
 		if python3 scripts/guard_check.py --start $(RECOVERY_DIR)/start --final $(RECOVERY_DIR)/round$$round $(GUARD_ARGS) \
 			--output $(RECOVERY_DIR)/guard_round$$round.txt > /dev/null; then echo "recovery: guard holds after round $$round"; break; fi; \
 		grep -E "FAIL" $(RECOVERY_DIR)/guard_round$$round.txt | head -5; \
-		round=$$((round + 1)); \
-		if [ $$round -gt $(RESTORE_ROUNDS) ]; then echo "recovery: the guard still fails after $(RESTORE_ROUNDS) rounds"; break; fi; \
-		env RESTORE_ROUND=$$round RESTORE_START_REPORTS=$(RECOVERY_DIR)/start $(RECOVERY_RUN) \
+		if [ $$round -ge $(RESTORE_ROUNDS) ]; then echo "recovery: the guard still fails after $(RESTORE_ROUNDS) rounds"; break; fi; \
+		env RESTORE_ROUND=$$round RESTORE_SELECT=1 RESTORE_START_REPORTS=$(RECOVERY_DIR)/start $(RECOVERY_RUN) \
 			-log $(RELEASE_13_DIR)/logs/restore_$$round.log flow/scripts/recovery_restore.tcl > /dev/null 2>&1 \
 			|| { tail -30 $(RELEASE_13_DIR)/logs/restore_$$round.log; exit 1; }; \
 		grep -E "^restore: ([0-9]+ (endpoints|edits)|round)" $(RELEASE_13_DIR)/logs/restore_$$round.log; \
-		if [ -f $(RECOVERY_DIR)/restore_stuck ]; then round=$$((round - 1)); cat $(RECOVERY_DIR)/restore_stuck; break; fi; \
+		if [ -f $(RECOVERY_DIR)/restore_stuck ]; then cat $(RECOVERY_DIR)/restore_stuck; break; fi; \
+		round=$$((round + 1)); \
 	done; \
+	cp $(RELEASE_13_DIR)/logs/recovery_$$round.log $(RELEASE_13_DIR)/logs/recovery.log; \
 	rm -rf $(RECOVERY_DIR)/final && cp -r $(RECOVERY_DIR)/round$$round $(RECOVERY_DIR)/final
 
 $(RELEASE_13_DIR)/6_final.gds: $(RELEASE_13_DIR)/6_final.odb flow/scripts/merge_gds.py

@@ -42,10 +42,25 @@ set protect_paths 10
 set protect_radius 0.3
 
 # Distance, in um, within which the wires of an edit's nets count as beside a failing path's wires
-set restore_coupling 0.0
+set restore_coupling 0.2
 
 # Pin layers, and the distance in um from a changed net's pin within which a clock wire on them
 # is left free for the router
 set pin_layers_held {M1 M2 M3}
 set clock_hold_margin 0.3
 set threshold_classes {repair setup buffer logic}
+
+# Settle step before routing: every endpoint of both modes must keep this setup slack, in ns, above
+# the smaller of its start slack and the guard, and each scene's worst hold this margin above the
+# start's; up to this many paths an endpoint are read for the edits to undo
+set settle_margin 0.0005
+set settle_hold_margin 0.0
+set settle_paths 10
+# Depth of the fan-in of a failing path's cells whose edits are undone with the path's own
+set settle_fanin_depth 2
+
+# Every routed net that no edit changed is held as it is while the changed nets are routed
+set hold_signal_nets 1
+
+# Longest routed wire, in um, of a net of a cell that gets a smaller drive
+set sizing_max_wire 20.0

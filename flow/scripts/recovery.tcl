@@ -61,11 +61,39 @@ if {1} {
     report_modes recovery start
     set classes [cell_classes]
 
+    # Every endpoint's setup slack at the slow corner in both modes, and the worst hold of each
+    # scene, at the start: the settle step below holds the edited layout to them
+    set start_ends {}
+    foreach mode {func shift} scene {slow shift_slow} {
+        dict set start_ends $mode [endpoint_slacks $scene max]
+    }
+    set start_hold {}
+    foreach corner $corners {
+        foreach scene [list $corner shift_$corner] {
+            dict set start_hold $scene [lindex [scene_slack $scene min] 0]
+        }
+    }
+
     # Starting signatures and cells
     set start_cells {}
     foreach inst [$block getInsts] {
         dict set start_cells [$inst getName] [placement_of $inst]
     }
+
+    # Cells that earlier rounds of this stage found on or beside paths that broke the guard once
+    # routed: the stage starts again from the start's layout and leaves them as they are, so that
+    # their nets keep their start wires exactly
+    set excluded {}
+    if {[file exists $work/excluded.txt]} {
+        set channel [open $work/excluded.txt]
+        while {[gets $channel line] >= 0} {
+            if {[string trim $line] ne ""} {
+                dict set excluded [string trim $line] 1
+            }
+        }
+        close $channel
+    }
+    puts "recovery: [dict size $excluded] cells left out by earlier rounds"
 
     # Cells that the recovery may change: buffers and inverters of repair, setup repair and
     # synthesis, and other logic. Registers, the clock network, clock gates, hold and port
@@ -147,7 +175,8 @@ if {1} {
         return [expr {[buffer_kind $master_name] eq "inverter"}]
     }
 
-    # Log of every edit
+    # Log of every edit, and each size or threshold edit's start master
+    set edit_from {}
     set log [open $work/edits.tsv w]
     puts $log "edit\tinstance\tclass\tfrom\tto\tarea_saved_um2\tsetup_slack_ns\tx_um\ty_um"
     proc master_area {master} {
@@ -203,6 +232,13 @@ if {1} {
             dict set protected_nets [get_full_name $net] 1
         }
     }
+    # The clock nets that reach the protected cells: an edit's new wires beside them move the
+    # clock arrivals, and so the slack, of the protected paths
+    set protected_clock_nets [clock_nets_to [dict keys $protected_cells]]
+    foreach name [dict keys $protected_clock_nets] {
+        dict set protected_nets $name 1
+    }
+    puts "recovery: [dict size $protected_clock_nets] clock nets reach the cells of the protected paths"
     set protect_bin [dbu $protect_radius]
     set protected_bins {}
     set iterator [odb::dbWireShapeItr]
@@ -280,6 +316,19 @@ if {1} {
         }
         return 0
     }
+    # Whether a cell's pins, as its master now has them, lie beside a clock wire: a new size puts
+    # its pins in new places
+    proc pins_beside_clock {inst} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[beside_clock $iterm]} {
+                dict incr ::refusals clock_wire
+                return 1
+            }
+        }
+        return 0
+    }
     proc protected {inst} {
         if {[bin_near {*}[$inst getLocation]]} {
             return 1
@@ -292,6 +341,31 @@ if {1} {
                     return 1
                 }
             }
+            # The net's present wires, which the edit takes away: beside a protected wire their
+            # coupling is part of that wire's capacitance
+            if {[wire_near_protected $net]} {
+                return 1
+            }
+        }
+        return 0
+    }
+    proc wire_near_protected {net} {
+        global protected_bins protect_bin
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            return 0
+        }
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            for {set bx [expr {[$shape xMin] / $protect_bin - 1}]} {$bx <= [$shape xMax] / $protect_bin + 1} {incr bx} {
+                for {set by [expr {[$shape yMin] / $protect_bin - 1}]} {$by <= [$shape yMax] / $protect_bin + 1} {incr by} {
+                    if {[dict exists $protected_bins "$bx $by"]} {
+                        return 1
+                    }
+                }
+            }
         }
         return 0
     }
@@ -299,11 +373,12 @@ if {1} {
 
     # A threshold of the same footprint reroutes no net, so only the slack checks judge it
     proc candidates {wanted {check_protection 1}} {
-        global classes block
+        global classes block excluded
         set found {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {[dict get $classes $name] ni $wanted} continue
+            if {[dict exists $excluded [string map {\\ ""} $name]]} continue
             if {$check_protection && [protected $inst]} continue
             lassign [pin_slacks $inst] setup hold
             if {$setup eq ""} continue
@@ -374,6 +449,13 @@ if {1} {
         if {$inst eq "NULL" || [buffer_kind [[$inst getMaster] getName]] eq ""} continue
         set chain [removable_chain $inst]
         if {[llength $chain] == 0} continue
+        set left_out 0
+        foreach cell $chain {
+            if {[dict exists $excluded [string map {\\ ""} [$cell getName]]]} {
+                set left_out 1
+            }
+        }
+        if {$left_out} continue
         incr tried
         lassign [buffer_pins [lindex $chain 0]] first_input -
         set driver [[net_driver [$first_input getNet]] getInst]
@@ -386,6 +468,18 @@ if {1} {
             }
         }
         if {$near} continue
+        # A chain on a long wire is left as it is: the merged net is routed anew, and its new
+        # route can differ from the estimate far more than the removal saves
+        set longest 0
+        foreach net [list [$first_input getNet] [$last_output getNet]] {
+            if {[$net getWire] ne "NULL"} {
+                set longest [expr {max($longest, [[$net getWire] getLength])}]
+            }
+        }
+        if {$longest > [dbu $removal_max_wire]} {
+            dict incr refusals long_wire
+            continue
+        }
         foreach cell $chain {
             $cell setDoNotTouch 0
         }
@@ -458,11 +552,26 @@ if {1} {
             }
         }
         if {[llength $smaller] == 0} continue
+        # A cell on a long wire is left as it is: its nets are routed again, and a long net's new
+        # route can differ from the old in capacitance far more than the edit saves
+        set longest 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            set longest [expr {max($longest, [[$net getWire] getLength])}]
+        }
+        if {$longest > [dbu $sizing_max_wire]} {
+            dict incr refusals long_wire
+            continue
+        }
         $inst setDoNotTouch 0
         set done 0
         foreach option $smaller {
             replace_cell $name $option
-            if {[edit_allowed [list $inst]]} {
+            if {![pins_beside_clock $inst] && [edit_allowed [list $inst]]} {
+                if {![dict exists $edit_from $name]} {
+                    dict set edit_from $name [$master getName]
+                }
                 set saved [expr {[master_area $master] - [master_area [$inst getMaster]]}]
                 puts $log [join [list resize $name [dict get $classes $name] [$master getName] $option \
                     [format %.4f $saved] [format %.4f $slack] {*}[lmap value [$inst getLocation] {format %.3f [microns $value]}]] \t]
@@ -500,6 +609,9 @@ if {1} {
                 if {$option_master eq "NULL" || [$option_master getWidth] != [$master getWidth]} continue
                 replace_cell $name $option
                 if {[edit_allowed [list $inst]]} {
+                    if {![dict exists $edit_from $name]} {
+                        dict set edit_from $name [$master getName]
+                    }
                     puts $log [join [list threshold $name [dict get $classes $name] [$master getName] $option \
                         0.0000 [format %.4f $slack] {*}[lmap value [$inst getLocation] {format %.3f [microns $value]}]] \t]
                     incr swapped
@@ -517,6 +629,101 @@ if {1} {
         set refusals {}
         puts "recovery: $swapped cells moved to a slower threshold, after [elapsed] s"
     }
+
+    # ---- Settle: every endpoint of both modes against the guard, with all the edits in ----
+    # An edit's own check reads the slack at its own output, but its input pins load the nets
+    # that feed it, so paths that do not pass through it are slower or faster too. Here every
+    # endpoint is judged against its start slack and the guard, and each scene's worst hold
+    # against the start's; the size and threshold edits on the failing paths, and on the cells
+    # that load those paths' nets, are undone, until none fails. A removal's nets have estimated
+    # wires until they are routed: the rounds after routing judge those.
+    set settle_round 0
+    while {1} {
+        set path_pins {}
+        set failing 0
+        foreach mode {func shift} scene {slow shift_slow} {
+            set start [dict get $start_ends $mode]
+            foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 10000000 \
+                    -endpoint_path_count $settle_paths -unique_paths_to_endpoint \
+                    -slack_max [expr {($guard + $settle_margin) * $time_unit}]] {
+                set pin [get_full_name [$path_end pin]]
+                set slack [expr {[$path_end slack] * 1e9}]
+                set was [expr {[dict exists $start $pin] ? [lindex [dict get $start $pin] 0] : 1e30}]
+                set bound [expr {min($was, $guard)}]
+                # A path that the edits left no slower than its endpoint's start is no failure
+                if {$slack >= $bound + $settle_margin || $slack >= $was} continue
+                incr failing
+                foreach path_pin [[$path_end path] pins] {
+                    dict set path_pins [get_full_name $path_pin] 1
+                }
+            }
+        }
+        foreach corner $corners {
+            foreach scene [list $corner shift_$corner] {
+                set worst [dict get $start_hold $scene]
+                foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000000 \
+                        -endpoint_path_count $settle_paths -unique_paths_to_endpoint \
+                        -slack_max [expr {($worst + $settle_hold_margin) * $time_unit}]] {
+                    if {[$path_end slack] * 1e9 >= $worst + $settle_hold_margin} continue
+                    incr failing
+                    foreach path_pin [[$path_end path] pins] {
+                        dict set path_pins [get_full_name $path_pin] 1
+                    }
+                }
+            }
+        }
+        # Cells on those paths, the cells that load their nets, and the cells that drive the
+        # inputs of the paths' cells, to a depth
+        set cells {}
+        set on_paths {}
+        foreach name [dict keys $path_pins] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+            dict set on_paths [get_full_name [get_cells -of_objects $pin]] 1
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                dict set cells [get_full_name [get_cells -of_objects $load]] 1
+            }
+        }
+        foreach name [dict keys [input_drivers [dict keys $on_paths] $settle_fanin_depth]] {
+            dict set cells $name 1
+        }
+        set undone 0
+        foreach name [dict keys $edit_from] {
+            if {![dict exists $cells [string map {\\ ""} $name]]} continue
+            set inst [$block findInst $name]
+            $inst setDoNotTouch 0
+            replace_cell $name [dict get $edit_from $name]
+            $inst setDoNotTouch 1
+            puts $log [join [list undo $name [dict get $classes $name] "" [dict get $edit_from $name] 0.0000 0.0000 \
+                {*}[lmap value [$inst getLocation] {format %.3f [microns $value]}]] \t]
+            dict unset edit_from $name
+            incr undone
+        }
+        puts "recovery: settle round $settle_round, $failing paths below the guard or the start's worst hold,\
+            $undone size and threshold edits undone"
+        if {$undone == 0} {
+            if {$failing > 0} {
+                puts "recovery: $failing paths stay below the guard or the start's worst hold with no size or threshold\
+                    edit on them; the rounds after routing judge them"
+            }
+            break
+        }
+        incr settle_round
+    }
+    set resize_count 0
+    set threshold_count 0
+    foreach name [dict keys $edit_from] {
+        set now [[[$block findInst $name] getMaster] getName]
+        if {[regsub {_(L|R|SL)$} $now {}] eq [regsub {_(L|R|SL)$} [dict get $edit_from $name] {}]} {
+            incr threshold_count
+        } else {
+            incr resize_count
+        }
+    }
+    puts "recovery: after settling, $resize_count cells with a smaller drive and $threshold_count with only a slower threshold, after [elapsed] s"
     close $log
 
     # Every cell that stays keeps its origin and orientation

@@ -223,6 +223,69 @@ proc electrical_violations {} {
     return $counts
 }
 
+# The cells that drive the inputs of the given cells, and those that drive theirs, to the given
+# depth, as full names. The timer gives a cell's output the worst slew over all its inputs, so an
+# edit that slows a side input's driver slows the paths through the cell too.
+proc input_drivers {names depth} {
+    set found {}
+    set frontier $names
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach name $frontier {
+            set cell [get_cells -quiet $name]
+            if {$cell eq ""} continue
+            foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq ""} continue
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set driver_name [get_full_name [get_cells -of_objects $driver]]
+                    if {![dict exists $found $driver_name]} {
+                        dict set found $driver_name 1
+                        lappend next $driver_name
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+# The clock nets from the clock root to the clock pins of the given cells, as the timer names
+# them: the clock arrivals of those cells, and so the setup and hold of their paths, follow the
+# capacitance of every one of these nets
+proc clock_nets_to {names} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} continue
+        set frontier [list $inst]
+        for {set level 0} {$level < 64 && [llength $frontier]} {incr level} {
+            set next {}
+            foreach cell $frontier {
+                foreach iterm [$cell getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+                    set net_name [string map {\\ ""} [$net getName]]
+                    if {[dict exists $found $net_name]} continue
+                    dict set found $net_name 1
+                    set driver [net_driver $net]
+                    if {$driver ne "NULL"} {
+                        lappend next [$driver getInst]
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    return $found
+}
+
 # Removal of buffers and inverter pairs, and its undoing
 # The one input and one output of a buffer or inverter
 proc buffer_pins {inst} {
@@ -395,17 +458,21 @@ proc finish_edits {start_signatures start_cells routed_db} {
     }
     set fills_before [llength [$block getFills]]
 
-    # Route the changed nets globally, then in detail with the clock nets held as they are: the
-    # router otherwise moves clock wires beside the changed nets, and with them the clock
-    # arrivals of registers far from any edit. A held net's wire stands as special wiring, which
-    # the router's pin access takes as fixed, so a clock net with a wire on the pin layers near a
-    # pin of a changed net is left free.
-    global_route -end_incremental
-    set held [hold_clock_nets $changed]
-    detailed_route -output_drc $reports/recovery_drc.rpt -droute_end_iter 64
-    release_nets $held
-    set violations [detailed_route_num_drvs]
-    puts "recovery: $violations violations left by the router, after [elapsed] s"
+    # Route the changed nets globally, then in detail with every other routed net held as it is
+    # (hold_nets): the router otherwise moves the wires beside the changed nets, clock wires
+    # among them, and with them the timing of paths that no edit touched.
+    # With no net changed (threshold swaps only), nothing is routed and every wire stays.
+    if {[llength $changed] > 0} {
+        set detached [detach_unchanged $changed]
+        global_route -end_incremental
+        set held [hold_nets $detached]
+        detailed_route -output_drc $reports/recovery_drc.rpt -droute_end_iter 64
+        release_nets $held
+        set violations [detailed_route_num_drvs]
+        puts "recovery: $violations violations left by the router, after [elapsed] s"
+    } else {
+        puts "recovery: no net to route, every wire stays as it was"
+    }
     check_antennas -report_file $reports/recovery_antennas.rpt
     write_db $build/$routed_db
 
@@ -525,34 +592,64 @@ proc remove_fillers_in {box keep} {
 }
 
 
-# Hold the routed clock nets for the detailed router: each net's wire is taken off and its shapes
-# stand as special wiring, which the router treats as fixed. A clock net with a shape on the pin
-# layers within the margin of a pin of a changed net stays free. Returns what release_nets needs
-# to give each net its own wire back.
-proc hold_clock_nets {changed} {
-    global pin_layers_held clock_hold_margin
+# Hold the routed nets that the edits left as they were while the changed nets are routed, so
+# that no wire but those of the changed nets can move. The global router takes the wires off every
+# net that it routes again, and it routes again nets beside the changed ones and nets whose cells
+# changed threshold; so before it runs, every unchanged net's wire is read and taken off its net
+# (detach_unchanged). Once it has run, each net's shapes stand as special wiring, which the
+# detailed router treats as fixed (hold_nets). A net with a shape on the pin layers within the
+# margin of a pin of a changed net gets its wire back as a normal wire instead, so that the router
+# can reach the pin; the edit step leaves out every edit with such a pin beside a clock wire,
+# with the same margin, so that every clock net is held. With hold_signal_nets 0 only the clock
+# nets are held. release_nets gives each held net its own wire back.
+proc detach_unchanged {changed} {
+    global pin_layers_held clock_hold_margin hold_signal_nets
     set block [ord::get_db_block]
     set margin [dbu $clock_hold_margin]
     set bin [dbu 2]
-    set pin_bins {}
+    set changed_names {}
+    foreach name $changed {
+        dict set changed_names $name 1
+    }
+    # Pins of the changed nets, grown by the margin, in bins
+    set pin_boxes {}
     foreach name $changed {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
-            for {set bx [expr {([$box xMin] - $margin) / $bin}]} {$bx <= ([$box xMax] + $margin) / $bin} {incr bx} {
-                for {set by [expr {([$box yMin] - $margin) / $bin}]} {$by <= ([$box yMax] + $margin) / $bin} {incr by} {
-                    dict set pin_bins "$bx $by" 1
+            set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            lassign $grown x0 y0 x1 y1
+            for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                    dict lappend pin_boxes "$bx $by" $grown
                 }
             }
         }
     }
+    # Whether a shape, as a box in dbu, touches a grown pin box
+    proc near_pin {pin_boxes bin x0 y0 x1 y1} {
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $pin_boxes "$bx $by"]} continue
+                foreach box [dict get $pin_boxes "$bx $by"] {
+                    lassign $box px0 py0 px1 py1
+                    if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
+                        return 1
+                    }
+                }
+            }
+        }
+        return 0
+    }
     set iterator [odb::dbWireShapeItr]
     set shape [odb::dbShape]
-    set held {}
-    set free 0
+    set detached {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set type [$net getSigType]
+        if {$type in {POWER GROUND} || [$net isSpecial] || [dict exists $changed_names [$net getName]]} continue
+        if {$type ne "CLOCK" && !$hold_signal_nets} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         set shapes {}
@@ -568,41 +665,81 @@ proc hold_clock_nets {changed} {
                 set layers [list [[$shape getTechLayer] getName]]
                 lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
-            if {[llength [lsearch -all -inline -exact $pin_layers_held [lindex $layers 0]]] == 0} continue
-            for {set bx [expr {[$shape xMin] / $bin}]} {$bx <= [$shape xMax] / $bin && !$near} {incr bx} {
-                for {set by [expr {[$shape yMin] / $bin}]} {$by <= [$shape yMax] / $bin} {incr by} {
-                    if {[dict exists $pin_bins "$bx $by"]} {
-                        set near 1
-                        break
-                    }
+            if {$near} continue
+            set on_pin_layer 0
+            foreach layer $layers {
+                if {$layer in $pin_layers_held} {
+                    set on_pin_layer 1
                 }
             }
-        }
-        if {$near} {
-            incr free
-            continue
-        }
-        set special [odb::dbSWire_create $net ROUTED]
-        foreach entry $shapes {
-            if {[lindex $entry 0] eq "via"} {
-                odb::dbSBox_create $special [lindex $entry 1] [lindex $entry 2] [lindex $entry 3] NONE
-            } else {
-                odb::dbSBox_create $special {*}[lrange $entry 1 end] NONE
+            if {$on_pin_layer && [near_pin $pin_boxes $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                set near 1
             }
         }
         odb::dbWire_detach $wire
+        lappend detached [list $net $wire [expr {$near ? {} : $shapes}] $near]
+    }
+    puts "recovery: [llength $detached] unchanged nets' wires kept off their nets while the changed nets are routed globally"
+    return $detached
+}
+proc hold_nets {detached} {
+    set held {}
+    set free_clock 0
+    set free_signal 0
+    set held_clock 0
+    foreach entry $detached {
+        lassign $entry net wire shapes near
+        set type [$net getSigType]
+        if {[$net getWire] ne "NULL"} {
+            error "recovery: the global router gave the unchanged net [$net getName] a wire"
+        }
+        if {$near} {
+            if {$type eq "CLOCK"} {
+                incr free_clock
+            } else {
+                incr free_signal
+            }
+            odb::dbWire_attach $wire $net
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "via"} {
+                odb::dbSBox_create $special [lindex $shape 1] [lindex $shape 2] [lindex $shape 3] NONE
+            } else {
+                odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE
+            }
+        }
         $net setSpecial
         lappend held [list $net $wire $special]
+        if {$type eq "CLOCK"} {
+            incr held_clock
+        }
     }
-    puts "recovery: [llength $held] clock nets held as they are while the changed nets are routed, $free left free beside their pins"
+    puts "recovery: [llength $held] nets held as they are while the changed nets are routed ($held_clock clock nets),\
+        $free_signal signal and $free_clock clock nets given their wires back and left free beside the changed pins"
     return $held
 }
 
+# Give each held net its own wire back. The router routes a held net again although its shapes
+# stand as special wiring, and writes it a new wire; that wire is dropped, so that every held
+# net leaves the router as it came. The changed nets were routed against the held shapes, which
+# are the same as the wires given back.
 proc release_nets {held} {
+    set rerouted 0
     foreach entry $held {
         lassign $entry net wire special
         odb::dbSWire_destroy $special
         $net clearSpecial
+        set new [$net getWire]
+        if {$new ne "NULL" && $new ne $wire} {
+            odb::dbWire_destroy $new
+            incr rerouted
+        }
         odb::dbWire_attach $wire $net
+        if {[$net getWire] ne $wire} {
+            error "recovery: net [$net getName] did not get its own wire back"
+        }
     }
+    puts "recovery: $rerouted held nets had new wires from the router, dropped; every held net has its own wire back"
 }

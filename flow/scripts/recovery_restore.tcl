@@ -159,6 +159,10 @@ foreach name [dict keys $path_pins] {
         dict set path_nets [get_full_name $net] 1
     }
 }
+# The clock nets that reach the paths' cells, beside which an edit's wires move the clock arrivals
+# of the paths' registers: their wires join the paths' for the coupling check below
+set path_clock_nets [clock_nets_to [dict keys $path_insts]]
+puts "restore: [dict size $path_clock_nets] clock nets reach the paths' cells"
 
 # Edits that are still in the layout
 set resized {}
@@ -168,6 +172,10 @@ while {[gets $channel line] >= 0} {
     lassign [split $line \t] kind name class from to
     if {$kind in {resize threshold} && ![dict exists $resized [plain_name $name]]} {
         dict set resized [plain_name $name] [list $name $from]
+    }
+    # An edit that the recovery's settle step undid before routing
+    if {$kind eq "undo"} {
+        dict unset resized [plain_name $name]
     }
 }
 close $channel
@@ -180,6 +188,11 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Cells that drive the inputs of the paths' cells, to a depth: the timer gives a cell's output the
+# worst slew over all its inputs
+foreach name [dict keys [input_drivers [dict keys $path_insts] $settle_fanin_depth]] {
+    dict set path_insts $name 1
+}
 # Resized cells on the paths, and those that load the paths' nets, whose input pins set the
 # nets' delay and so the hold of the paths
 foreach name [dict keys $path_nets] {
@@ -253,7 +266,7 @@ proc shape_layers {shape} {
     }
     return [list [[$shape getTechLayer] getName]]
 }
-foreach name [expr {$coupling > 0 ? [dict keys $path_nets] : {}}] {
+foreach name [expr {$coupling > 0 ? [concat [dict keys $path_nets] [dict keys $path_clock_nets]] : {}}] {
     set net [sta::sta_to_db_net [get_nets $name]]
     if {$net eq "NULL" || $net eq "" || [$net getWire] eq "NULL"} continue
     $iterator begin [$net getWire]
@@ -314,6 +327,7 @@ puts "restore: [expr {$beside + [dict size $coupled_removals]}] edits whose nets
 set log [open $work/restored_$round.tsv w]
 puts $log "undo\tinstance\tmaster"
 set undone 0
+set chosen_names {}
 foreach name [dict keys $path_insts] {
     if {![dict exists $resized $name]} continue
     lassign [dict get $resized $name] name original
@@ -327,6 +341,7 @@ foreach name [dict keys $path_insts] {
     replace_cell $name $original
     $inst setDoNotTouch 1
     puts $log "resize\t$name\t$original"
+    lappend chosen_names [plain_name $name]
     incr undone
 }
 
@@ -398,6 +413,7 @@ foreach index [lsort -integer -decreasing [dict keys $chosen]] {
     put_back $record
     foreach cell [lindex $record 2] {
         puts $log "remove\t[lindex $cell 0]\t[lindex $cell 1]"
+        lappend chosen_names [plain_name [lindex $cell 0]]
         incr undone
     }
 }
@@ -425,5 +441,16 @@ if {$undone == 0 && $failing > 0} {
     exit 0
 }
 
+# The stage runs again from the start's layout and leaves the chosen cells out, so that their
+# nets keep their start wires exactly; the layout of this round is not written
+if {[info exists ::env(RESTORE_SELECT)] && $::env(RESTORE_SELECT)} {
+    set channel [open $work/excluded.txt a]
+    foreach name $chosen_names {
+        puts $channel $name
+    }
+    close $channel
+    puts "restore: round $round, [llength $chosen_names] cells left out of the next run of the stage"
+    exit 0
+}
 finish_edits $round_signatures $round_cells 7_3_restore_$round.odb
 puts "restore: round $round took [elapsed] s"
