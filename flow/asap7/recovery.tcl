@@ -17,7 +17,7 @@ set removal_slack_extra 0.0
 
 # Classes of cells that may be taken out, and that may get a smaller drive. Hold buffers keep
 # their place and size.
-set removal_classes {}
+set removal_classes {repair setup buffer}
 set sizing_classes {repair setup buffer logic}
 
 # Slower thresholds of the same footprint to try, slowest first; no cell goes to SLVT
@@ -64,3 +64,11 @@ set hold_signal_nets 1
 
 # Longest routed wire, in um, of a net of a cell that gets a smaller drive
 set sizing_max_wire 20.0
+
+# Longest routed wire, in um, of the nets that a removal joins
+set removal_max_wire 10.0
+
+# Paths within this setup margin of the guard, or hold margin of the start's worst, in ns, also
+# protect the clock branches of their launch and capture cells below the common point
+set protect_clock_setup 0.002
+set protect_clock_hold 0.001

@@ -61,3 +61,11 @@ set hold_signal_nets 1
 
 # Longest routed wire, in um, of a net of a cell that gets a smaller drive
 set sizing_max_wire 200.0
+
+# Longest routed wire, in um, of the nets that a removal joins
+set removal_max_wire 100.0
+
+# Paths within this setup margin of the guard, or hold margin of the start's worst, in ns, also
+# protect the clock branches of their launch and capture cells below the common point
+set protect_clock_setup 0.005
+set protect_clock_hold 0.003

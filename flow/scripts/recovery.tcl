@@ -199,12 +199,20 @@ if {1} {
     # worst, and every cell within a radius of them, are left as they are: an edit there, or the
     # new wires of one, would move the paths' own timing.
     set protected_pins {}
+    # Launch and capture cells (a path lists its pins from the endpoint back) of the paths whose slack lies within a smaller margin of the guard,
+    # or of the worst hold: their clock branches below the common point are protected too
+    set clock_pairs {}
     foreach scene {slow shift_slow} {
         foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 10000000 \
                 -endpoint_path_count $protect_paths -unique_paths_to_endpoint \
                 -slack_max [expr {($guard + $protect_setup) * $time_unit}]] {
-            foreach pin [[$path_end path] pins] {
+            set pins [[$path_end path] pins]
+            foreach pin $pins {
                 dict set protected_pins [get_full_name $pin] 1
+            }
+            if {[$path_end slack] * 1e9 < $guard + $protect_clock_setup} {
+                dict set clock_pairs [list [get_full_name [get_cells -of_objects [lindex $pins end]]] \
+                    [get_full_name [get_cells -of_objects [$path_end pin]]]] 1
             }
         }
     }
@@ -213,8 +221,13 @@ if {1} {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000000 \
                 -endpoint_path_count $protect_paths -unique_paths_to_endpoint \
                 -slack_max [expr {($worst + $protect_hold) * $time_unit}]] {
-            foreach pin [[$path_end path] pins] {
+            set pins [[$path_end path] pins]
+            foreach pin $pins {
                 dict set protected_pins [get_full_name $pin] 1
+            }
+            if {[$path_end slack] * 1e9 < $worst + $protect_clock_hold} {
+                dict set clock_pairs [list [get_full_name [get_cells -of_objects [lindex $pins end]]] \
+                    [get_full_name [get_cells -of_objects [$path_end pin]]]] 1
             }
         }
     }
@@ -232,13 +245,35 @@ if {1} {
             dict set protected_nets [get_full_name $net] 1
         }
     }
-    # The clock nets that reach the protected cells: an edit's new wires beside them move the
-    # clock arrivals, and so the slack, of the protected paths
-    set protected_clock_nets [clock_nets_to [dict keys $protected_cells]]
+    # The clock nets that reach the launch or the capture cell of those paths but not both: an
+    # edit's wires beside them move one clock arrival and not the other, and so the slack. A
+    # change on the common branch moves both arrivals alike and leaves the slack as it is.
+    set clock_branches {}
+    set protected_clock_nets {}
+    foreach pair [dict keys $clock_pairs] {
+        foreach cell $pair {
+            if {![dict exists $clock_branches $cell]} {
+                dict set clock_branches $cell [clock_nets_to [list $cell]]
+            }
+        }
+        lassign $pair launch capture
+        set launch_nets [dict get $clock_branches $launch]
+        set capture_nets [dict get $clock_branches $capture]
+        foreach name [dict keys $launch_nets] {
+            if {![dict exists $capture_nets $name]} {
+                dict set protected_clock_nets $name 1
+            }
+        }
+        foreach name [dict keys $capture_nets] {
+            if {![dict exists $launch_nets $name]} {
+                dict set protected_clock_nets $name 1
+            }
+        }
+    }
     foreach name [dict keys $protected_clock_nets] {
         dict set protected_nets $name 1
     }
-    puts "recovery: [dict size $protected_clock_nets] clock nets reach the cells of the protected paths"
+    puts "recovery: [dict size $protected_clock_nets] clock nets on the branches of [dict size $clock_pairs] launch and capture pairs"
     set protect_bin [dbu $protect_radius]
     set protected_bins {}
     set iterator [odb::dbWireShapeItr]
@@ -330,24 +365,33 @@ if {1} {
         return 0
     }
     proc protected {inst} {
+        return [expr {[protection_reason $inst] ne ""}]
+    }
+    # Why a cell is protected: it lies in or beside a protected bin (place), a pin of one of its
+    # nets does (pin) or lies beside a clock wire (clock), or a present wire of one of its nets
+    # runs beside a protected wire (wire); empty where it is not
+    proc protection_reason {inst} {
         if {[bin_near {*}[$inst getLocation]]} {
-            return 1
+            return place
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             foreach other [$net getITerms] {
-                if {[bin_near {*}[[$other getInst] getLocation]] || [beside_clock $other]} {
-                    return 1
+                if {[bin_near {*}[[$other getInst] getLocation]]} {
+                    return pin
+                }
+                if {[beside_clock $other]} {
+                    return clock
                 }
             }
             # The net's present wires, which the edit takes away: beside a protected wire their
             # coupling is part of that wire's capacitance
             if {[wire_near_protected $net]} {
-                return 1
+                return wire
             }
         }
-        return 0
+        return ""
     }
     proc wire_near_protected {net} {
         global protected_bins protect_bin
@@ -374,14 +418,22 @@ if {1} {
     # A threshold of the same footprint reroutes no net, so only the slack checks judge it
     proc candidates {wanted {check_protection 1}} {
         global classes block excluded
+        set ::candidate_funnel {}
         set found {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {[dict get $classes $name] ni $wanted} continue
             if {[dict exists $excluded [string map {\\ ""} $name]]} continue
-            if {$check_protection && [protected $inst]} continue
+            if {$check_protection} {
+                set reason [protection_reason $inst]
+                if {$reason ne ""} {
+                    dict incr ::candidate_funnel "protected by $reason"
+                    continue
+                }
+            }
             lassign [pin_slacks $inst] setup hold
             if {$setup eq ""} continue
+            dict incr ::candidate_funnel candidates
             lappend found [list $name $setup]
         }
         return [lsort -real -decreasing -index 1 $found]
@@ -460,14 +512,23 @@ if {1} {
         lassign [buffer_pins [lindex $chain 0]] first_input -
         set driver [[net_driver [$first_input getNet]] getInst]
         lassign [buffer_pins [lindex $chain end]] - last_output
+        # The nets that the removal joins: their pins, beside a protected cell or wire or beside
+        # a clock wire, and their present wires, beside a protected wire, leave the chain as it is
         set near 0
-        foreach iterm [concat [[$first_input getNet] getITerms] [[$last_output getNet] getITerms]] {
-            if {[protected [$iterm getInst]]} {
+        foreach net [list [$first_input getNet] [$last_output getNet]] {
+            foreach iterm [$net getITerms] {
+                if {[bin_near {*}[[$iterm getInst] getLocation]] || [beside_clock $iterm]} {
+                    set near 1
+                }
+            }
+            if {[wire_near_protected $net]} {
                 set near 1
-                break
             }
         }
-        if {$near} continue
+        if {$near} {
+            dict incr refusals protected
+            continue
+        }
         # A chain on a long wire is left as it is: the merged net is routed anew, and its new
         # route can differ from the estimate far more than the removal saves
         set longest 0
@@ -517,6 +578,7 @@ if {1} {
     set refusals {}
     puts [format "recovery: removed %d buffers and inverters (%.1f um2) of %d chains tried, after %d s" \
         $removed $removed_area $tried [elapsed]]
+    puts "recovery: removal candidates: $candidate_funnel"
 
     # ---- Smaller drive of the same function, at the cell's own origin ----
     # Masters by family, smallest first, of the same height, allowed and of the cell's flavour
