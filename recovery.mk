@@ -102,7 +102,7 @@ $(RELEASE_13_DIR)/final.png: $(RELEASE_13_DIR)/6_final.odb flow/scripts/picture.
 	python3 scripts/recovery_changes.py --start $(RECOVERY_DIR)/start/cells.tsv --final $(RECOVERY_DIR)/final/cells.tsv \
 		--marked $(RECOVERY_DIR)/changed_cells.txt
 	env PICTURE_DEF=$(RELEASE_13_DIR)/6_final.def PICTURE=$@ PICTURE_MARKED=$(RECOVERY_DIR)/changed_cells.txt \
-		PICTURE_MARKED_LABEL="cells resized or removed by release 1.3" \
+		PICTURE_MARKED_LABEL="cells resized, given a slower threshold or removed by release 1.3" \
 		$(PICTURE_RUN) flow/scripts/picture.py > $(RELEASE_13_DIR)/logs/picture_final.log 2>&1 \
 		|| { tail -20 $(RELEASE_13_DIR)/logs/picture_final.log; exit 1; }
 	@test -s $@ && echo "picture: $@"
