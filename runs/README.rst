@@ -43,10 +43,14 @@ release 1.2            62b0d34     IHP      signoff      +0.229      0          
 release 1.2            62b0d34     ASAP7    signoff      +0.025      0          +0.005      0         0             5,989
 1.3 attempt 1          246a6e6     IHP      recovery     -0.245      -0.79      +0.032      n/a       n/a           985,232
 1.3 attempt 1          246a6e6     ASAP7    recovery     +0.024      0          +0.007      n/a       n/a           5,912
-1.3 committed stage    8eebaea     IHP      recovery     +0.251      0          +0.031      0         n/a           1,002,973
-1.3 committed stage    8eebaea     ASAP7    recovery     +0.025      0          +0.005      0         n/a           5,987
+1.3 attempt 5 stage    8eebaea     IHP      recovery     +0.251      0          +0.031      0         n/a           1,002,973
+1.3 attempt 5 stage    8eebaea     ASAP7    recovery     +0.025      0          +0.005      0         n/a           5,987
 1.3 sign-off, record   8eebaea     IHP      signoff      +0.252      0          +0.031      0         0             1,002,973
 1.3 sign-off, record   8eebaea     ASAP7    signoff      +0.025      0          +0.005      0         0             5,989
+1.3 attempt 8 stage    1929fbb     IHP      recovery     +0.227      0          +0.032      0         n/a           1,003,479
+1.3 attempt 8 stage    1929fbb     ASAP7    recovery     +0.025      0          +0.0055     0         n/a           5,986
+1.3 sign-off, record   1929fbb     IHP      signoff      +0.229      0          +0.032      0         0             1,003,479
+1.3 sign-off, record   1929fbb     ASAP7    signoff      +0.025      0          +0.005      0         0             5,988
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the
@@ -73,7 +77,7 @@ Records
   and after.
 * ``release_1.2.rst``: the release run of 1.2.
 * ``recovery_1.3.rst``: the power and area recovery on release 1.2's
-  layouts, which is open: the analysis of release 1.2, the plan, five
+  layouts, which is open: the analysis of release 1.2, the plan, eight
   attempts, the figures before and after, the masks and views against
   release 1.2, and two findings from reading release 1.2 again. The pictures
   ``images/recovery_falaise_ihp.png`` and ``images/recovery_falaise_asap7.png``
@@ -90,8 +94,10 @@ holds.
 
 The 1.3 attempt 1 rows come from the stage's report step on working copies
 whose flow settings differ from the commit named (runs/recovery_1.3.rst,
-Attempts); the other 1.3 rows ran on layouts of the flow at 8eebaea. The 1.3
-sign-off rows are not a release: both end with the power goal and the bench
+Attempts); the attempt 5 and 8 rows ran on layouts of the flow at the commit
+named, the attempt 8 rows on a rebuild from an empty build folder. On
+attempt 5's layouts the guard failed; on attempt 8's it holds. The 1.3
+sign-off rows are not a release: all end with the power goal and the bench
 run count open.
 
 The sign-off command compares its main figures with ``signoff.csv``, which a

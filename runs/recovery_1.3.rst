@@ -178,8 +178,8 @@ The cells that the recovery may change are the buffers and inverters of
 setup repair, of slew, capacitance and fanout repair and of synthesis
 (103,400 um2, 5.4 mW with the switching of the nets that they drive) and the
 other logic (264,000 um2, 1.7 mW), nearly all of it at drive 1 already.
-Utilization is 51.1% over the core less its keep-out as the floorplan check
-measures it; 50.0% asks for 21,900 um2 less, 2.2% of the cell area. Power
+Utilization is 50.94% over the core less its keep-out as the floorplan check
+measures it; 50.0% asks for about 18,500 um2 less, 1.8% of the cell area. Power
 must fall by 0.53 mW, 2.1%.
 
 On ASAP7 the registers, clock tree and gates take 3.44 mW of 4.81 mW;
@@ -275,33 +275,95 @@ free core area) and the guard's.
    out too, so that every clock net is held. The guard then held on ASAP7 with
    no edit at all; on IHP 363 edits (31 removals) still left 15 endpoints below
    their bound.
-5. The committed settings: no removals, new sizes on IHP, new sizes and
-   threshold swaps on ASAP7, the protections of attempt 4 for sizes, and up to
-   five ECO rounds. The result is below.
+5. No removals, new sizes on IHP, new sizes and threshold swaps on ASAP7,
+   the protections of attempt 4 for sizes, and up to five ECO rounds that
+   undid the edits on the failing paths in place (commit 8eebaea). Neither
+   kit held the guard: on IHP two endpoints of the comparators ended 2 to
+   3 ps under their release 1.2 slack (``u_match.key_b_zero[3]``, 251
+   against 254 ps) and the worst hold at the fast corner was 30.7 against
+   32.1 ps; on ASAP7 six endpoints ended 1 ps under and hold 0.4 ps under at
+   each corner, with no edit left on their paths to undo.
+6. The reading of attempt 5's paths found five causes, each mended in this
+   attempt (commit 077435c):
+
+   * The global router, run incrementally, rips up and reroutes every net
+     that it finds changed, and a threshold swap or a new size marks the
+     cell's nets so: on ASAP7 9,546 nets were marked and 4,906 got new wires,
+     where 4 nets had new pins. The stage now reads every unchanged net's
+     wires, takes them off their nets before the incremental global route
+     ends, holds them as special wiring while the changed nets are routed in
+     detail, and gives them back; it routes nothing when only thresholds
+     changed.
+   * A coarse 2 um test of clock wires beside changed pins left 32 IHP clock
+     nets free for the router. The test now reads the pin-layer shapes of
+     each clock wire against each changed pin; a net with a shape within the
+     margin gets its own wire back after routing.
+   * The edit step judged a cell by its own output, while the timer carries
+     the worst slew of all inputs forward: ``g_lower[5].g_upper[5].u_pair.candidate``
+     on ASAP7 went from 44.7 to 44.3 ps through the slew at ``_44651_/Y``.
+     A settle step now times every endpoint of both modes and each scene's
+     worst hold with all edits in, before routing, and undoes size and
+     threshold edits on the failing paths, on their loads and on two levels
+     of their fan-in until none fails.
+   * Undoing an edit in place routed its nets anew, and a long changed net
+     was rerouted beside held wires (IHP ``net8651``, 1.78 mm: coupling from
+     0.053 to 0.168 pF, a broken capacitance limit and -0.250 ns). No new
+     size is given on a net with more than 200 um (IHP) or 20 um (ASAP7) of
+     wire, and an ECO round now runs the whole stage again from release
+     1.2's layout with the cells on and beside the failing paths left out,
+     so that their nets keep their start wires exactly.
+   * A capture clock branch, ``clknet_4_6_0__00003_``, was 0.22 fF lighter
+     after routing and moved ``u_pairs.lower_operand[229]`` and its
+     neighbours by -0.4 ps. The clock nets that reach the protected cells
+     join the protection, with the present wires of an edit's nets.
+
+   The guard held on both kits: IHP after three runs of the stage with 97
+   new sizes (238 um2), ASAP7 at the first run with 1 new size and 4,290
+   threshold swaps.
+7. Removals turned on again, with a test of each removal's merged net on
+   its own wires (no removal where the joined nets have more than 100 um on
+   IHP or 10 um on ASAP7), each protected cell counted by its reason, and
+   the clock protection narrowed to the branches below the common point of
+   the launch and capture cells of paths within 5 ps (IHP) or 2 ps (ASAP7)
+   of the guard, or 3 ps or 1 ps of the worst hold: a change on the common
+   branch moves both arrivals alike. Of the IHP buffers and inverters,
+   4,795 were protected by their place beside a protected path, 4,286 by a
+   pin there, 1,919 by a pin beside a clock wire and 1,957 by their own
+   wires beside a protected wire, leaving 1,359 candidates; 158 were removed
+   (1,158 um2) with 107 new sizes, 50.9%. The guard then failed by 0.4 to
+   0.6 ps at five ``u_pairs.lower_operand`` endpoints and stayed so through
+   the rounds: ``clknet_4_6_0__00003_`` came out lighter again, because
+   free nets next to changed pins (``_29466_`` among them) were drawn anew
+   beside it. On ASAP7 the funnel was 4,447 by clock, 3,677 by place, 1,290
+   by pin and 104 by wire, leaving 301 candidates, of which 4 were removed;
+   the guard held.
+8. The committed settings (commit 1929fbb): attempt 7's stage with
+   removals off on IHP and on for repair, setup and synthesis buffers on
+   ASAP7. The result is below.
 
 Result
 ------
 
-Both kits end with the committed settings of attempt 5. Neither meets its
-targets, and on neither does the guard hold: a few endpoints end 1 to 3 ps
-under their release 1.2 slack, and the worst hold at the fast corner
-(both kits) and at the slow and typical corners (ASAP7) 1 ps under release
-1.2's, with no edit left on their paths to undo. These are the figures of
-the stage at commit 8eebaea (``make release-1.3``, 4 threads) and of the
-sign-off command on its layouts (``signoff run signoff/LEVEL_1.3.toml
---record``, which gave SIGNOFF OPEN on both kits: every check passed but the
-power goal and the count of bench runs, the two pending rows).
+Both kits end with the committed settings of attempt 8, and on both the
+guard holds at every endpoint of both modes, at every corner's worst hold
+and at the electrical limits. Neither meets its utilization or power
+target. These are the figures of a rebuild of commit 1929fbb from an empty
+build folder (``make release-1.3 LEVEL=...``, 4 threads), whose release 1.2
+start matched ``flow/release-1.2.sha256`` on both kits, and of the sign-off
+command on its layouts (``signoff run signoff/LEVEL_1.3.toml --record``),
+which gave SIGNOFF OPEN on both kits: every check passed but the power goal
+and the count of bench runs, the two pending rows. The stage repeats exactly
+at 4 threads: the same commit built in an earlier build folder gave the same
+cells, nets and figures.
 
-IHP: 341 cells got a smaller drive, and the ECO rounds gave 28 of them their
-master back, leaving 313 (769 um2). No cell was removed or moved; the endpoints
-that stay under their bound are ``u_match.key_b_zero[3]`` (251 against
-254 ps) and ``u_match.key_b_one[3]`` (251 against 253 ps), and hold at the
-fast corner is 30.7 against 32.1 ps. ASAP7: 2 new sizes and 4,348 threshold
-swaps, of which the rounds undid 33, leaving 4,317 cells changed; six
-endpoints of the comparators end 1 ps under (``g_lower[1].g_upper[5].u_pair.candidate``
-29 against 30 ps) and hold 0.4 ps under at each corner. A threshold swap
-reroutes no net, so these come from the swapped cells' input capacitance on
-the nets that they load, not from wires.
+IHP: the first run of the stage gave 119 cells a smaller drive and the guard
+failed at 3 endpoints by under 1 ps; two ECO rounds left 9 and then 10 cells
+out, and the third run kept 110 new sizes (263.1 um2), routed 254 nets again
+with 58,692 nets held (3,547 of them clock nets) and 1,638 signal nets left
+free beside the changed pins, with no violation left by the router. ASAP7:
+the first run held the guard, with 4 buffers removed (0.2 um2), 1 new size
+and 4,290 threshold swaps, 5 nets routed again and 39,847 held (1,829
+clock nets).
 
 Before and after, per kit (report step for slack, endpoints and area; the
 sign-off command for power, port skew, drop and wire length; the floorplan
@@ -310,81 +372,126 @@ check for utilization):
 ====================================  ====================  ====================  ====================  ====================
 Figure                                IHP 1.2               IHP 1.3               ASAP7 1.2             ASAP7 1.3
 ====================================  ====================  ====================  ====================  ====================
-Setup, func, slow                     +0.227 ns             +0.251 ns             +24.8 ps              +24.7 ps
-Setup, func, typical                  +1.347 ns             +1.349 ns             +182.4 ps             +172.0 ps
-Setup, func, fast                     +1.800 ns             +1.801 ns             +238.1 ps             +234.6 ps
-Setup, shift, slow                    +4.294 ns             +4.291 ns             +5.133 ns             +5.133 ns
-Hold, func and shift, slow            +0.187 ns             +0.187 ns             +21.2 ps              +20.4 ps
-Hold, func and shift, typical         +0.102 ns             +0.102 ns             +16.6 ps              +16.3 ps
-Hold, func and shift, fast            +32.1 ps              +30.7 ps              +5.5 ps               +5.1 ps
-Endpoints within 5% of the period     20                    12                    15                    16
-Endpoints under their guard bound     (start)               2                     (start)               6
-Port registers from the mean arrival  153 ps                164 ps                24.4 ps               24.4 ps
-Utilization, core less keep-out       51.11%                50.90%                52.37%                52.37%
-Cell area, fill and taps aside, um2   1,003,742             1,002,973             5,986.5               5,986.5
-Logic at drive 2, 4, 8                2,635, 544, 134       2,363, 514, 132       5,747, 136, 7         5,746, 136, 7
-SLVT, LVT, RVT cells                                                              3,087, 6,187, 29,401  1,490, 3,766, 33,419
-Power at the workload                 25.854 mW             25.860 mW             4.808 mW              4.760 mW
-Internal, switching, leakage, mW      18.373, 7.468, 0.013  18.369, 7.478, 0.013  3.009, 1.742, 0.056   2.988, 1.739, 0.033
-Clock network, the rest, mW           6.252, 19.602         6.264, 19.596         1.188, 3.620          1.191, 3.570
+Setup, func, slow                     +0.227 ns             +0.227 ns             +24.8 ps              +24.8 ps
+Setup, func, typical                  +1.347 ns             +1.347 ns             +182.4 ps             +171.9 ps
+Setup, func, fast                     +1.800 ns             +1.800 ns             +238.1 ps             +234.5 ps
+Setup, shift, slow                    +4.294 ns             +4.294 ns             +5.133 ns             +5.133 ns
+Hold, func and shift, slow            +0.187 ns             +0.187 ns             +21.2 ps              +21.2 ps
+Hold, func and shift, typical         +0.102 ns             +0.102 ns             +16.6 ps              +16.6 ps
+Hold, func and shift, fast            +32.1 ps              +32.2 ps              +5.5 ps               +5.5 ps
+Sign-off setup, slow with OCV         +0.229 ns             +0.229 ns             +25.4 ps              +25.4 ps
+Sign-off hold, every corner and mode  +32.0 ps              +32.0 ps              +5.4 ps               +5.4 ps
+Endpoints within 5% of the period     20                    20                    15                    14
+Endpoints under their guard bound     (start)               0                     (start)               0
+Port registers from the mean arrival  153 ps                153 ps                24.4 ps               24.4 ps
+Utilization, core less keep-out       50.94%                50.93%                52.37%                52.37%
+Cell area, fill and taps aside, um2   1,003,742             1,003,479             5,986.5               5,986.3
+Logic at drive 1, 2, 4                36,397, 2,635, 544    36,507, 2,529, 540    18,767, 5,747, 136    18,766, 5,745, 136
+SLVT, LVT, RVT cells                                                              3,087, 6,187, 29,401  1,496, 3,784, 33,391
+SLVT share                                                                        8.0%                  3.9%
+Power at the workload                 25.854 mW             25.853 mW             4.808 mW              4.759 mW
+Internal, switching, leakage, mW      18.373, 7.468, 0.013  18.372, 7.467, 0.013  3.009, 1.742, 0.056   2.988, 1.738, 0.033
+Clock network, the rest, mW           6.252, 19.602         6.252, 19.601         1.188, 3.620          1.188, 3.571
 Static IR drop, worst rail            0.17%                 0.17%                 0.95%                 0.95%
-Wire length                           4.297 m               4.298 m               0.298 m               0.298 m
+Wire length                           4.2977 m              4.2978 m              0.2979 m              0.2979 m
 Overflow in the network region        0                     0                     0                     0
 DRC (sign-off deck), LVS              clean                 clean                 clean                 clean
-Cells added, removed, resized, moved  (start)               0, 0, 313, 0          (start)               0, 0, 4,317, 0
-Stage run time, 4 threads             (start)               7 min                 (start)               8 min
+Cells added, removed, resized, moved  (start)               122 fill, 0, 110, 0   (start)               11 fill, 4, 4,291, 0
+Stage run time, 4 threads             (start)               7.5 min               (start)               6 min
 ====================================  ====================  ====================  ====================  ====================
 
-The stage time runs from the start report to the last ECO round, reports
-included. The sign-off command's frozen check passed on both (logic, pins,
-pin order, outline and clock tree against release 1.2's DEF), and its
-``equiv`` and ``rtl`` checks proved the final netlists against release 1.2's
-patched synthesis and RTL; the equivalence checker proved the recovered
-netlists against the same synthesis as well (``make recovery-equiv``, exit 0
-on both). The network-region overflow is 0 on every layer on both. The kit's
-extra IHP DRC rules were started on the 1.3 GDS in the background (``signoff run
-signoff/falaise_ihp_extra.toml -D layout=build/falaise_ihp_1.3 --only drc``); the run had
-not finished when this record was written, after more than an hour on one
-core, so its result is not read here and the extra rules stay unrun on 1.3 as
-far as this record goes. ``.ci/run`` on a fresh clone of commit 2776f91,
-with an empty home folder, ran 19 steps and passed all 19.
+The stage time runs from the start report to the guard's verdict on the
+last round, reports included. The sign-off command's frozen check passed on
+both (logic, pins, pin order, outline and clock tree against release 1.2's
+DEF), and its ``equiv`` and ``rtl`` checks proved the final netlists against
+release 1.2's patched synthesis and RTL; the equivalence checker proved the
+recovered netlists against the same synthesis as well (``make
+recovery-equiv``, exit 0 on both). Every own check of ``make signoff`` ran on
+both rebuilt layouts: the network-region overflow is 0 on every layer, the
+guard passes and ``make guard-bad`` fails on its planted endpoint, the view
+checks of both modes pass in both timers and fail on their bad copies, scan
+shifts through every chain and fails on the broken copy, the four-state
+reset check passes on the netlist, and the mask comparison and its self-test
+pass. The floorplan check fails on utilization alone (50.93% against at most
+50.0%, 52.37% against at most 52.0%). The utilization of release 1.2 that
+earlier versions of this record gave for IHP, 51.11%, was not the floorplan
+check's; the check gives 50.94% on the rebuilt release 1.2 DEF.
 
-What limits the targets: on IHP the registers, clock tree, clock gates and
-ties, which the recovery leaves as they are, take 617,600 of the 1,003,742
-um2 and 20.3 of the 25.85 mW; the 103,400 um2 of buffers that could go
-carry the paths that the guard holds once their neighbours' wires are
-rerouted. On ASAP7 the threshold swaps took leakage from 56 to 33 uW and power
-by 0.048 mW, half of the 0.088 mW asked; area falls only with removals, which
-the guard did not allow. Power is listed as pending in both 1.3
-configurations; utilization and the guard stand as failed own checks.
+The extra IHP DRC rules ran in the background on the 1.3 GDS (``signoff run
+signoff/falaise_ihp_extra.toml -D layout=build/falaise_ihp_1.3 --only drc``);
+see the end of this record for their state.
 
-The pictures mark the cells that the recovery changed: ``runs/images/recovery_falaise_ihp.png``
-and ``runs/images/recovery_falaise_asap7.png``.
+What limits the targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On IHP the registers, clock tree, clock gates and ties, which the recovery
+leaves as they are, take 617,700 of the 1,003,742 um2 and 20.3 of the 25.85
+mW. Of the 14,498 repair, setup and synthesis buffers and inverters (103,400
+um2) that removal could take, attempt 7 found 12,957 protected, because they
+lie on or beside the paths within 0.1 ns of the guard, have a pin beside
+such a path or a clock wire, or have wires beside a protected wire; removing
+even 158 of the rest moved the capture clock branch of the
+``u_pairs.lower_operand`` endpoints by the wires that the router drew beside
+it; these endpoints start at 227 to 283 ps, under the guard's 286 ps, so
+their own slack is their bound. Resizing alone reaches 50.93%; 50.0% asks
+for about 18,300 um2 less, the area of some
+2,500 buffers. The power target asks for 0.53 mW less, and attempt 1, which
+removed 2,270 buffers without the guard, reached only 25.68 mW: most of the
+power is in the registers and the clock network.
+
+On ASAP7 the threshold swaps took leakage from 56 to 33 uW and power by
+0.049 mW, more than half of the 0.088 mW asked; even with no leakage at all
+the block would take 4.726 mW, so the rest must come from switching and
+internal power, which only removals and smaller drives lower. Clock
+protection held 4,447 of the candidates and place beside a protected path
+3,677, leaving 301 candidates and 4 removals that the guard allowed. The
+endpoints of the comparators (``g_lower[*].g_upper[*].u_pair.candidate``)
+start 25 to 47 ps above zero, under 5% of the period, so they may not lose
+even a picosecond, and the buffers on and beside them are the ones that
+removal would need. Attempt 1, without the guard, reached 51.8% and 4.724
+mW.
+
+Both items stay pending: power in both 1.3 configurations as a goal, and
+utilization as the floorplan check's failure, with the best figures above.
+No spare was removed and the guard was not given up.
+
+The pictures mark the cells that the recovery changed:
+``runs/images/recovery_falaise_ihp.png`` and
+``runs/images/recovery_falaise_asap7.png``.
 
 Masks and hand-off
 ~~~~~~~~~~~~~~~~~~
 
 ``make mask-compare`` of release 1.2's and 1.3's GDS (layer by layer XOR,
-``masks.mk``) now finds base layers changed as well as metal and via, which
-the top-level owners must take as a full mask set:
+``masks.mk``), on the rebuilt layouts of commit 1929fbb, finds base layers
+changed as well as metal and via, which the top-level owners must take as a
+full mask set:
 
 * IHP, 18 of 33 layers: Activ, GatPoly, Cont (base; the smaller cells),
   Metal1 drawing, pin and text, Metal2 to Metal5 drawing and filler, Via1 to
   Via4. TopMetal1 and TopMetal2 and their vias are unchanged.
-* ASAP7, 24 of 44 layers: well and substrate pins, GCut, Active, LIG, LISD,
-  V0, SDT and the SLVT and LVT implant layers (base; the threshold swaps and
-  sizes), M1 to M7 and V1 to V6. M8, M9 and their vias are unchanged.
+* ASAP7, 23 of 44 layers: the well and substrate pins, GCut, Active, LIG,
+  LISD, V0, SDT and the SLVT and LVT implant layers (base; the threshold
+  swaps, sizes and removals), M1 drawing and pin, M2 to M7, V1 to V4 and V6.
+  V5, M8, M9 and their vias are unchanged.
 
-``make compare-views`` against release 1.2's hand-off views: the pins of the
-abstract are identical on both kits; its obstructions differ on Metal2,
-Metal3 and Metal5 (IHP) and on M2 to M7 and the threshold layers (ASAP7),
-where the cells and wires changed. The timing models' port arcs move by up to
-+96 ps on IHP (``s_axis_tvalid`` setup at the slow corner; 16, 8 and 7 arcs
-flagged at slow, typical and fast) and up to +69 ps on ASAP7
-(``s_axis_tlast`` setup; 11, 11 and 9 flagged), and the IHP model's minimum
-clock tree path grows by 46 to 50 ps at the slow corner. A top level must
-time release 1.3 on its own views. doc/integration.rst keeps release 1.2's
-power table, since release 1.3 is not released.
+``make mask-compare-selftest`` passed on both: a copy compared equal, a
+moved cell changed its base layers, and a missing file failed.
+
+``make compare-views`` against release 1.2's hand-off views: the IHP
+abstract is identical (size, 212 pins and 1,752 obstruction shapes); the
+ASAP7 abstract keeps its size, pins, pin shapes and pin order, and its
+obstructions differ on M3, M5, M6 and M7 and on the threshold layers, inside
+the outline, where the cells and wires changed. The timing models' port arcs
+move by up to +135 ps on IHP (``s_axis_tvalid`` setup at the slow corner; 8,
+5 and 3 arcs flagged at slow, typical and fast) and up to +69 ps on ASAP7
+(``s_axis_tlast`` setup at the slow corner; 10, 9 and 9 flagged): smaller
+drives and slower thresholds on the input paths lengthen them, within the
+ports' budgets in the block's constraints, against which the sign-off
+command's slack check passed. A top level must time release 1.3 on its own
+views. doc/integration.rst gives these changes and release 1.3's power per
+instance; its power table keeps the released figures, since release 1.3 is
+not released.
 
 Reading release 1.2 again
 -------------------------

@@ -44,20 +44,20 @@ falaise_asap7_1.3,bench_latency_cycles,24
 falaise_asap7_1.3,bench_reset_ready_cycles,12
 falaise_asap7_1.3,bench_slots,7
 falaise_asap7_1.3,bench_window_cycles,137
-falaise_asap7_1.3,cell_area_um2,5988.66
+falaise_asap7_1.3,cell_area_um2,5988.44
 falaise_asap7_1.3,core_area_um2,12137.6
 falaise_asap7_1.3,die_area_um2,12625.1
 falaise_asap7_1.3,excepted_endpoints,824
 falaise_asap7_1.3,exceptions,12
-falaise_asap7_1.3,hold_slack_ns,0.005049
+falaise_asap7_1.3,hold_slack_ns,0.005443
 falaise_asap7_1.3,max_delays_ns,13.443
 falaise_asap7_1.3,period_ns,0.943
-falaise_asap7_1.3,power_mw,4.75997
-falaise_asap7_1.3,setup_slack_ns,0.025319
+falaise_asap7_1.3,power_mw,4.75888
+falaise_asap7_1.3,setup_slack_ns,0.025378
 falaise_asap7_1.3,synth_cells,29979
 falaise_asap7_1.3,timed_endpoints,31573
 falaise_asap7_1.3,window_cycles_per_budget,0.951389
-falaise_asap7_1.3,wire_length_um,297927
+falaise_asap7_1.3,wire_length_um,297913
 falaise_ihp,bench_latency_cycles,24
 falaise_ihp,bench_slots,7
 falaise_ihp,bench_window_cycles,137
@@ -103,17 +103,17 @@ falaise_ihp_1.3,bench_latency_cycles,24
 falaise_ihp_1.3,bench_reset_ready_cycles,16
 falaise_ihp_1.3,bench_slots,7
 falaise_ihp_1.3,bench_window_cycles,137
-falaise_ihp_1.3,cell_area_um2,1.00297e+06
+falaise_ihp_1.3,cell_area_um2,1.00348e+06
 falaise_ihp_1.3,core_area_um2,2.15613e+06
 falaise_ihp_1.3,die_area_um2,2.2017e+06
 falaise_ihp_1.3,excepted_endpoints,824
 falaise_ihp_1.3,exceptions,12
-falaise_ihp_1.3,hold_slack_ns,0.030617
+falaise_ihp_1.3,hold_slack_ns,0.032049
 falaise_ihp_1.3,max_delays_ns,25.714
 falaise_ihp_1.3,period_ns,5.714
-falaise_ihp_1.3,power_mw,25.86
-falaise_ihp_1.3,setup_slack_ns,0.251685
+falaise_ihp_1.3,power_mw,25.8525
+falaise_ihp_1.3,setup_slack_ns,0.228687
 falaise_ihp_1.3,synth_cells,39717
 falaise_ihp_1.3,timed_endpoints,31573
 falaise_ihp_1.3,window_cycles_per_budget,0.951389
-falaise_ihp_1.3,wire_length_um,4.29814e+06
+falaise_ihp_1.3,wire_length_um,4.29778e+06
