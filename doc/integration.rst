@@ -531,3 +531,36 @@ obstructions on M4 and M5 differ, inside the outline, where the change routed
 its nets. No arc of the ASAP7 models is flagged either, so a top level that
 has taken release 1.1's views needs no new timing run for the block's ports.
 The shift-mode models above are new in this release.
+
+Release 1.3 against release 1.2 (not released)
+----------------------------------------------
+
+Release 1.3 is a power and area recovery on release 1.2's layouts: cells
+with a smaller drive of the same function at their own place and, on ASAP7,
+a slower threshold of the same footprint, with the function of release 1.2,
+its pins, pin order, outline and clock tree kept. It has not been released,
+since its utilization and power targets are not met (runs/recovery_1.3.rst).
+Should it be taken, note:
+
+* Its base layers change as well as metal and via: Activ, GatPoly and Cont
+  on IHP (18 of 33 layers changed, TopMetal1 and TopMetal2 unchanged), and
+  the active, gate cut, local interconnect, V0 and threshold implant layers
+  on ASAP7 (23 of 44 layers changed, M8 and M9 unchanged). It needs a full
+  mask set, not a metal change.
+* The IHP abstract is identical to release 1.2's. The ASAP7 abstract keeps
+  its size, pins, pin shapes and pin order; its obstructions differ on M3,
+  M5, M6, M7 and the threshold layers, inside the outline.
+* The timing models' port arcs move: ``s_axis_tvalid`` setup against
+  ``clk`` grows by up to 135 ps at the slow corner on IHP, and
+  ``s_axis_tlast`` and ``s_axis_tvalid`` setup by up to 69 ps on ASAP7
+  (``make compare-views``: 8, 5 and 3 arcs flagged at slow, typical and fast
+  on IHP; 10, 9 and 9 on ASAP7). They stay within the ports' budgets. Time
+  the block on release 1.3's own views.
+* Power at the workload, from the sign-off runs of commit 1929fbb's layouts:
+
+=====  ============  ========  ===================  =========  ==============
+Kit    Per instance  Leakage   Instances            Product    Release 1.2
+=====  ============  ========  ===================  =========  ==============
+IHP    25.85 mW      0.013 mW  36 per detector      930.7 mW   25.85, 930.7 mW
+ASAP7  4.76 mW       0.033 mW  32 per accelerator   152.3 mW   4.81, 153.9 mW
+=====  ============  ========  ===================  =========  ==============

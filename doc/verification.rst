@@ -597,14 +597,20 @@ Release 1.3 changes no function: its testbench and case files are release
 the copy's twelve runs and ``config_starve``; the sign-off command takes at
 most twelve bench runs, so its ``design`` check fails on the thirteenth,
 which stands as a pending row starting with ``tool:``, and ``config_starve``
-runs in ``make bench-misses-1.2`` on the copy's RTL instead. On the layouts
-of commit 8eebaea the sign-off command's ``bench``, ``gatesim``,
-``coverage``, ``mutants``, ``equiv`` and ``rtl`` checks passed on both kits,
-and the equivalence checker proved both recovered netlists equal to release
-1.2's patched synthesis (``make recovery-equiv``).
+runs in ``make bench-misses-1.2`` on the copy's RTL instead; with the
+command's version 1.6d the row still fails on the thirteenth run. On the
+layouts of commit 1929fbb, rebuilt from an empty build folder, the sign-off
+command's ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``equiv`` and
+``rtl`` checks passed on both kits, and the equivalence checker proved both
+recovered netlists equal to release 1.2's patched synthesis (``make
+recovery-equiv``).
 
 The recovery's guard (``make guard``, ``scripts/guard_check.py``) compares
 the final timing reports with release 1.2's, endpoint by endpoint, and
 ``make guard-bad`` plants one endpoint 10 ps under its bound in a copy of the
 reports, which the guard must fail and name; it did on both kits. On the
-layouts of commit 8eebaea the guard itself fails (runs/recovery_1.3.rst).
+layouts of commit 8eebaea the guard itself failed by 1 to 3 ps; on those of
+commit 1929fbb it passes on both kits, at every endpoint of both modes and
+every corner's worst hold (runs/recovery_1.3.rst). The floorplan check
+fails on those layouts on utilization alone, the target that the recovery
+did not reach.

@@ -54,32 +54,42 @@ maps are in `runs/images/`.
 Release 1.3 was to bring utilization and power back to the specification's
 figures on release 1.2's routed layouts, with the function of release 1.2
 unchanged and no endpoint's setup slack below the smaller of its release
-1.2 slack and 5% of the period (the guard). It is not released: the stage,
+1.2 slack and 5% of the period (the guard). It is not released. The stage,
 its checks and its record are in place (`make release-1.3 LEVEL=...`,
-`make guard`, runs/recovery_1.3.rst), but on neither kit does a layout meet
-its targets with the guard holding. Figures of the committed stage, from
-working runs of commit 8eebaea at 4 threads (runs/recovery_1.3.rst):
+`make guard`, runs/recovery_1.3.rst), and the guard now holds on both kits,
+but after eight attempts neither kit meets its utilization or power target,
+so both stay pending. Figures of commit 1929fbb's stage, rebuilt from an
+empty build folder at 4 threads, and of the sign-off command's runs with
+`--record` on those layouts (runs/recovery_1.3.rst, Result):
 
-| Target | IHP SG13G2 | 1.2 | 1.3 stage | ASAP7 | 1.2 | 1.3 stage |
+| Target | IHP SG13G2 | 1.2 | 1.3 | ASAP7 | 1.2 | 1.3 |
 |---|---|---|---|---|---|---|
-| Utilization over the core less its keep-out | at most 50.0% | 51.11% | 50.90% | at most 52.0% | 52.37% | 52.37% |
-| Power at the workload, typical corner | at most 25.32 mW | 25.85 mW | 25.86 mW | at most 4.72 mW | 4.81 mW | 4.76 mW |
-| Guard: endpoints under their 1.2 slack or 5% of the period | 0 | | 2 (1 to 3 ps) | 0 | | 6 (1 ps) |
-| Guard: worst hold against 1.2's, every corner and mode | not below | +32.1 ps fast | +30.7 ps fast | not below | +5.5 ps fast | +5.1 ps fast |
-| Setup slack, slow corner with OCV (sign-off) | | +0.229 ns | +0.252 ns | | +0.025 ns | +0.025 ns |
-| Cells moved, added; resized, removed | 0, filler only | | 0, 0; 313, 0 | 0, filler only | | 0, 0; 4,317, 0 |
+| Utilization over the core less its keep-out (floorplan check) | at most 50.0% | 50.94% | 50.93% | at most 52.0% | 52.37% | 52.37% |
+| Power at the workload, typical corner | at most 25.32 mW | 25.854 mW | 25.853 mW | at most 4.72 mW | 4.808 mW | 4.759 mW |
+| Leakage | | 0.013 mW | 0.013 mW | | 0.056 mW | 0.033 mW |
+| Guard: endpoints under their 1.2 slack or 5% of the period, both modes | 0 | | 0 | 0 | | 0 |
+| Guard: worst hold against 1.2's, every corner and mode | not below | +32.1 ps fast | +32.2 ps fast | not below | +5.5 ps fast | +5.5 ps fast |
+| Setup slack, slow corner with OCV (sign-off) | | +0.229 ns | +0.229 ns | | +0.025 ns | +0.025 ns |
+| SLVT share | | | | at most 28% | 8.0% | 3.9% |
+| Cells moved, added; resized, removed | 0, filler only | | 0, 122 filler; 110, 0 | 0, filler only | | 0, 11 filler; 4,291, 4 |
 | Function against release 1.2 (sign-off equiv and rtl, equivalence checker) | equal | | proved | equal | | proved |
+| Masks changed against release 1.2 | | | base, metal and via (18 of 33 layers) | | | base, metal and via (23 of 44) |
 | Sign-off command, without `--release` | SIGNOFF PASS | PASS | OPEN: power goal, 13 bench runs (pending rows) | SIGNOFF PASS | PASS | OPEN: the same |
 
-What stands in the way, in short: a removed buffer's merged net is judged on
-estimated wires, which came out up to 0.8 ns slower once routed, and the
-router moves wires beside every changed net, clock wires among them, which
-moves endpoints that no edit touched by 1 to 3 ps. Endpoints whose release
-1.2 slack is under 5% of the period may not lose even that. The attempts
-that removed 2,400 buffers on IHP reached 50.0% and 25.68 mW before the
-timing ECO, but never held the guard; the committed settings resize only
-(IHP) or resize and swap thresholds (ASAP7), and still leave a few
-endpoints 1 to 3 ps and the worst hold 1 ps under release 1.2's.
+What stands in the way, in short: the router draws new wires beside those
+that it keeps, and the endpoints whose release 1.2 slack is under 5% of the
+period may not lose even a picosecond. The stage now keeps every
+unchanged wire as it was, settles every endpoint before routing, and leaves
+out the cells on and beside the protected paths and their clock branches;
+that holds the guard, but it protects most of the buffers that removal
+would need (12,957 of 14,498 on IHP), so that resizing and, on ASAP7,
+slower thresholds are what remain. On IHP the registers, clock tree, clock
+gates and ties that the recovery leaves as they are take 62% of the cell
+area and 20.3 of the 25.85 mW; on ASAP7 the threshold swaps cut leakage from
+56 to 33 uW, and even no leakage at all would leave 4.726 mW. The first
+attempt, without the guard, removed 2,270 buffers on IHP and reached
+50.04% and 25.68 mW, and 51.8% and 4.724 mW on ASAP7: the targets are out of
+reach with the guard and the cells that must stay as they are.
 
 ## Releases
 
@@ -128,11 +138,13 @@ Open, and written down:
   written.
 - One control mutant survives (runs/mutants.rst).
 - Release 1.3 is open (above). Its utilization targets (50.0%, 52.0%) and
-  power targets (25.32 mW, 4.72 mW) are missed, and its guard fails by 1 to
-  3 ps; its sign-off configurations list the missed power goal and a `tool:`
-  row: the sign-off command takes at most twelve bench runs, and release
-  1.3's bench adds `config_starve` to release 1.2's twelve, so
-  `config_starve` runs in `make bench-misses-1.2` instead.
+  power targets (25.32 mW, 4.72 mW) are missed after eight attempts, with
+  the guard holding; its sign-off configurations list the missed power goal
+  and a `tool:` row: the sign-off command takes at most twelve bench runs,
+  and release 1.3's bench adds `config_starve` to release 1.2's twelve, so
+  `config_starve` runs in `make bench-misses-1.2` instead. The row was tried
+  again with the command's version 1.6d on release 1.3's rebuilt layouts and
+  still fails on the thirteenth run.
 
 ## Using the repository
 
