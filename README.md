@@ -112,6 +112,16 @@ LEVEL=...`). It signs off release 1.2 alone, since releases 1.0 and 1.1 are
 signed off from their own commits. To rebuild release 1.0 or 1.1 on its
 own, check out its commit and run the same command.
 
+Release 1.3 has no release commit. On this checkout, `make signoff` rebuilds
+releases 1.0, 1.1 and 1.2 the same way, checks release 1.2's final DEF
+against `flow/release-1.2.sha256`, runs the recovery stage, and runs the
+sign-off command on release 1.3's configurations and the project's own
+checks. Without `--release` it ends with the two pending rows of those
+configurations open (the power goal, and the command's cap of twelve bench
+runs) and the floorplan check failed on utilization, as in
+runs/recovery_1.3.rst; with `--release`, under which nothing may be open,
+it cannot pass while those rows stand (not run).
+
 Open, and written down:
 
 - Under continuous traffic a window started between a configuration write
