@@ -51,6 +51,7 @@ release 1.2            62b0d34     ASAP7    signoff      +0.025      0          
 1.3 attempt 8 stage    1929fbb     ASAP7    recovery     +0.025      0          +0.0055     0         n/a           5,986
 1.3 sign-off, record   1929fbb     IHP      signoff      +0.229      0          +0.032      0         0             1,003,479
 1.3 sign-off, record   1929fbb     ASAP7    signoff      +0.025      0          +0.005      0         0             5,988
+extra DRC rules        1929fbb     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the

@@ -417,9 +417,22 @@ pass. The floorplan check fails on utilization alone (50.93% against at most
 earlier versions of this record gave for IHP, 51.11%, was not the floorplan
 check's; the check gives 50.94% on the rebuilt release 1.2 DEF.
 
-The extra IHP DRC rules ran in the background on the 1.3 GDS (``signoff run
-signoff/falaise_ihp_extra.toml -D layout=build/falaise_ihp_1.3 --only drc``);
-see the end of this record for their state.
+The kit's extra IHP DRC rules ran in the background on the 1.3 GDS of the
+rebuilt layout, in a run of their own while the other checks ran::
+
+    signoff run signoff/falaise_ihp_extra.toml -D layout=build/falaise_ihp_1.3 --only drc
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7863 s
+           note: density was not checked
+
+Its four report databases hold 862 rule categories and no marker. The run
+took 131 minutes on one core, against 67 for release 1.1's GDS; for part of
+that time it shared the machine with the sign-off runs and two CI runs. Density is not
+checked by this run, as the note says; the sign-off deck of the 1.3 sign-off
+run passed. Release 1.2's GDS, whose base layers are release 1.1's, was not
+run through these rules.
 
 What limits the targets
 ~~~~~~~~~~~~~~~~~~~~~~~

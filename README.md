@@ -143,9 +143,9 @@ Open, and written down:
   which otherwise leaves the gated registers unclocked in shift mode
   (doc/integration.rst, Shift-mode timing models).
 - The kit's extra DRC rules were not run on release 1.2's IHP GDS; they ran on
-  release 1.1's with 0 markers (runs/eco_1.1.rst). A run on release 1.3's
-  IHP GDS was started and had not finished when runs/recovery_1.3.rst was
-  written.
+  release 1.1's with 0 markers (runs/eco_1.1.rst), and on release 1.3's
+  rebuilt GDS of commit 1929fbb with 0 markers in 862 rule categories
+  (runs/recovery_1.3.rst).
 - One control mutant survives (runs/mutants.rst).
 - Release 1.3 is open (above). Its utilization targets (50.0%, 52.0%) and
   power targets (25.32 mW, 4.72 mW) are missed after eight attempts, with
