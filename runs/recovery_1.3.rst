@@ -434,6 +434,10 @@ checked by this run, as the note says; the sign-off deck of the 1.3 sign-off
 run passed. Release 1.2's GDS, whose base layers are release 1.1's, was not
 run through these rules.
 
+``.ci/run`` on fresh clones of commits 10d4d5f and 92b1f4f, each with an
+empty home folder, ran 19 steps and passed all 19 (6.7 and 6.4 minutes);
+``signoff lock`` passed.
+
 What limits the targets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
