@@ -2,7 +2,9 @@
 
 SIGNOFF_THREADS ?= 4
 
-# Options of the sign-off command, such as --release --record for a release
+# Options of the sign-off command, such as --release for a release. A release run
+# compares the figures with runs/signoff.csv, so the command refuses --record
+# beside --release: renew the record in a run of its own
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := build/signoff_misses.txt
 
