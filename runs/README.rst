@@ -52,10 +52,18 @@ release 1.2            62b0d34     ASAP7    signoff      +0.025      0          
 1.3 sign-off, record   1929fbb     IHP      signoff      +0.229      0          +0.032      0         0             1,003,479
 1.3 sign-off, record   1929fbb     ASAP7    signoff      +0.025      0          +0.005      0         0             5,988
 extra DRC rules        1929fbb     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
+1.3 --release, clean   f51a4e4     IHP      signoff      +0.229      0          +0.032      0         0             1,003,479
+1.3 --release, clean   f51a4e4     ASAP7    signoff      +0.025      0          +0.005      0         0             5,988
+extra DRC rules        62b0d34     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the
-same hash as the release run's of 30d05ea (eco_1.1.rst).
+same hash as the release run's of 30d05ea (eco_1.1.rst), and the 1.2 row on
+release 1.2 rebuilt from committed files at f51a4e4, whose final DEF matches
+``flow/release-1.2.sha256`` (recovery_1.3.rst). The ``1.3 --release, clean``
+rows are ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone: SIGNOFF
+FAIL on both kits on the two pending rows alone (recovery_1.3.rst, A clean
+checkout).
 
 Records
 -------

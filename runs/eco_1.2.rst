@@ -197,6 +197,8 @@ What was not checked
 
 The stage's own timing report (``finish:`` lines of the route log) is the
 router's; sign-off's timing above is the one that counts. The kit's extra IHP
-DRC rules were not run on release 1.2's GDS (release 1.1's ran with 0
-markers, eco_1.1.rst). The gate-level run of the patched testbench is the
+DRC rules were not run on release 1.2's GDS at this release (release 1.1's
+ran with 0 markers, eco_1.1.rst); they ran later on release 1.2's GDS rebuilt
+from committed files, with 0 markers in 862 rule categories
+(recovery_1.3.rst). The gate-level run of the patched testbench is the
 sign-off command's (gatesim, 24 of 24 items on IHP).

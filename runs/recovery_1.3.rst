@@ -431,12 +431,65 @@ Its four report databases hold 862 rule categories and no marker. The run
 took 131 minutes on one core, against 67 for release 1.1's GDS; for part of
 that time it shared the machine with the sign-off runs and two CI runs. Density is not
 checked by this run, as the note says; the sign-off deck of the 1.3 sign-off
-run passed. Release 1.2's GDS, whose base layers are release 1.1's, was not
-run through these rules.
+run passed.
+
+The same rules then ran on release 1.2's GDS, rebuilt from committed files at
+commit f51a4e4 (final DEF ``b4532d2ac593``, as in ``flow/release-1.2.sha256``),
+in a run of their own beside the clean-checkout run below::
+
+    signoff run signoff/falaise_ihp_extra.toml -D layout=build/falaise_ihp_1.2 --only drc --out build/signoff_extra12_ihp
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4250 s
+           note: density was not checked
+
+Its nine report databases hold the same 862 rule categories and no marker
+(71 minutes on one core). The extra rules have now run on the IHP GDS of
+releases 1.0, 1.1, 1.2 and 1.3, with no marker on any.
 
 ``.ci/run`` on fresh clones of commits 10d4d5f and 92b1f4f, each with an
 empty home folder, ran 19 steps and passed all 19 (6.7 and 6.4 minutes);
 ``signoff lock`` passed.
+
+A clean checkout
+~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release``, the release command of the README,
+ran on a fresh clone of commit f51a4e4 with an empty build folder, at 4
+threads, both kits one after the other, in 68 minutes. It rebuilt release
+1.0 from commit 0302b5b, then releases 1.1 and 1.2, each final DEF matching
+its committed hash (IHP ``cc2783efa585``, ``df168faf6d8a``,
+``b4532d2ac593``; ASAP7 ``f78a4834140f``, ``0fe510c5f20b``,
+``c89e400f627d``), and then the recovery, whose final DEFs have the same
+SHA-256 as the working build's of the Result above (IHP ``8e287657ddd7``,
+ASAP7 ``1ce08037f028``). The sign-off command with ``--release``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL falaise_ihp_1.3 (not signed off): 27 passed; failed: design, goals; not applicable: lock, macros, rebuilt, levels, faults
+   SIGNOFF FAIL falaise_asap7_1.3 (not signed off): 26 passed; failed: design, goals; not applicable: lock, macros, antenna, rebuilt, levels, faults
+
+Each failed on its two pending rows alone, which a release run does not
+excuse: ``design`` on ``bench/runs`` (13 runs, at most 12) and ``goals`` on
+``power_mw`` (25.853 against at most 25.32 mW, 4.759 against 4.72 mW). Every
+other check passed, the ``record`` check with 23 of 23 figures within its
+bounds of runs/signoff.csv on each kit. The clone lay where no lock is
+found, so ``lock`` was not applicable there; ``signoff lock`` in the working
+checkout, whose files are those of the clone but for one comment in
+signoff.mk, passed. Of the project's own checks, only the floorplan check
+failed, on utilization (50.93% and 52.37%); network-region overflow, the
+guard and its bad case, recovery-equiv, the view checks of both modes in
+both timers and their bad cases, scan shift and its broken copy, the
+four-state reset on the netlist, mask compare and its self-test and
+compare-views all passed, with the figures of the Result. Release 1.3
+therefore cannot be released while its pending rows stand.
+
+A first invocation, with ``SIGNOFF_FLAGS="--release --record"`` as a comment
+in signoff.mk suggested, rebuilt everything and ran the own checks with the
+same results, but the sign-off command refused the two flags together
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``); the comment now says so.
 
 What limits the targets
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -116,4 +116,5 @@ between a configuration write and the read of ``CFG_PENDING`` = 0 may run on
 either set, windows with dropped records take one cycle more for each,
 ASAP7's utilization of 52.4% against 52%, the weak drivers on IHP's clock
 ports, and the kit's extra IHP DRC rules, which were not run on release
-1.2's GDS.
+1.2's GDS at the release (they ran later on its GDS rebuilt from committed
+files, with 0 markers: recovery_1.3.rst).
