@@ -55,6 +55,10 @@ extra DRC rules        1929fbb     IHP      drc only     n/a         n/a        
 1.3 --release, clean   f51a4e4     IHP      signoff      +0.229      0          +0.032      0         0             1,003,479
 1.3 --release, clean   f51a4e4     ASAP7    signoff      +0.025      0          +0.005      0         0             5,988
 extra DRC rules        62b0d34     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
+density rules          0302b5b     IHP      drc only     n/a         n/a        n/a         n/a       fail: 12      n/a
+density rules          30d05ea     IHP      drc only     n/a         n/a        n/a         n/a       fail: 12      n/a
+density rules          62b0d34     IHP      drc only     n/a         n/a        n/a         n/a       fail: 12      n/a
+density rules          1929fbb     IHP      drc only     n/a         n/a        n/a         n/a       fail: 12      n/a
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the
@@ -63,7 +67,9 @@ release 1.2 rebuilt from committed files at f51a4e4, whose final DEF matches
 ``flow/release-1.2.sha256`` (recovery_1.3.rst). The ``1.3 --release, clean``
 rows are ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone: SIGNOFF
 FAIL on both kits on the two pending rows alone (recovery_1.3.rst, A clean
-checkout).
+checkout). The density rows are the kit's density rules, which the
+sign-off configurations leave out, on each release's IHP GDS rebuilt at
+f51a4e4; each fails 12 rules (density.rst).
 
 Records
 -------
@@ -91,6 +97,8 @@ Records
   release 1.2, and two findings from reading release 1.2 again. The pictures
   ``images/recovery_falaise_ihp.png`` and ``images/recovery_falaise_asap7.png``
   mark the changed cells.
+* ``density.rst``: the kit's density rules on the IHP GDS of every release,
+  which fail on the block alone, and what that asks of the top level.
 
 The 1.2 first sign-off row stands for two IHP runs on working copies up to
 commit 4c6fb93, which failed the frozen check. The first named the layers

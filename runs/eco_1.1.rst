@@ -151,4 +151,5 @@ Open
 
   The nine report databases hold 862 rule categories and no marker. The run
   took 67 minutes. Density is not checked by this run, as the note says; the
-  release run's sign-off deck passed on both kits.
+  release run's sign-off deck passed on both kits, without density rules
+  either (the kit's density rules, run later, fail: density.rst).

@@ -430,8 +430,9 @@ rebuilt layout, in a run of their own while the other checks ran::
 Its four report databases hold 862 rule categories and no marker. The run
 took 131 minutes on one core, against 67 for release 1.1's GDS; for part of
 that time it shared the machine with the sign-off runs and two CI runs. Density is not
-checked by this run, as the note says; the sign-off deck of the 1.3 sign-off
-run passed.
+checked by this run, as the note says, nor by the sign-off runs; the kit's
+density rules, run on their own later, fail on the block alone
+(runs/density.rst).
 
 The same rules then ran on release 1.2's GDS, rebuilt from committed files at
 commit f51a4e4 (final DEF ``b4532d2ac593``, as in ``flow/release-1.2.sha256``),
