@@ -373,6 +373,29 @@ rails and to the block's pins on the edges around it. The IHP keep-out lies
 in the die's north-east corner, so the monitor's own pins can reach the
 chip's routing from its north and east sides.
 
+Density and fill
+----------------
+
+The IHP block's metal fill is the flow's own, on Metal1 to Metal5, and it
+does not meet the kit's density rules: run on its own on the GDS of each
+release, the kit's density deck gives Activ 29.2%, Metal1 23.9%, Metal2
+11.7%, Metal3 17.0%, Metal4 17.3% and Metal5 21.2% over the block, against
+the kit's 35% minimum, and 800 um windows inside the block under the 25%
+window minimum on Activ and Metal1 to Metal5 (GatPoly 17.3%, TopMetal1 and
+TopMetal2 32.4% and 32.5% pass). The block has no Activ or GatPoly fill.
+The chip's fill must bring the block's area to the kit's densities, outside
+the keep-out, which is yours.
+
+The block was timed with its own fill only. Fill that you add over it
+changes the coupling of its wires: fill drawn again over the whole block in
+one of the recovery's trials raised the capacitance of some nets by 7 to
+14% and cost one path 169 ps, where the block has 229 ps of setup slack at
+the slow corner. Extract and time the block with the chip's fill in place,
+flat or from views written with it; the timing views delivered here do not
+hold for a block that you have filled. The run and its figures are in the
+record of the density rules in runs/. ASAP7 has no density rules in the
+sign-off command, and its block has no metal fill.
+
 Power grid
 ----------
 

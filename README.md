@@ -35,7 +35,7 @@ alone, so release 1.1's figures, from its own release run, stand beside it.
 | Keep-out empty, pin sides, layers, scan chains | as specified | pass | pass | as specified | pass | pass |
 | Static IR drop per rail | 3% | 0.17% | 0.17% | 2% | 0.95% | 0.95% |
 | Global-route overflow in the network region | 0 on every layer | 0 | 0 | 0 on every layer | 0 | 0 |
-| DRC, LVS | clean | clean | clean | no class beyond a stock block's | clean | clean |
+| DRC (sign-off deck, which leaves out the density rules), LVS | clean | clean | clean | no class beyond a stock block's | clean | clean |
 | Coverage, mutants | 90%, 85% and 70% | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20 | same | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20 |
 | Power at the sustained workload, typical corner | | 25.85 mW | 25.85 mW | | 4.81 mW | 4.82 mW |
 | Sign-off | SIGNOFF PASS | **PASS** (release) | **PASS** (release) | SIGNOFF PASS | **PASS** (release) | **PASS** (release) |
@@ -75,6 +75,7 @@ empty build folder at 4 threads, and of the sign-off command's runs with
 | Function against release 1.2 (sign-off equiv and rtl, equivalence checker) | equal | | proved | equal | | proved |
 | Masks changed against release 1.2 | | | base, metal and via (18 of 33 layers) | | | base, metal and via (23 of 44) |
 | Sign-off command, without `--release` | SIGNOFF PASS | PASS | OPEN: power goal, 13 bench runs (pending rows) | SIGNOFF PASS | PASS | OPEN: the same |
+| Sign-off command with `--release`, clean checkout of f51a4e4 | SIGNOFF PASS | PASS (62b0d34) | FAIL: the same two rows; every other check passed or, as the lock in the clone, was not applicable | SIGNOFF PASS | PASS (62b0d34) | FAIL: the same |
 
 What stands in the way, in short: the router draws new wires beside those
 that it keeps, and the endpoints whose release 1.2 slack is under 5% of the
@@ -119,8 +120,15 @@ sign-off command on release 1.3's configurations and the project's own
 checks. Without `--release` it ends with the two pending rows of those
 configurations open (the power goal, and the command's cap of twelve bench
 runs) and the floorplan check failed on utilization, as in
-runs/recovery_1.3.rst; with `--release`, under which nothing may be open,
-it cannot pass while those rows stand (not run).
+runs/recovery_1.3.rst. With `--release`, under which nothing may be open, it
+cannot pass while those rows stand: on a fresh clone of commit f51a4e4 it
+rebuilt releases 1.0, 1.1 and 1.2 with every final DEF matching its hash,
+ran the recovery to the same final DEFs as the Result above, and gave
+SIGNOFF FAIL on both kits on those two rows alone, with every other check
+passed and every own check but the floorplan check's utilization passed
+(68 minutes at 4 threads; runs/recovery_1.3.rst, A clean checkout). The
+command refuses `--record` beside `--release`: renew the record in a run of
+its own.
 
 Open, and written down:
 
@@ -142,10 +150,19 @@ Open, and written down:
   OpenSTA reads the kit's clock gate without the `SE` condition of one arc,
   which otherwise leaves the gated registers unclocked in shift mode
   (doc/integration.rst, Shift-mode timing models).
-- The kit's extra DRC rules were not run on release 1.2's IHP GDS; they ran on
-  release 1.1's with 0 markers (runs/eco_1.1.rst), and on release 1.3's
-  rebuilt GDS of commit 1929fbb with 0 markers in 862 rule categories
-  (runs/recovery_1.3.rst).
+- The kit's extra DRC rules were not run on release 1.2's IHP GDS at its
+  release; they ran later on its GDS rebuilt from committed files, as on
+  release 1.1's (runs/eco_1.1.rst) and release 1.3's rebuilt GDS of commit
+  1929fbb, each with 0 markers in 862 rule categories
+  (runs/recovery_1.3.rst). Density is checked neither by those runs nor by
+  the sign-off runs (next item).
+- The kit's density rules, which the sign-off configurations leave out, fail
+  on the IHP block alone, in every release (runs/density.rst): its own metal
+  fill brings Metal1 to Metal5 to 12% to 24% and Activ to 29%, against the
+  kit's 35%, and 800 um windows inside it stay under 25%. The chip's fill
+  must make that up, and the block must then be timed with that fill in
+  place (doc/integration.rst, Density and fill). The sign-off command has no
+  density rules for ASAP7.
 - One control mutant survives (runs/mutants.rst).
 - Release 1.3 is open (above). Its utilization targets (50.0%, 52.0%) and
   power targets (25.32 mW, 4.72 mW) are missed after eight attempts, with
