@@ -449,9 +449,9 @@ Its nine report databases hold the same 862 rule categories and no marker
 (71 minutes on one core). The extra rules have now run on the IHP GDS of
 releases 1.0, 1.1, 1.2 and 1.3, with no marker on any.
 
-``.ci/run`` on fresh clones of commits 10d4d5f and 92b1f4f, each with an
-empty home folder, ran 19 steps and passed all 19 (6.7 and 6.4 minutes);
-``signoff lock`` passed.
+``.ci/run`` on fresh clones of commits 10d4d5f, 92b1f4f, f51a4e4 and
+da9a417, each with an empty home folder, ran 19 steps and passed all 19 (6.7,
+6.4, 6.5 and 5.8 minutes); ``signoff lock`` passed.
 
 A clean checkout
 ~~~~~~~~~~~~~~~~
