@@ -16,16 +16,12 @@ endif
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place cts route eco finish picture views network-overflow
 
-include change.mk
 include tools/flow.mk
 include views.mk
-include release12.mk
-include recovery.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include ci.mk
 -include signoff.mk
--include masks.mk
 
 all: finish picture $(BUILD_DIR)/final.png
 synth: $(BUILD_DIR)/1_synth.v
@@ -35,4 +31,4 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
-picture: $(if $(filter change,$(LAYOUT_FROM)),,$(BUILD_DIR)/place.png) $(if $(wildcard $(BUILD_DIR)/6_final.def),$(BUILD_DIR)/final.png)
+picture: $(BUILD_DIR)/place.png $(if $(wildcard $(BUILD_DIR)/6_final.def),$(BUILD_DIR)/final.png)

@@ -274,3 +274,122 @@ def run_window(beats, config=RESET_CONFIG, slots=SLOTS):
         window.results.append(result)
 
     return window
+
+
+# Stream timing and configuration takes
+
+@dataclass
+class Timing:
+    """Edges of one window with m_axis_tready high. Edge n starts cycle n."""
+    window: Window
+    config: Config
+    first_accept: int
+    last_accept: int
+    last_result: int
+
+    @property
+    def first_result(self):
+        return self.last_accept + self.window.latency
+
+    # the cycle after the edge that accepts the last result
+    @property
+    def boundary(self):
+        return self.last_result
+
+    @property
+    def ready_rise(self):
+        return self.last_result + 1
+
+
+def play(windows, arrivals=(), config=RESET_CONFIG, gaps=None, offers=None, after_idle=(),
+         slots=SLOTS):
+    """Play windows back to back through the core with m_axis_tready high.
+
+    arrivals holds (cycle, Config) for each set, in order: the set reaches the core in that cycle.
+    An entry (cycle, Config, window) counts the cycle from the edge that accepts that window's
+    first beat. gaps(window, beat) gives the cycles with TVALID low before a beat, and offers maps
+    a window to the first cycle in which its first beat may be offered. A window in after_idle is
+    offered one cycle after s_axis_tready rises, with TVALID low at that edge. Returns the timing
+    of each window and the edge of each take.
+    """
+    pending = [list(arrival) + [None] * (3 - len(arrival)) for arrival in arrivals]
+    takes = []
+    timings = []
+    working = config
+    ready_from = 0
+    free_from = 0
+
+    # Take the waiting set at the end of the first allowed cycle from its arrival, where the
+    # cycles from earliest to last_cycle are allowed.
+    def take_until(last_cycle, earliest):
+        nonlocal working
+        while pending and pending[0][2] is None and max(pending[0][0], earliest) <= last_cycle:
+            cycle, received, _ = pending.pop(0)
+            edge = max(cycle, earliest) + 1
+            assert not takes or edge > takes[-1], "a set arrived before the previous one was taken"
+            takes.append(edge)
+            working = received
+
+    for number, beats in enumerate(windows):
+        gap = gaps or (lambda window, beat: 0)
+        offered = max(free_from, (offers or {}).get(number, 0)) + gap(number, 0)
+        if number in after_idle:
+            offered = max(offered, ready_from + 1)
+        first = max(offered, ready_from) + 1
+
+        # The cycles after ready rises and before the one whose edge accepts the beat are idle.
+        take_until(first - 2, ready_from)
+        for arrival in pending:
+            if arrival[2] == number:
+                arrival[0] += first
+                arrival[2] = None
+        result = run_window(beats, working, slots)
+        edge = first
+        for beat in range(1, len(beats)):
+            edge += 1 + gap(number, beat)
+        timing = Timing(result, working, first, edge, edge + result.latency + len(result.results))
+
+        # a set that arrives while the window is in flight waits for its boundary
+        take_until(timing.boundary, timing.boundary)
+        timings.append(timing)
+        ready_from = timing.ready_rise
+        free_from = edge
+    take_until(1 << 62, ready_from)
+    return timings, takes
+
+
+def window_period(timings):
+    """The largest number of cycles between the first beats of successive windows."""
+    return max(later.first_accept - earlier.first_accept
+               for earlier, later in zip(timings, timings[1:]))
+
+
+def config_clear(write, boundaries, clk_ps, hclk_ps, hclk_first=0, waiting=True):
+    """The earliest hclk edge, in ps, at which the address phase of a STATUS read can end and
+    return CFG_PENDING 0, for a write whose data phase ends at the hclk edge write.
+
+    clk edges fall at multiples of clk_ps and hclk edges at hclk_first plus multiples of hclk_ps.
+    boundaries lists the cycles in which the core may take a set, in order, as under continuous
+    traffic. With waiting, an earlier set was launched at the edge that ends the write, so the
+    write's own set goes out only once that one has been acknowledged.
+    """
+    def next_clk(time):
+        return (time // clk_ps + 1) * clk_ps
+
+    def next_hclk(time):
+        return hclk_first + ((time - hclk_first) // hclk_ps + 1) * hclk_ps
+
+    # Each synchronizer flop samples at the first edge after its input changed.
+    def send(launch):
+        arrival = next_clk(next_clk(launch)) // clk_ps
+        cycle = next(cycle for cycle in boundaries if cycle >= arrival)
+        return next_hclk(next_hclk((cycle + 1) * clk_ps))
+
+    acknowledged = send(write) if waiting else write
+    acknowledged = send(next_hclk(acknowledged))
+    return next_hclk(acknowledged)
+
+
+def clear_bound(clk_ps, hclk_ps, slots=SLOTS):
+    """The specification's wait for CFG_PENDING 0 under continuous traffic, in ps."""
+    return (2 * (16 * slots + 32) + 4) * clk_ps + 6 * hclk_ps

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Testbench case files from the reference model
 
+import itertools
 import os
 import random
 import sys
@@ -8,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from falaise_model import (RESET_CONFIG, ROWS, SLOTS, Config, Counters,  # noqa: E402
-                           clamp_sweeps, encode_record, run_window)
+                           clamp_sweeps, encode_record, play, run_window)
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 DEPTH = 8192
@@ -24,6 +25,10 @@ TAG_RACE_OUTCOME = 0x08
 TAG_FOLLOW_OUTCOME = 0x09
 TAG_AFTER_IDLE = 0x0A
 TAG_CONFIG_TRAFFIC = 0x0B
+TAG_PENDING_BOUND = 0x0C
+TAG_FLOW = 0x0D
+TAG_LEAD = 0x0E
+TAG_EITHER = 0x0F
 TAG_BEAT = 0x10
 TAG_RESULT = 0x20
 TAG_RESET = 0x30
@@ -34,6 +39,14 @@ CORE = 1
 BUS = 2
 BOTH = 3
 UNDER_TEST = 4
+
+# A write reaches the core 4 to 20 clk cycles after the bench starts it, on either kit: up to one
+# hclk cycle to start, the address and data phases, the launch and the two synchronizer flops.
+ARRIVAL = range(4, 21)
+
+# stream flows of the bench
+FLOW_STEADY = 0
+FLOW_GAPS = 5
 
 PHASE_INTAKE = 0
 PHASE_AFTER_LAST = 1
@@ -156,6 +169,39 @@ class CaseFile:
         if which & CORE:
             self.counters.clear()
 
+    def reset_then_windows(self, victim, following, which, phase, offset, write=None,
+                           note="reset victim"):
+        """A reset during a window, with the windows behind it sent at once, so that TVALID is high
+        while the core waits for its configuration. write is (values, delay), a set written delay
+        clk cycles after the window's first beat; behind hresetn alone, the first window may run on
+        it or on the reset set."""
+        registers = Registers()
+        if not which & BUS:
+            registers.__dict__.update(self.registers.__dict__)
+        written = None
+        if write:
+            values, delay = write
+            self.emit(TAG_CONFIG_TRAFFIC, config_payload(*values) | (delay & 0xFF) << 48,
+                      f"config sweeps {values[0]}, written {delay} clk after the window starts")
+            written = Config.from_registers(*values)
+        payload = which | (len(following) & 0xF) << 4 | phase << 8 | (offset & 0xFF) << 16
+        self.emit(TAG_RESET, payload, f"reset {which} phase {phase} offset {offset}, "
+                  f"{len(following)} windows behind")
+        self.window(victim, note)
+        self.registers = registers
+        self.config = registers.config()
+        if which & CORE:
+            self.counters.clear()
+        results = []
+        for number, beats in enumerate(following):
+            if number == 0 and written is not None:
+                other = run_window(beats, written)
+                alone = run_window(beats, self.config)
+                assert other.words == alone.words and other.latency != alone.latency
+                self.outcome(TAG_EITHER, other)
+            results.append(self.window(beats, "behind the reset"))
+        return results
+
     def write_later(self, write, delay=0):
         self.emit(TAG_CONFIG_NOWAIT, config_payload(*write) | (delay & 0xFF) << 48,
                   f"config, no wait, after {delay} hclk")
@@ -185,17 +231,6 @@ class CaseFile:
                   | (new.sweeps & 0xF) << 56 | (new.max_sweeps & 0xF) << 60,
                   f"or on the new set: latency {new.latency}, limited {new.sweep_limited}")
 
-    def follow(self, beats, note="back to back, on the racing window's set"):
-        new_config = self.config
-        old = run_window(beats, self.race_config)
-        new = run_window(beats, new_config)
-        assert old.words == new.words and old.latency != new.latency
-        self.outcome(TAG_FOLLOW_OUTCOME, new)
-        self.config = self.race_config
-        self.window(beats, note)
-        self.config = new_config
-        return old, new
-
     def after_idle(self):
         self.emit(TAG_AFTER_IDLE, 0, "next window after one idle cycle")
 
@@ -216,6 +251,65 @@ class CaseFile:
         self.window(beats[1], "first window after the write, either set")
         self.config = new_config
         return [self.window(items, "new set") for items in beats[2:]]
+
+    def traffic(self, windows, writes, gaps=False, after_idle=(), lead=0, note="in traffic"):
+        """Send windows back to back and write during them. Each write is (values, window, delay),
+        started delay clk cycles after the edge that accepts that window's first beat, and only
+        the registers that change are written. A window that the model puts on one set for every
+        arrival gets that set alone, and any other window both."""
+        registers = Registers()
+        registers.__dict__.update(self.registers.__dict__)
+        sets = []
+        for values, window, delay in writes:
+            self.emit(TAG_CONFIG_TRAFFIC, config_payload(*values) | (delay & 0xFF) << 48
+                      | (window & 0xFF) << 56,
+                      f"config sweeps {values[0]}, written {delay} clk after window {window} starts")
+            for address, value in zip((0x004, 0x008, 0x00C, 0x010), values):
+                registers.write(address, value)
+            sets.append(registers.config())
+
+        # run the model at every arrival of every set
+        options = {"after_idle": after_idle, "offers": {0: lead}}
+        if lead:
+            self.emit(TAG_LEAD, lead, f"first beat after {lead} idle clk cycles")
+        if gaps:
+            options["gaps"] = lambda window, beat: 1 if beat else 0
+        seen = [[] for _ in windows]
+        for arrivals in itertools.product(ARRIVAL, repeat=len(writes)):
+            timed = [(delay + arrival, config, window)
+                     for (values, window, delay), arrival, config in zip(writes, arrivals, sets)]
+            timings, takes = play(windows, timed, self.config, **options)
+            assert len(takes) == len(writes)
+            for number, timing in enumerate(timings):
+                if timing.config not in seen[number]:
+                    seen[number].append(timing.config)
+
+        # put the earlier set first
+        order = [self.config] + sets
+        seen = [sorted(configs, key=order.index) for configs in seen]
+        results = []
+        for number, beats in enumerate(windows):
+            if number in after_idle:
+                self.after_idle()
+            configs = seen[number]
+            assert len(configs) <= 2 and (len(configs) == 1 or len(writes) == 1), configs
+            if len(configs) == 2:
+                old = run_window(beats, configs[0])
+                new = run_window(beats, configs[1])
+                assert old.words == new.words and old.latency != new.latency
+                self.outcome(TAG_RACE_OUTCOME, new)
+            self.config = configs[0]
+            sets_note = "either set" if len(configs) == 2 else f"MAX_SWEEPS {configs[0].max_sweeps}"
+            results.append(self.window(beats, f"{note}, {sets_note}"))
+        self.registers = registers
+        self.config = sets[-1]
+        return results, seen
+
+    def measure_pending(self):
+        self.emit(TAG_PENDING_BOUND, 0, "time CFG_PENDING against its bound during the next windows")
+
+    def flow(self, code):
+        self.emit(TAG_FLOW, code, f"stream flow {code}")
 
     def settle_config(self):
         self.emit(TAG_CONFIG_SETTLE, 0, "wait for CFG_PENDING 0")
@@ -579,6 +673,7 @@ def workload():
     rng = random.Random(101)
     case = CaseFile("workload.hex", "full back-to-back windows")
     case.set_config(8, 0x200, 0x40, 0)
+    case.measure_pending()
     for number in range(32):
         if number % 4 == 3:
             beats = ghost_window(rng, [SLOTS] * ROWS)
@@ -660,6 +755,16 @@ def core_reset():
         limited_window(case, limits)
         case.window_with_test_reset(track_window(rng, [SLOTS] * ROWS), CORE, phase, offset)
         case.check_counters("after rst_n under test_mode")
+
+    # rst_n alone with the next windows offered from the release, TVALID high until the whole
+    # configuration has been sent again and taken
+    follow = random.Random(424)
+    for phase, offset in ((PHASE_INTAKE, 4), (PHASE_INTAKE, 30), (PHASE_AFTER_LAST, 6),
+                          (PHASE_OUTPUT, 3)):
+        case.reset_then_windows(track_window(follow, [SLOTS] * ROWS), 
+                                [track_window(follow, [SLOTS] * ROWS), chain_window(follow, [3, 1])],
+                                CORE, phase, offset)
+        case.check_counters("after rst_n with TVALID high")
     case.window(track_window(rng, partial_counts(rng)))
     case.write()
 
@@ -695,6 +800,28 @@ def bus_reset():
                                     offset)
         case.window(sensitive_window(rng, configs), "registers kept")
         case.check_counters("after a reset under test_mode")
+
+    # hresetn alone in each of the last 30 output cycles of a window, with the next window
+    # offered back to back, so that the reset set arrives while a beat is offered
+    follow = random.Random(525)
+    case.flow(FLOW_STEADY)
+    case.set_config(8, 0x200, 0x40, 0)
+    for offset in range(2, 32):
+        victim = track_window(follow, [4] * ROWS)
+        case.reset_then_windows(victim, [chain_window(follow, [2, 1])], BUS, PHASE_OUTPUT, offset)
+        if offset % 10 == 1:
+            case.check_counters("after hresetn late in the output")
+
+    # hresetn reaching the core around the boundary at which a written set is taken: the next
+    # window runs on the written set or on the reset set, and the one after on the reset set
+    for offset in range(20, 42):
+        victim = chain_window(follow, [8, 2])
+        following = [chain_window(follow, [2, 1]), chain_window(follow, [2, 1])]
+        results = case.reset_then_windows(victim, following, BUS, PHASE_AFTER_LAST, offset,
+                                          write=((1, 0x200, 0x40, 0), 2))
+        assert results[1].latency == 19
+        case.check_counters(f"after hresetn at the boundary, offset {offset}")
+    case.flow(2)
     case.write()
 
 
@@ -709,6 +836,14 @@ def both_resets():
         case.window_with_reset(track_window(rng, [SLOTS] * ROWS), BOTH, phase, offset)
         case.window(track_window(rng, partial_counts(rng)), "reset configuration")
         case.check_counters("after both resets")
+        case.set_config(4, 0x280, 0x38, 0x002)
+
+    # both resets, as at power-up, with the next window offered from the release
+    follow = random.Random(626)
+    for phase, offset in ((PHASE_INTAKE, 6), (PHASE_OUTPUT, 4)):
+        case.reset_then_windows(track_window(follow, [SLOTS] * ROWS),
+                                [track_window(follow, [SLOTS] * ROWS)], BOTH, phase, offset)
+        case.check_counters("after both resets with TVALID high")
         case.set_config(4, 0x280, 0x38, 0x002)
 
     # each reset in each cycle of a configuration transfer
@@ -845,15 +980,82 @@ def config_race():
                                 rng.randrange(1024), rng.randrange(1024))]
         else:
             following = chain_window(rng, [2, 1])
-        old, new = case.follow(following)
-        assert old.latency in (18, 19) and new.latency == 17 and not old.limited
+        # The set reaches the core before the racing window's boundary, so the next window and
+        # the one after an idle cycle both run on it.
+        third = chain_window(rng, [2, 1])
+        for arrival in ARRIVAL:
+            timings, takes = play([beats, following, third], [(arrival, new_config(case))],
+                                  case.race_config, offers={0: delay}, after_idle=(2,))
+            assert [timing.config.max_sweeps for timing in timings[1:]] == [1, 1]
+        window = case.window(following, "back to back, on the new set")
+        assert window.latency == 17
 
         case.after_idle()
-        last = case.window(chain_window(rng, [2, 1]), "after one idle cycle, on the new set")
+        last = case.window(third, "after one idle cycle, on the new set")
         assert last.latency == 17 and last.limited
         case.check_counters(f"after the race at {delay} clk")
         case.set_config(8, 0x200, 0x40, 0)
+
+    config_boundary(case, rng)
     case.write()
+
+
+def new_config(case):
+    return case.registers.config()
+
+
+def config_boundary(case, rng):
+    """Sets that reach the core in every cycle of a window and of the next one's start."""
+    limits = random.Random(1414)
+
+    # Sweep the write across a window of eight linked rows and the next window's first beat,
+    # with TVALID high and with one-cycle gaps. CTRL goes from 8 to 1. The set arrives on the
+    # hclk grid, so the delays around the boundary are swept more than once.
+    for gaps, near in ((False, 24), (True, 34)):
+        case.flow(FLOW_GAPS if gaps else FLOW_STEADY)
+        delays = list(range(0, near, 2)) + list(range(near, near + 14)) * (2 if gaps else 3)
+        for step, delay in enumerate(delays):
+            windows = [chain_window(limits, [8, 2]), chain_window(limits, [2, 1]),
+                       chain_window(limits, [2, 1])]
+
+            # A lead of idle cycles moves the first beat against the hclk grid.
+            results, seen = case.traffic(windows, [((1, 0x200, 0x40, 0), 0, delay)], gaps,
+                                         after_idle=(1, 2) if gaps else (), lead=step % 7,
+                                         note=f"boundary sweep, write after {delay} clk")
+            assert [config.max_sweeps for config in seen[0]] == [8]
+            assert results[0].latency == 24 and not results[0].limited
+            case.check_counters(f"after the boundary sweep at {delay} clk")
+            case.set_config(8, 0x200, 0x40, 0)
+    case.flow(FLOW_STEADY)
+
+    # write in the intake and in the output of full windows, then MAX_SWEEPS 8, 1 and 8
+    for first, second, note in ((20, 0, "intake"), (100, 0, "output")):
+        windows = [track_window(limits, [SLOTS] * ROWS) for _ in range(2)]
+        results, seen = case.traffic(windows, [((1, 0x200, 0x40, 0), 0, first)],
+                                     note=f"written in the {note}")
+        assert [config.max_sweeps for configs in seen for config in configs] == [8, 1]
+        case.check_counters(f"after a write in the {note}")
+        case.set_config(8, 0x200, 0x40, 0)
+    windows = [track_window(limits, [SLOTS] * ROWS) for _ in range(3)]
+    results, seen = case.traffic(windows, [((1, 0x200, 0x40, 0), 0, 20), ((8, 0x200, 0x40, 0), 1, 20)],
+                                 note="MAX_SWEEPS 8, 1, 8")
+    assert [config.max_sweeps for configs in seen for config in configs] == [8, 1, 8]
+    assert results[1].latency == 17 and results[1].limited and not results[0].limited
+    case.check_counters("after MAX_SWEEPS 8, 1 and 8")
+
+    # continuous traffic after a write in the first of six windows
+    windows = [chain_window(limits, [2, 1]) for _ in range(6)]
+    results, seen = case.traffic(windows, [((1, 0x200, 0x40, 0), 0, 2)], note="starvation")
+    assert all(configs == [new_config(case)] for configs in seen[2:])
+    case.check_counters("after six windows back to back")
+    case.set_config(8, 0x200, 0x40, 0)
+
+    # time CFG_PENDING while windows of 64 beats, one dropped in every row, follow back to back
+    case.measure_pending()
+    for _ in range(12):
+        window = case.window(track_window(limits, [SLOTS + 1] * ROWS), "a record dropped in every row")
+        assert window.dropped == ROWS
+    case.check_counters("after windows with drops")
 
 
 def config_starve():

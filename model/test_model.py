@@ -7,7 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from falaise_model import (COUNTER_MODULUS, Config, Counters, RESET_CONFIG,  # noqa: E402
-                           clamp_sweeps, decode_record, encode_record, run_window, ROWS, SLOTS)
+                           clamp_sweeps, clear_bound, config_clear, decode_record, encode_record,
+                           play, run_window, window_period, ROWS, SLOTS)
 
 
 def record(row, position, slope=0, curve=0, cluster_a=0, cluster_b=0, reserved=0):
@@ -317,6 +318,145 @@ def test_counters():
                         COUNTER_MODULUS - 1, COUNTER_MODULUS - 1)
     counters.count(window)
     assert counters == Counters(0, 4 + SLOTS - 1, 0, COUNTER_MODULUS - 1, 0)
+
+
+def chain_of(rows, position=500):
+    return [record(row, position + row, 5, -5, row, 40 + row) for row in range(rows)]
+
+
+def full_window(seed):
+    from gen_cases import track_window
+    return track_window(random.Random(seed), [SLOTS] * ROWS)
+
+
+def test_set_taken_at_window_boundary():
+    one = Config(max_sweeps=1)
+    windows = [chain_of(8), chain_of(2, 9000), chain_of(2, 20000)]
+    base, takes = play(windows)
+    assert not takes and [timing.window.latency for timing in base] == [24, 19, 19]
+    first, second, third = base
+
+    # a set arriving in each phase of the first window, and in its boundary cycle
+    phases = {
+        "first beat": first.first_accept,
+        "intake": first.first_accept + 3,
+        "compare": first.last_accept + 2,
+        "sweep": first.first_result - 2,
+        "output": first.first_result + 2,
+        "last result": first.last_result - 1,
+        "boundary": first.boundary,
+    }
+    for name, cycle in phases.items():
+        timings, takes = play(windows, [(cycle, one)])
+        assert takes == [first.ready_rise], name
+        assert [timing.config.max_sweeps for timing in timings] == [8, 1, 1], name
+        assert [timing.window.latency for timing in timings] == [24, 17, 17], name
+        assert [timing.window.limited for timing in timings] == [False, True, True], name
+        assert timings[1].first_accept == second.first_accept, name
+
+    # a set arriving at the edge that accepts the next window's first beat, or in the cycle
+    # that offers it, waits for that window's boundary
+    for cycle in (second.first_accept - 1, second.first_accept):
+        timings, takes = play(windows, [(cycle, one)])
+        assert takes == [second.ready_rise]
+        assert [timing.config.max_sweeps for timing in timings] == [8, 8, 1]
+
+    # a set arriving before the first beat is offered is taken at once
+    timings, takes = play(windows, [(0, one)], offers={0: 5})
+    assert takes == [1] and timings[0].config == one
+
+
+def test_set_taken_in_idle_cycle_with_gaps():
+    one = Config(max_sweeps=1)
+    windows = [chain_of(8), chain_of(3, 9000), chain_of(2, 20000)]
+
+    # one cycle with TVALID low between beats, and the next window offered after ready rises
+    gaps = {"gaps": lambda window, beat: 1 if beat else 0, "after_idle": (1, 2)}
+    base, _ = play(windows, **gaps)
+    first, second = base[0], base[1]
+    assert second.first_accept == first.ready_rise + 2
+    assert second.last_accept == second.first_accept + 2 * 2
+
+    # the boundary and the idle cycle after it both take the set before the next window
+    for cycle, edge in ((first.boundary, first.ready_rise), (first.ready_rise, first.ready_rise + 1)):
+        timings, takes = play(windows, [(cycle, one)], **gaps)
+        assert takes == [edge] and timings[1].config == one
+        assert [timing.first_accept for timing in timings[:2]] == [first.first_accept,
+                                                                   second.first_accept]
+
+    # the cycle that offers the first beat does not
+    timings, takes = play(windows, [(second.first_accept - 1, one)], **gaps)
+    assert takes == [second.ready_rise] and timings[1].config.max_sweeps == 8
+
+
+def test_sweeps_eight_one_eight_back_to_back():
+    one = Config(max_sweeps=1)
+    windows = [full_window(seed) for seed in (31, 32, 33)]
+    base, _ = play(windows)
+    arrivals = [(base[0].first_accept + 20, one),
+                (base[1].first_accept + 20, RESET_CONFIG)]
+    timings, takes = play(windows, arrivals)
+    assert [timing.config.max_sweeps for timing in timings] == [8, 1, 8]
+    assert takes == [timings[0].ready_rise, timings[1].ready_rise]
+    for timing in timings:
+        alone = run_window(windows[timings.index(timing)], timing.config)
+        assert (timing.window.latency, timing.window.limited) == (alone.latency, alone.limited)
+    assert timings[1].window.latency == 17 and timings[1].window.limited
+    assert timings[0].window.latency > 17 and not timings[0].window.limited
+
+
+def test_take_costs_no_cycle():
+    windows = [full_window(seed) for seed in range(40, 46)]
+    base, _ = play(windows)
+    assert window_period(base) <= 16 * SLOTS + 32
+    assert window_period(base) == 16 * SLOTS + 1 + max(timing.window.latency for timing in base[:-1])
+
+    # a set equal to the working one changes only the takes, never an edge
+    same = Config(pos_cut=0x200)
+    for cycle in range(0, base[2].boundary + 2):
+        timings, takes = play(windows, [(cycle, same)])
+        assert [timing.first_accept for timing in timings] == [timing.first_accept for timing in base]
+        assert len(takes) == 1
+
+
+def test_set_not_starved_by_continuous_traffic():
+    one = Config(max_sweeps=1)
+    windows = [chain_of(2, 1000 + 3000 * number) for number in range(6)]
+    base, _ = play(windows)
+    timings, takes = play(windows, [(base[0].first_accept + 2, one)])
+    assert [timing.config.max_sweeps for timing in timings] == [8, 1, 1, 1, 1, 1]
+    assert all(timing.window.latency == 17 for timing in timings[1:])
+
+
+def test_window_period_with_drops():
+    from gen_cases import track_window
+    rng = random.Random(50)
+
+    # eight records in every row keep 8 x S, and the dropped beats still take a cycle each
+    windows = [track_window(rng, [SLOTS + 1] * ROWS) for _ in range(4)]
+    timings, _ = play(windows)
+    latency = max(timing.window.latency for timing in timings[:-1])
+    assert window_period(timings) == 8 * (SLOTS + 1) + 8 * SLOTS + 1 + latency
+    assert window_period(timings) <= 8 * (SLOTS + 1) + 8 * SLOTS + 1 + 24
+
+
+def test_pending_clears_within_bound():
+    # the spec's period, and the longest with a record dropped in every row
+    dropping = 8 * (SLOTS + 1) + 8 * SLOTS + 1 + 24
+    for clk_ps, hclk_ps, period in ((5714, 20000, 16 * SLOTS + 32), (943, 2500, 16 * SLOTS + 32),
+                                    (5714, 20000, dropping), (943, 2500, dropping)):
+        boundaries = [100 + period * number for number in range(12)]
+        worst = 0
+        for hclk_first in range(0, hclk_ps, hclk_ps // 16):
+            for step in range(period * clk_ps // hclk_ps + 2):
+                write = hclk_first + (100 * clk_ps // hclk_ps + step) * hclk_ps
+                worst = max(worst, config_clear(write, boundaries, clk_ps, hclk_ps, hclk_first) - write)
+        assert worst <= clear_bound(clk_ps, hclk_ps), (clk_ps, worst)
+
+        # without an earlier set in flight one window period suffices
+        write = hclk_ps + 100 * clk_ps
+        alone = config_clear(write, boundaries, clk_ps, hclk_ps, 0, waiting=False) - write
+        assert alone <= (period + 3) * clk_ps + 3 * hclk_ps
 
 
 def main():

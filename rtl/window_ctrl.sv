@@ -78,7 +78,7 @@ module window_ctrl
   end
 
   assign config_ok = has_config & host_reset_clk_n;
-  assign config_allowed = phase == PHASE_IDLE && !input_valid && !beat_accept;
+  assign config_allowed = ((phase == PHASE_IDLE && !input_valid) || window_clear) && !beat_accept;
 
   // step through the phases
   assign window_close = input_valid & input_last;

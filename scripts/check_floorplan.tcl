@@ -235,8 +235,9 @@ if {[catch {
     # layout must land on the specification's figure within one point.
     # A recovered layout must land at or under the figure, within one point below it
     if {[info exists ::env(FLOORPLAN_AT_MOST)] && [string is true -strict $::env(FLOORPLAN_AT_MOST)]} {
-        item utilization [expr {$utilization <= $utilization_limit && $utilization >= $utilization_limit - 0.01}] \
-            [format "%.2f%% of the core less its keep-out, at most %.0f%% and within one point below" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+        item utilization [expr {$utilization <= $utilization_limit && $utilization >= $utilization_limit - 0.005}] \
+            [format "%.2f%% of the core less its keep-out, at most %.1f%% and at least %.1f%%" [expr {100 * $utilization}] \
+                [expr {100 * $utilization_limit}] [expr {100 * $utilization_limit - 0.5}]]
     } elseif {[info exists ::env(FLOORPLAN_FINAL)] && [string is true -strict $::env(FLOORPLAN_FINAL)]} {
         item utilization [expr {abs($utilization - $utilization_limit) <= 0.01}] \
             [format "%.2f%% of the core less its keep-out, %.0f%% within one point" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]

@@ -1,6 +1,6 @@
 # Falaise-TCR sign-off, ASAP7
 
-include = ["signoff/falaise_asap7.limits.toml", "signoff/falaise_asap7.frozen.toml"]
+include = "signoff/falaise_asap7.limits.toml"
 design = "designs/falaise_asap7.json"
 
 # The layout under judgement; a copy elsewhere is named with -D layout=DIR

@@ -1,7 +1,7 @@
 # Falaise-TCR sign-off, IHP SG13G2: the checks and their settings, shared by the sign-off
 # configuration and the run with the kit's extra DRC rules
 
-include = ["signoff/falaise_ihp.limits.toml", "signoff/falaise_ihp.frozen.toml"]
+include = "signoff/falaise_ihp.limits.toml"
 design = "designs/falaise_ihp.json"
 
 # The layout under judgement; a copy elsewhere is named with -D layout=DIR

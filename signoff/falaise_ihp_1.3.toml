@@ -1,121 +1,0 @@
-# Falaise-TCR release 1.3 sign-off, IHP SG13G2: power and area recovery on release 1.2's layout
-
-include = ["signoff/falaise_ihp.limits.toml"]
-design = "designs/falaise_ihp_1.3.json"
-
-# The layout under judgement; a copy elsewhere is named with -D layout=DIR
-[vars]
-layout = "build/falaise_ihp_1.3"
-
-[files]
-# The function is release 1.2's: its patched synthesis
-synth = "build/falaise_ihp_1.2/1_synth.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
-
-# The kit's extra rules run on one core for most of an hour at this size.
-# Leave them out, as a release of a block over 10,000 cells does.
-[decks]
-extra_rules = false
-
-# Release 1.2's rebuilt final layout is the start. Cells may be resized, given a slower threshold
-# or, where they are buffers or inverter pairs, removed; none moves. The changed nets use the
-# signal layers, Metal1 to Metal5 and Via1 to Via4, and their fill. The command holds every layer named in 'layers'
-# as it was, so these are the supply layers above them, which the recovery must not touch.
-[frozen]
-start = "build/falaise_ihp_1.2/6_final.def"
-keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# Targets of the recovery, set before its first run. Utilization over the core less its keep-out
-# is the project's own floorplan check (make check-floorplan FLOORPLAN_AT_MOST=1).
-[[goal]]
-figure = "power_mw"
-max = 25.32
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Filler cells that the gaps take, about three a removed or resized cell at most; the recovery's
-# guard check holds every added cell to filler
-[[goal]]
-figure = "cells_added"
-max = 8000
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/ihp/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ihp/shift.sdc"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after global placement, so the RTL's scan outputs are tied low; scan_en and test_mode are 0 in functional mode"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous and enters each domain through its own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode holds both resets inactive behind the synchronizers while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["hresetn"]
-to = ["u_hrst_to_clk.u_sync.sync_first"]
-reason = "hresetn enters the clk domain through its own two-flop synchronizer; in the hclk domain it is a synchronous reset, timed as an AHB-Lite input"
-
-# Configuration and counter handshakes
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.config_request", "u_cdc.config_acknowledge", "u_cdc.snapshot_request", "u_cdc.snapshot_acknowledge"]
-reason = "each handshake toggle of csr_cdc enters the other domain through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.config_held"]
-to = ["u_cdc.working_config"]
-reason = "the configuration set is held while request equals acknowledge, and the core takes it only on the synchronized request toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.snapshot_held"]
-to = ["u_cdc.windows_register", "u_cdc.records_register", "u_cdc.dropped_register", "u_cdc.clones_register",
-      "u_cdc.sweep_limited_register"]
-reason = "the counter snapshot is held while request equals acknowledge, and the registers take it only on the synchronized request toggle"
-
-# Unused and reserved bits
-[[allow]]
-what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "htrans[0]",
-         "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]",
-         "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]",
-         "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
-reason = "the slave ignores haddr[1:0], htrans[1] alone tells a transfer from IDLE and BUSY, no register holds a bit above 15, and record bits 63:59 are reserved and ignored"
-
-[[allow]]
-what = "constant_output"
-names = ["m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
-reason = "result bits 31:27 are reserved and 0 at seven slots per row"
-
-[power]
-workload = "+test=workload +hclk_ns=20"
-
-# Coverage
-[[coverage.exclude]]
-module = "window_ctrl"
-text = ["default: begin"]
-reason = "phase is written only with the five codes of phase_t, so codes 5 to 7 never occur and no input reaches the default item"
