@@ -40,9 +40,6 @@ FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(KIT_FILES) flow/scripts/floorplan.tc
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(KIT_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(KIT_FILES) flow/scripts/cts.tcl flow/$(KIT)/clock.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(KIT_FILES) flow/scripts/route.tcl
-CHANGE_INPUTS = $(START_HASH) $(BUILD_DIR)/1_synth.v $(CHANGE_POINTS) $(KIT_FILES) flow/scripts/change.tcl \
-	flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl \
-	flow/scripts/eco_patch.py flow/scripts/spares.tcl $(wildcard flow/$(KIT)/spares.tcl)
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/eco.tcl flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl
 FINISH_INPUTS = $(BUILD_DIR)/5_eco.odb $(KIT_FILES) flow/scripts/finish.tcl flow/scripts/merge_gds.py flow/$(KIT)/clock.tcl
 
@@ -63,8 +60,6 @@ $(STAMPS)/place: $(PLACE_INPUTS) FORCE
 $(STAMPS)/cts: $(CTS_INPUTS) FORCE
 	$(stamp)
 $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
-	$(stamp)
-$(STAMPS)/change: $(CHANGE_INPUTS) FORCE
 	$(stamp)
 $(STAMPS)/eco: $(ECO_INPUTS) FORCE
 	$(stamp)
@@ -94,20 +89,10 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 		|| { tail -30 $(LOGS)/cts.log; exit 1; }
 	@grep -E "^cts:" $(LOGS)/cts.log || true
 
-ifeq ($(LAYOUT_FROM),change)
-# The change stage patches the start's final layout and routes what it changed
-export FROZEN_CELLS = $(BUILD_DIR)/change/start_cells.txt
-export CHANGE_POINTS
-$(BUILD_DIR)/5_route.odb: $(STAMPS)/change
-	$(PNR_RUN) -log $(LOGS)/change.log flow/scripts/change.tcl > /dev/null 2>&1 \
-		|| { tail -30 $(LOGS)/change.log; exit 1; }
-	@grep -E "^(change|spares|eco_patch):" $(LOGS)/change.log | grep -v "changed cone at" || true
-else
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(PNR_RUN) -log $(LOGS)/route.log flow/scripts/route.tcl > /dev/null 2>&1 \
 		|| { tail -30 $(LOGS)/route.log; exit 1; }
 	@grep -E "^route:" $(LOGS)/route.log || true
-endif
 
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco
 	$(PNR_RUN) -log $(LOGS)/eco.log flow/scripts/eco.tcl > /dev/null 2>&1 \
@@ -127,9 +112,8 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb flow/scripts/picture.py
 		> $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 	@test -s $@ && echo "picture: $@"
 
-PICTURE_START_DEF = $(if $(filter change,$(LAYOUT_FROM)),$(CHANGE_START)/6_final.def)
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/scripts/picture.py
-	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE=$@ PICTURE_START_DEF=$(PICTURE_START_DEF) \
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE=$@ \
 		$(PICTURE_RUN) flow/scripts/picture.py > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 	@test -s $@ && echo "picture: $@"
 

@@ -76,7 +76,7 @@ bench-verilator-asap7:
 	$(call bench_runs,falaise_asap7,verilator,$(call VERILATOR_RUN,falaise_asap7))
 
 # Known misses, each a run with the first failure line that it must print
-MISS_PLAN := 'config_starve|window 2: latency 19 cycles, expected 17 for 1 sweeps with MAX_SWEEPS 1'
+MISS_PLAN :=
 MISS_CLOCKS = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("+hclk_ns=%g +period_ns=%g" % (d["clocks"][1]["period_ns"], d["clocks"][0]["period_ns"]))'
 
 # Run every miss of a plan, which passes only while the run fails with its known line
@@ -107,61 +107,6 @@ bench-misses:
 bench-misses-asap7:
 	$(call bench_prepare,falaise_asap7)
 	$(call bench_misses,falaise_asap7,$(call POPPY_RUN,falaise_asap7),$(MISS_PLAN))
-
-# Release 1.2 on its patched copy, with the design files of the release and the copy's case files
-CELLS_falaise_ihp_1.2 := $(CELLS_falaise_ihp)
-CELLS_falaise_asap7_1.2 := $(CELLS_falaise_asap7)
-CASES_1.2 := +cases=$(PATCHED_DIR)/tests/cases
-PATCHED_FIRST ?= patched-copy
-
-# The copy lists no miss. The misses of release 1.1 must pass on it.
-MISS_PLAN_1.2 :=
-FIXED_1.2 := config_starve
-
-define bench_fixed
-	@clocks=$$($(MISS_CLOCKS) $(BENCH_DESIGNS)/$(1).json); status=0; \
-	for run in $(FIXED_1.2); do \
-	  log=$(BENCH_OUT)/$(1)/fixed_$$run.log; \
-	  $(2) +test=$$run $$clocks $(CASES_1.2) > $$log 2>&1 < /dev/null; code=$$?; \
-	  if [ $$code -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "bench: $(1) miss $$run of release 1.1: PASS"; \
-	  else \
-	    echo "bench: $(1) miss $$run of release 1.1: FAIL, see $$log"; grep -m 5 'BENCH FAIL' $$log; status=1; \
-	  fi; \
-	done; exit $$status
-endef
-
-.PHONY: bench-1.2 bench-1.2-asap7 bench-verilator-1.2 bench-verilator-1.2-asap7 bench-misses-1.2 bench-misses-1.2-asap7
-
-bench-1.2: $(PATCHED_FIRST)
-	$(call bench_prepare,falaise_ihp_1.2)
-	$(call bench_runs,falaise_ihp_1.2,poppy,$(call POPPY_RUN,falaise_ihp_1.2))
-
-bench-1.2-asap7: $(PATCHED_FIRST)
-	$(call bench_prepare,falaise_asap7_1.2)
-	$(call bench_runs,falaise_asap7_1.2,poppy,$(call POPPY_RUN,falaise_asap7_1.2))
-
-bench-verilator-1.2: $(PATCHED_FIRST)
-	$(call bench_prepare,falaise_ihp_1.2)
-	$(call VERILATOR_BUILD,falaise_ihp_1.2) > $(BENCH_OUT)/falaise_ihp_1.2/verilator_build.log 2>&1 \
-		|| { tail -20 $(BENCH_OUT)/falaise_ihp_1.2/verilator_build.log; exit 1; }
-	$(call bench_runs,falaise_ihp_1.2,verilator,$(call VERILATOR_RUN,falaise_ihp_1.2))
-
-bench-verilator-1.2-asap7: $(PATCHED_FIRST)
-	$(call bench_prepare,falaise_asap7_1.2)
-	$(call VERILATOR_BUILD,falaise_asap7_1.2) > $(BENCH_OUT)/falaise_asap7_1.2/verilator_build.log 2>&1 \
-		|| { tail -20 $(BENCH_OUT)/falaise_asap7_1.2/verilator_build.log; exit 1; }
-	$(call bench_runs,falaise_asap7_1.2,verilator,$(call VERILATOR_RUN,falaise_asap7_1.2))
-
-bench-misses-1.2: $(PATCHED_FIRST)
-	$(call bench_prepare,falaise_ihp_1.2)
-	$(call bench_misses,falaise_ihp_1.2,$(call POPPY_RUN,falaise_ihp_1.2),$(MISS_PLAN_1.2),$(CASES_1.2))
-	$(call bench_fixed,falaise_ihp_1.2,$(call POPPY_RUN,falaise_ihp_1.2))
-
-bench-misses-1.2-asap7: $(PATCHED_FIRST)
-	$(call bench_prepare,falaise_asap7_1.2)
-	$(call bench_misses,falaise_asap7_1.2,$(call POPPY_RUN,falaise_asap7_1.2),$(MISS_PLAN_1.2),$(CASES_1.2))
-	$(call bench_fixed,falaise_asap7_1.2,$(call POPPY_RUN,falaise_asap7_1.2))
 
 # Scan shift through every chain of a level's final netlist
 SCAN_OUT = build/scan/$(LEVEL)
