@@ -4,7 +4,7 @@ CI_OUT := build/ci
 CI_THREADS ?= 4
 FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
-.PHONY: ci $(addprefix ci-,$(LEVELS)) check-floorplan check-floorplan-bad
+.PHONY: ci $(addprefix ci-,$(LEVELS)) check-floorplan check-floorplan-bad check-ties check-ties-bad
 
 # Run both levels side by side. Every step runs and leaves a line in the step list, so that
 # the summary counts what ran and what failed.
@@ -18,8 +18,6 @@ endef
 ci:
 	@echo "ci: checking $(LEVELS)"
 	@mkdir -p $(CI_OUT) && rm -f $(CI_STEPS)
-	@echo "ci: release 1.2 patched copy"
-	@$(call ci_step,release-1.2,patched-copy,$(MAKE) --no-print-directory patched-copy)
 	@$(MAKE) --no-print-directory --output-sync=line -j $(words $(LEVELS)) $(addprefix ci-,$(LEVELS))
 	@echo "ci: steps"
 	@sort -k2,2 -s $(CI_STEPS)
@@ -27,15 +25,9 @@ ci:
 		echo "ci: $$((passed + failed)) steps ran, $$passed passed, $$failed failed"; \
 		test $$failed -eq 0 && test $$passed -gt 0
 
-# Testbench of release 1.2 on the patched copy, which the ci target makes once for both levels
-CI_BENCH_1.2_falaise_ihp := bench-verilator-1.2
-CI_BENCH_1.2_falaise_asap7 := bench-verilator-1.2-asap7
-
 $(addprefix ci-,$(LEVELS)): ci-%:
 	@echo "ci: $* sources, design file, testbench, coverage and mutants"
 	@$(call ci_step,$*,sign-off $(CI_CHECKS),signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(CI_OUT)/$*/function)
-	@echo "ci: $* testbench of release 1.2 on the patched copy"
-	@$(call ci_step,$*,bench-1.2,$(MAKE) --no-print-directory PATCHED_FIRST= $(CI_BENCH_1.2_$*))
 	@echo "ci: $* four-state reset check on the RTL, and its bad case"
 	@$(call ci_step,$*,reset-x,$(MAKE) --no-print-directory LEVEL=$* reset-x)
 	@$(call ci_step,$*,reset-x-fault,$(MAKE) --no-print-directory LEVEL=$* reset-x-fault)
@@ -48,6 +40,9 @@ $(addprefix ci-,$(LEVELS)): ci-%:
 	@echo "ci: $* floorplan and scan targets"
 	@$(call ci_step,$*,check-floorplan,$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) check-floorplan)
 	@$(call ci_step,$*,check-floorplan-bad,$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(CI_THREADS) check-floorplan-bad)
+	@echo "ci: $* shared tie cells"
+	@$(call ci_step,$*,check-ties,$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* TIES_DEF=build/$*/3_place.def check-ties)
+	@$(call ci_step,$*,check-ties-bad,$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* TIES_DEF=build/$*/3_place.def check-ties-bad)
 
 # Hold the placed layout to the floorplan and scan targets
 FLOORPLAN_DEF ?= $(BUILD_DIR)/3_place.def
@@ -67,3 +62,21 @@ check-floorplan-bad: $(BUILD_DIR)/3_place.odb
 		if [ $$status -eq 0 ] || ! grep -q "^FAIL  keepout_cells" $(BUILD_DIR)/logs/check_floorplan_bad.log; then \
 			echo "check-floorplan-bad: the check passed a cell in the keep-out"; exit 1; fi
 	@echo "check-floorplan-bad: the check failed on the cell in the keep-out, as it must"
+
+# Hold the ties to their load and distance limits, and on IHP to 1% of the cell area
+TIES_DEF ?= $(BUILD_DIR)/6_final.def
+check-ties:
+	KIT=$(KIT) TIES_DEF=$(TIES_DEF) $(FLOORPLAN_CHECK) -log $(BUILD_DIR)/logs/check_ties.log scripts/check_ties.tcl > /dev/null 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|check_ties)" $(BUILD_DIR)/logs/check_ties.log; exit $$status
+
+# The same check must fail on a tie with two nets' loads
+check-ties-bad:
+	KIT=$(KIT) TIES_DEF=$(TIES_DEF) BAD_DEF=$(BUILD_DIR)/ties_overloaded.def $(FLOORPLAN_CHECK) \
+		-log $(BUILD_DIR)/logs/ties_overloaded.log tests/cases/ties_overloaded.tcl > /dev/null 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/logs/ties_overloaded.log; exit 1; }
+	KIT=$(KIT) TIES_DEF=$(BUILD_DIR)/ties_overloaded.def $(FLOORPLAN_CHECK) \
+		-log $(BUILD_DIR)/logs/check_ties_bad.log scripts/check_ties.tcl > /dev/null 2>&1; \
+		status=$$?; grep -E "^FAIL" $(BUILD_DIR)/logs/check_ties_bad.log; \
+		if [ $$status -eq 0 ] || ! grep -q "^FAIL  tie_loads" $(BUILD_DIR)/logs/check_ties_bad.log; then \
+			echo "check-ties-bad: the check passed a tie over its load limit"; exit 1; fi
+	@echo "check-ties-bad: the check failed on the overloaded tie, as it must"

@@ -86,3 +86,9 @@ set place_density 0.6
 
 # Routing
 set route_adjustment 0.15
+
+# Shared ties. Their loads are mostly the spares' inputs, a spare to every hundred cells or
+# about 5 um apart, so a full tie of eight loads spans some 15 um.
+set tie_max_loads 8
+set tie_reach 20
+set tie_cluster_reach 16

@@ -1,18 +1,33 @@
 # IHP floorplan
 
-# Outline, fixed at RTL freeze. The first full pass routed 983,100 um2 of cells, and this die
-# gives them the target share of the core less its keep-out.
+# Outline from the routed cell area of the first full pass: the narrowest die on the site grid
+# that holds it at the target utilization over the core less its keep-out.
+set routed_cell_area 951000
 set target_utilization 0.50
 set aspect 1.4
-set die_width 1754.40
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_width / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+proc outline {die_width} {
+    global aspect site_width row_height margin_x margin_y
+    set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+    set core_height [expr {round(($die_width / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
+    set die_width [expr {$core_width + 2 * $margin_x}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+    set side [expr {$die_width / 4}]
+    set keepout_x [expr {$margin_x + floor(($die_width - $side - $margin_x) / $site_width) * $site_width}]
+    set keepout_y [expr {$margin_y + floor(($die_height - $side - $margin_y) / $row_height) * $row_height}]
+    set keepout_area [expr {($die_width - $margin_x - $keepout_x) * ($die_height - $margin_y - $keepout_y)}]
+    return [list $core_width $core_height $die_width $die_height [expr {$core_width * $core_height - $keepout_area}]]
+}
+set die_width [expr {floor(sqrt($routed_cell_area / $target_utilization / (1 / $aspect - 1 / 16.0)) / $site_width) * $site_width}]
+while {$routed_cell_area / [lindex [outline $die_width] 4] > $target_utilization} {
+    set die_width [expr {$die_width + $site_width}]
+}
+lassign [outline $die_width] core_width core_height die_width die_height
+puts [format "floorplan: outline for %.0f um2 of routed cells at %.1f%%: die %.2f x %.2f um, %.0f um2" \
+    $routed_cell_area [expr {100 * $target_utilization}] $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -64,3 +64,11 @@ set place_density 0.6
 # Routing
 set route_adjustment 0.1
 set fill_rules $platform/fill.json
+
+# Shared ties. Every register holds its asynchronous RESET_B on a tie, since all resets are
+# synchronous, so ties share their loads up to Liberty's fanout limit. Eight registers at the
+# block's density of about one in 250 um2 lie within some 45 um of their middle, and the reach
+# of 85 um keeps ties full where registers thin out; 15 um more is left to legalization.
+set tie_max_loads 8
+set tie_reach 100
+set tie_cluster_reach 85

@@ -17,8 +17,6 @@ estimate_parasitics -placement
 buffer_ports
 set_max_fanout $max_fanout [current_design]
 repair_design
-repair_tie_fanout -separation 1 [join $tie_high /]
-repair_tie_fanout -separation 1 [join $tie_low /]
 
 # Repair setup on placed wires, keeping every register and the reset gates, so that checks still pair them
 hook repair
@@ -26,6 +24,12 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Legalize
 adopt_cells
+detailed_placement
+
+# Add the spares in the free sites of each region, then share the ties among all their loads,
+# spares' inputs included, and legalize the new ties
+source $flow/scripts/spares.tcl
+source $flow/scripts/ties.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
