@@ -37,7 +37,8 @@ KIT_FILES = $(KIT_SETUP) flow/scripts/load.tcl flow/scripts/overflow.tcl flow/sc
 SYNTH_INPUTS = tools/synth.tcl $(KIT_SETUP) $(SDC_FILES) $(DESIGN_FILE) $(RTL_FILES)
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(KIT_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
 	flow/$(KIT)/floorplan.tcl flow/$(KIT)/pdn.tcl
-PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(KIT_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(KIT_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+	flow/scripts/spares.tcl flow/$(KIT)/spares.tcl flow/scripts/ties.tcl
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(KIT_FILES) flow/scripts/cts.tcl flow/$(KIT)/clock.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(KIT_FILES) flow/scripts/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/eco.tcl flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl
@@ -82,7 +83,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 	$(PNR_RUN) -log $(LOGS)/place.log flow/scripts/place.tcl > /dev/null 2>&1 \
 		|| { tail -30 $(LOGS)/place.log; exit 1; }
-	@grep -E "^(place|scan):" $(LOGS)/place.log || true
+	@grep -E "^(place|scan|spares|ties):" $(LOGS)/place.log || true
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(PNR_RUN) -log $(LOGS)/cts.log flow/scripts/cts.tcl > /dev/null 2>&1 \
