@@ -64,11 +64,11 @@
       "+test=bus_reset +hclk_ns=2.5",
       "+test=both_resets +hclk_ns=2.5",
       "+test=ahb +hclk_ns=2.5",
-      "+test=config +hclk_ns=2.5",
+      "+test=config,config_starve +hclk_ns=2.5",
       "+test=config_race +hclk_ns=2.5",
       "+test=sweeps +hclk_ns=2.5",
       "+test=ties +hclk_ns=2.5",
-      "+test=clusters +hclk_ns=2.5"
+      "+test=clusters +valid_at_reset +hclk_ns=2.5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,62 +55,72 @@ results, and reset entries. Its format is given in the testbench guide
 Testbench runs
 --------------
 
-Each run loads its case file, applies both resets together, and plays the
-file. At each counter check of the file and at the end it compares the five
-counters exactly with its own counts, and its counts of ``WINDOWS`` and
-``SWEEP_LIMITED`` with the model's. At the end it expects ``STATUS`` to read
-0. A run passes when its last line is ``BENCH PASS``. The sign-off command
-takes the runs from the level's design file, which lists twelve of them.
+A run plays one or more case files in turn (``+test=config,config_starve``).
+For each file the testbench clears its own state, applies both resets
+together, and plays the file. At each counter check of the file and at the
+end of the file it compares the five counters exactly with its own counts,
+and its counts of ``WINDOWS`` and ``SWEEP_LIMITED`` with the model's. At the
+end of each file it expects ``STATUS`` to read 0. A run passes when its last
+line is ``BENCH PASS``. The sign-off command takes at most twelve runs, and
+takes them from the level's design file, which lists twelve runs over the
+thirteen case files. ``config`` and ``config_starve`` share a run, and
+``workload`` stays alone in its run because it gives the throughput figure
+and the activity for power. The ``clusters`` run adds ``+valid_at_reset``,
+which offers the first window from power-up (see Power-up with TVALID high).
 
-================  ===========================================================
-Run               What it covers
-================  ===========================================================
-``workload``      34 full windows back to back with ``s_axis_tvalid`` high
-                  across TLAST and a window of one record between the last
-                  two, the throughput and latency figures, and register reads
-                  in the background
-``partial``       rows with fewer than S records, overflowing rows with drops
-                  anywhere in the stream, windows of one record
-``backpressure``  five kinds of flow on both streams, changing per window,
-                  and register reads in the background
-``core_reset``    ``rst_n`` alone in each phase of a window, falling at eight
-                  points of the ``clk`` cycle, and ``rst_n`` under
-                  ``test_mode``, each after a limited window and followed by
-                  a counter check
-``bus_reset``     ``hresetn`` alone in each phase, transfers refused while it
-                  is low, the first transfer after it, and ``hresetn`` under
-                  ``test_mode``, each after a limited window and followed by
-                  a counter check
-``both_resets``   both resets together, each reset in each cycle of a
-                  configuration transfer (also with a second write waiting)
-                  and of a counter snapshot, with counter checks after each
-                  group
-``ahb``           every register rule, errors, clamping, ``SWEEP_LIMITED``
-                  and its neighbours by one address bit, and counter reads
-                  while short windows move the counters, the last 80 of them
-                  limited or not at ``MAX_SWEEPS`` = 2, and 40 of these with
-                  ``CLONES`` rising just before ``WINDOWS``
-``config``        configurations written during and between windows, a
-                  second write in each cycle of the first one's handshake,
-                  and ``CTRL`` written during a window whose limit changes
-                  with it
-``config_race``   a set lowering ``MAX_SWEEPS`` from 8 to 1, with the first
-                  beat of a two-record chain window offered in each of 48
-                  ``clk`` cycles across the set's arrival, the next window
-                  right behind it on the same set, and a third after one idle
-                  cycle on the new set
-``sweeps``        ``MAX_SWEEPS`` from 1 to 8 on chains of up to eight rows,
-                  at each setting windows whose longest chain stops the
-                  sweeps after each count up to it, and windows with
-                  L = ``MAX_SWEEPS`` and L = ``MAX_SWEEPS`` + 1, each group
-                  followed by a counter check
-``ties``          tie rules, both cuts at the limit, the position window at
-                  both ends of the field, close scores in every tree,
-                  differences beyond the score field, records left in empty
-                  rows, and cluster masks
-``clusters``      every match line against every pairing of the two cluster
-                  IDs, with true matches and misses by one bit
-================  ===========================================================
+=================  ==========================================================
+Case file          What it covers
+=================  ==========================================================
+``workload``       34 full windows back to back with ``s_axis_tvalid`` high
+                   across TLAST and a window of one record between the last
+                   two, the throughput and latency figures, and register reads
+                   in the background
+``partial``        rows with fewer than S records, overflowing rows with drops
+                   anywhere in the stream, windows of one record
+``backpressure``   five kinds of flow on both streams, changing per window,
+                   and register reads in the background
+``core_reset``     ``rst_n`` alone in each phase of a window, falling at eight
+                   points of the ``clk`` cycle, and ``rst_n`` under
+                   ``test_mode``, each after a limited window and followed by
+                   a counter check
+``bus_reset``      ``hresetn`` alone in each phase, transfers refused while it
+                   is low, the first transfer after it, and ``hresetn`` under
+                   ``test_mode``, each after a limited window and followed by
+                   a counter check
+``both_resets``    both resets together, each reset in each cycle of a
+                   configuration transfer (also with a second write waiting)
+                   and of a counter snapshot, with counter checks after each
+                   group
+``ahb``            every register rule, errors, clamping, ``SWEEP_LIMITED``
+                   and its neighbours by one address bit, and counter reads
+                   while short windows move the counters, the last 80 of them
+                   limited or not at ``MAX_SWEEPS`` = 2, and 40 of these with
+                   ``CLONES`` rising just before ``WINDOWS``
+``config``         configurations written during and between windows, a
+                   second write in each cycle of the first one's handshake,
+                   and ``CTRL`` written during a window whose limit changes
+                   with it
+``config_race``    a set lowering ``MAX_SWEEPS`` from 8 to 1, with the first
+                   beat of a two-record chain window offered in each of 48
+                   ``clk`` cycles across the set's arrival, the next window
+                   right behind it on the same set, and a third after one idle
+                   cycle on the new set
+``sweeps``         ``MAX_SWEEPS`` from 1 to 8 on chains of up to eight rows,
+                   at each setting windows whose longest chain stops the
+                   sweeps after each count up to it, and windows with
+                   L = ``MAX_SWEEPS`` and L = ``MAX_SWEEPS`` + 1, each group
+                   followed by a counter check
+``ties``           tie rules, both cuts at the limit, the position window at
+                   both ends of the field, close scores in every tree,
+                   differences beyond the score field, records left in empty
+                   rows, and cluster masks
+``clusters``       every match line against every pairing of the two cluster
+                   IDs, with true matches and misses by one bit
+``config_starve``  a ``CTRL`` write lowering ``MAX_SWEEPS`` from 8 to 1 during
+                   the first of six windows sent back to back with
+                   ``s_axis_tvalid`` high across TLAST, three times, with the
+                   new set in force from the third window on
+=================  ==========================================================
 
 The checks made in every cycle are listed in the testbench guide. The ones
 that answer cases which are easy to get wrong are these:
@@ -150,6 +160,7 @@ Set reaching the core at the edge that         ``config_race``, every step
 accepts a first beat
 Set held while windows follow back to back     ``config_race``, second window
                                                of every step
+Power-up with ``s_axis_tvalid`` already high   ``clusters``, window 0
 =============================================  ================================
 
 ``rst_n`` is held for exactly four ``hclk`` plus four ``clk`` periods.
@@ -172,18 +183,61 @@ old set, and one offered after ``CFG_PENDING`` reads 0 the new set. A probe
 in a copy of the RTL showed that one step on each kit puts the set's arrival
 at the edge that accepts the first beat (step 13 on IHP, step 10 on ASAP7).
 
-The core takes a set only in a cycle in which it is idle and no beat is
-offered or accepted (Falaise-TCR interface specification, section
-Configuration transfer). The second window of each step is sent with TVALID
-high across TLAST, so it must take the same set as the racing window. After
-a racing window on the old set, ``CFG_PENDING`` must read 1 while the second
-window is in flight and must not read 0 before its last result. In every
-other step the second window is a single record, which reaches the core at
-an edge with no beat accepted, so a core that ignored the input register
-would take the set there. The third window is offered one cycle after
-``s_axis_tready`` rises, with TVALID low at that edge, and must take the new
-set. The testbench guide gives the rules for these windows (Falaise-TCR
+The core takes a set at the end of the first window boundary or idle cycle
+after it arrives (Falaise-TCR interface specification, section Configuration
+transfer). After a racing window on the old set the set is taken at that
+window's boundary, so the second window of the step, sent with TVALID high
+across TLAST, must run on the new set, and ``CFG_PENDING`` must read 1 until
+the racing window's last result. The third window is offered one cycle after
+``s_axis_tready`` rises, with TVALID low at that edge, and must also take the
+new set. The testbench guide gives the rules for these windows (Falaise-TCR
 testbench, section Racing configuration sets).
+
+Power-up with TVALID high
+-------------------------
+
+With ``+valid_at_reset`` the testbench offers the first window of each case
+file from the instant both resets fall, so at power-up ``s_axis_tvalid`` is
+high from time 0 and stays high through the reset with the first beat held.
+The interface specification gives the outcome (sections Resets, Stream
+timing and Configuration transfer). No beat is taken and ``m_axis_tvalid``
+is low from six ``clk`` cycles after the fall until release. After release
+the core takes the reset configuration although TVALID is high, raises
+``s_axis_tready``, and takes the held beat, and the window runs on the reset
+configuration with the model's results and latency. ``STATUS`` reads 1 right
+after release, and each counter read then gives 0 or a count that the
+testbench saw within the last two snapshot periods. The case file may write
+nothing but the reset values before its first window, or the run fails. The
+``clusters`` run uses it, and its window 0 is taken 14 ``clk`` cycles after
+release on IHP and 13 on ASAP7 (``FIGURE reset_ready_cycles``).
+
+Each check was seen to fail on a bad input, with copies of the RTL made
+outside the repository and run in Verilator on IHP.
+
+===================================================  ==============================
+Bad input                                            First failure
+===================================================  ==============================
+the core taking a set only while ``s_axis_tvalid``   ``clusters`` with
+is low (``config_allowed`` masked with it)           ``+valid_at_reset``: watchdog,
+                                                     20001 cycles without progress;
+                                                     ``clusters`` without it passes
+``s_axis_tready`` without its reset, and             ``s_axis_tready`` high while
+``ready_rise`` without ``config_ok``                 the core is in reset, from the
+                                                     sixth cycle
+``RECORDS`` register not cleared by a reset,         ``RECORDS`` reads 1568 right
+``+test=clusters,partial +valid_at_reset``           after power-up (in ``partial``)
+``+test=sweeps +valid_at_reset``, whose first entry  the first window does not run
+writes ``MAX_SWEEPS`` 1                              on the reset configuration
+``+test=clusters,,partial``                          unknown test, then the case
+                                                     file is missing
+===================================================  ==============================
+
+Note that the ports do not show when the configuration reaches the core. A
+copy whose ready no longer waits for the configuration (``config_ok``
+dropped from ``ready_rise``) passed the power-up run. Its window 0 was taken
+5 cycles after release instead of 14, and the set had reached the core by
+then, so the window still ran on the reset configuration. The specification
+gives no shortest wait that would tell the two apart.
 
 Running
 -------
@@ -228,31 +282,58 @@ Command                                What it does
                                        Liberty, which must be reported or fail
 =====================================  =======================================
 
-All twelve runs of one level take about 1.4 s in Verilator after a build of
-about 30 s, well inside the 40 s that the sign-off command allows. All twelve
-pass on the RTL of release 1.1 on both levels, in both simulators. Every run
-also passes with the testbench seeds 2 to 9 on both levels, in both
-simulators for all but ``config_race`` and in Verilator for that one. The
-known miss ``config_starve`` fails on both levels with its known line at
-every seed from 1 to 9 (see Known misses). The
-sign-off command's gate-level check passed all 22 items of each level with the
-testbench of release 1.0, exact latency check included, in the release run.
-It has not yet been run with the testbench of release 1.1.
+The twelve runs of one level took 2.0 s together in the sign-off command's
+Verilator build on each kit (``rtl_simulation_s`` 2.0 on IHP and 1.96 on
+ASAP7, ``config_race`` the longest at 0.59 s and 0.47 s), well inside the
+40 s that the command allows. Its bench check took 48 s on IHP and 65 s on
+ASAP7, the build included. All twelve pass on
+both levels in both simulators (``make bench-verilator``, ``make
+bench-verilator-asap7``, ``make bench`` and ``make bench-asap7``). The two
+runs that changed, ``+test=config,config_starve`` and ``+test=clusters
++valid_at_reset``, also pass in Verilator at the testbench seeds 2 to 9 on
+both levels. The other runs are unchanged and were not run again at other
+seeds. The sign-off command's gate-level check passed all 22 items of each
+level with the testbench of release 1.0, exact latency check included, in
+the release run. It has not been run with the present testbench.
 
 Figures
 -------
 
-The ``workload`` run prints the figures below, the same on both kits because
-they count ``clk`` cycles. The limits are the specification's: 28 cycles of
-latency and 16 * S + 32 cycles per full window.
+Each run prints a figure once, after its last case file, as the worst over
+its files, and lines that start with ``case`` give each file's own value
+before that. The sign-off command takes a figure from the ``workload`` run,
+or else from the first run that prints it, together with its smallest and
+largest value over the runs. The limits are the specification's. The values
+come from ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants`` with ``--out build/tb_signoff_ihp`` and
+``build/tb_signoff_asap7``, and the same values from ``make
+bench-verilator``.
 
-==================  =====  ======  =========================================
-Figure              Value  Limit   Printed by
-==================  =====  ======  =========================================
-``slots``           7              ``workload``
-``window_cycles``   137    144     ``workload``
-``latency_cycles``  24     28      ``workload``, the largest over its windows
-==================  =====  ======  =========================================
+==============================  ===============  =============  ==================================
+Figure                          IHP / ASAP7      Limit          Printed by
+==============================  ===============  =============  ==================================
+``slots``                       7                               ``workload``
+``window_cycles``               137              144            ``workload``
+``latency_cycles``              24, least 19     28             every run that times a window
+                                                                with ``m_axis_tready`` high (19
+                                                                in ``clusters``)
+``config_clear_clk``            269.5 / 275.7    313.0 / 307.9  ``workload``, and 280.0 / 283.7
+                                                                in ``config_race``
+``config_clear_window_cycles``  137              B + K + 25     ``workload``, and 145 in
+                                                                ``config_race``
+``config_clear_hclk``           77.0 / 104.0                    ``workload``, and 80.0 / 107.0
+                                                                in ``config_race``
+``reset_ready_cycles``          8 to 16 /        none given     ``core_reset`` (16 / 12),
+                                7 to 13                         ``bus_reset`` (8 / 7),
+                                                                ``both_resets`` (15 / 13), and
+                                                                the power-up of ``clusters``
+                                                                (14 / 13)
+==============================  ===============  =============  ==================================
+
+The ``config_clear_clk`` limit is the bound of 292 ``clk`` plus 6 ``hclk``
+cycles, in ``clk`` cycles. In the run of ``config`` and ``config_starve``
+the first file has the longer latency (24 cycles, against 19), and the run
+prints 24.
 
 Mutants
 -------
@@ -267,7 +348,9 @@ design,bench,coverage,mutants``). Rounds 5 and 6 are on the RTL of release
 1.1, with ``SWEEP_LIMITED``, whose details are in the run record (Mutants and
 coverage, sections Round 5 and Round 6). Round 6 runs the mutants on the
 RTL, with ``config_race`` checking that a held set waits while windows follow
-back to back.
+back to back. Round 7 is on the RTL of release 2.0 with the present
+testbench, as ``--only lock,design,bench,coverage,mutants`` (section Round 7
+of the same record), and its one survivor is the ``link_array`` bit below.
 
 =====  ================================  ==========  ==========  ============
 Round  Testbench                         All         Control     Level
@@ -291,6 +374,9 @@ Round  Testbench                         All         Control     Level
        of a window (``config_race``),
        held while windows follow back
        to back
+7      release 2.0: thirteen case files  30 of 30    19 of 20    both
+       in twelve runs, and power-up
+       with TVALID high
 =====  ================================  ==========  ==========  ============
 
 The survivors of round 1 and the tests that answered them:
@@ -364,6 +450,7 @@ falaise_asap7  eleven runs, one exclusion      100 % (454 of 454)      100 % (16
 both           round 4, exact latency          100 % (454 of 454)      100 % (166 of 166)
 both           round 5b, ``SWEEP_LIMITED``     100 % (470 of 470)      100 % (172 of 172)
 both           round 6, ``config_race``        100 % (470 of 470)      100 % (172 of 172)
+both           round 7, release 2.0            100 % (470 of 470)      100 % (172 of 172)
 =============  ==============================  ======================  ======================
 
 The one item that no run reaches is the default branch of the phase state
@@ -490,35 +577,15 @@ passes while the run fails with its known first line. It fails with "the
 miss is gone, move the run into the bench" when the run passes, and it also
 fails when the run fails in any other way.
 
-=================  ==========================================================
-Run                Expectation that the design misses
-=================  ==========================================================
-``config_starve``  A ``CTRL`` write made during continuous back-to-back
-                   traffic is applied at a window boundary, by the second
-                   window after the write at the latest, with no idle cycle
-                   on ``s_axis``.
-=================  ==========================================================
-
-The core takes a received set only in a cycle in which it is idle and no
-beat is offered or accepted (Falaise-TCR interface specification, section
-Configuration transfer). While windows follow each other with
-``s_axis_tvalid`` held high, the set waits, ``CFG_PENDING`` stays 1 and the
-windows keep the old configuration. ``config_starve`` writes ``MAX_SWEEPS``
-1 over 8 during the first of six windows, allows either set for the second,
-and expects the new set from the third on. It fails on both levels with::
+No miss is listed. ``config_starve`` was the miss of release 1.1, whose core
+took a set only in a cycle in which it was idle and no beat was offered or
+accepted, so under back-to-back windows with ``s_axis_tvalid`` held high the
+set waited. It failed on both levels with::
 
     BENCH FAIL config_starve, cycle 186 at 1061375: window 2: latency 19 cycles, expected 17 for 1 sweeps with MAX_SWEEPS 1
 
-The ASAP7 line is the same at cycle 160. To get a new set applied under
-continuous traffic, you must leave ``s_axis_tvalid`` low for one cycle after
-``s_axis_tready`` rises. The target was seen to fail in both ways on copies
-of ``window_ctrl``. With a set also taken at the edge that accepts a first
-beat, ``config_starve`` passes and the target reports the miss as gone. With
-a set also taken in the compare phase, the run fails first on window 0 and
-the target reports another failure.
-
-In release 1.2 ``config_starve`` passes on both levels, and the patched
-copy's testbench lists no known miss.
+The core now takes a set at the window boundary, and ``config_starve``
+passes on both levels in the run it shares with ``config``.
 
 Release 1.2
 -----------
@@ -585,8 +652,8 @@ hand mutants of that line that change behaviour were all caught, three of
 them only once the exact arrival check was added. The 1.2 testbench fails
 on the release 1.1 RTL (``workload``: ``CFG_PENDING`` still 1 after 322
 ``clk`` cycles, and ``config_race``), and ``make bench-misses-1.2`` fails
-there too. Power-up with TVALID already high is not run, only both resets
-mid-traffic. The copy's testbench has not been run at gate level outside the
+there too. Power-up with TVALID already high was not run on the copy. The
+present testbench runs it (see Power-up with TVALID high). The copy's testbench has not been run at gate level outside the
 sign-off command.
 
 Release 1.3 (open)

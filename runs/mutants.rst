@@ -26,6 +26,9 @@ Round  Testbench                                         All (26)     Control (1
 6      a set racing the first beat of a window           30 of 30     19 of 20
        (``config_race``), held while windows follow
        back to back
+7      release 2.0: thirteen case files in twelve runs   30 of 30     19 of 20
+       (``config`` and ``config_starve`` in one run),
+       power-up with TVALID high in ``clusters``
 =====  ================================================  ===========  ===========
 
 The round 1 survivors were a position ceiling bit stuck at 0, a minimum-tree
@@ -231,6 +234,68 @@ that copy, ``config_starve`` passes and the target reports that the miss is
 gone. With a set also taken in the compare phase, the run fails first on
 window 0 and the target reports a failure of another kind.
 
+Round 7, release 2.0
+--------------------
+
+Round 7 runs the RTL of release 2.0, which has release 1.2's function, with
+the testbench of that release. A run now plays a list of case files
+(``+test=config,config_starve``), each from both resets with all of its
+checks, and prints each figure once as the worst over its files. The twelve
+runs that the sign-off command allows then carry all thirteen case files,
+and ``config_starve``, a known miss until release 1.1, runs beside
+``config``. The ``clusters`` run adds ``+valid_at_reset``, which holds the
+first window's first beat with TVALID high from time 0 through both resets.
+
+The figures come from ``signoff run signoff/falaise_ihp.toml --only
+lock,design,bench,coverage,mutants --out build/tb_signoff_ihp -j 3`` and then
+the same for ``falaise_asap7`` with ``--out build/tb_signoff_asap7``. The
+IHP lines were::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  coverage     4 of 4 items passed, 51 s
+    PASS  mutants      2 of 2 items passed, 189 s
+            pass all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+            pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+            note: survivor 95 (control): rtl/link_array.sv:123: u_link.up_count[113] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 3)
+
+ASAP7 gave the same verdicts and scores, with the bench check at 65 s,
+coverage at 69 s and the mutants at 182 s. The mutant proved equivalent and
+replaced is ``result_out`` line 106, ``source_found`` stuck at 1 as the
+condition of the shown source, which is 0 whenever the source is not found.
+
+=============  ==============  ==========  ==========  =========  ==========
+Level          Testbench       All         Control     Lines      Branches
+=============  ==============  ==========  ==========  =========  ==========
+falaise_ihp    round 6         30 of 30    19 of 20    100 %      100 %
+falaise_ihp    round 7         30 of 30    19 of 20    100 %      100 %
+falaise_asap7  round 6         30 of 30    19 of 20    100 %      100 %
+falaise_asap7  round 7         30 of 30    19 of 20    100 %      100 %
+=============  ==============  ==========  ==========  =========  ==========
+
+Coverage is 470 of 470 lines and 172 of 172 branches on both levels, with
+the exclusion of the phase case's ``default`` item. Of the 49 caught
+mutants, the command names ``partial`` as the failing run for 39 on both
+levels, and ``clusters`` for three match-line mutants, which its case file
+was written for. It names the run of ``config`` and ``config_starve`` for
+one on IHP (a bit of a curvature difference stuck at 1). Whether any mutant
+is caught only by the power-up with TVALID high was not checked.
+
+The new checks were seen to fail on bad inputs before the run, with copies
+of the RTL made outside the repository and run in Verilator on IHP. A core
+that takes a set only while ``s_axis_tvalid`` is low fails the ``clusters``
+run with ``+valid_at_reset`` at the watchdog and passes it without. A copy
+with ``s_axis_tready`` unreset and ``ready_rise`` free of ``config_ok`` fails
+with ready high while the core is in reset. A ``RECORDS`` register that no
+reset clears fails the second file of ``+test=clusters,partial
++valid_at_reset`` with ``RECORDS reads 1568 right after power-up``. The
+bench fails a case file that writes other than the reset values before its
+first window (``+test=sweeps +valid_at_reset``), and an empty name in the
+list. A copy whose ready does not wait for ``config_ok`` alone passed: its
+window 0 was taken 5 cycles after release instead of 14, with the set
+already in the core.
+
 Second draw
 -----------
 
@@ -289,6 +354,10 @@ kept a variant of the first of them and two mutants of all modules. Only the
   same data.
 * A reset value of the row-pair pipeline in ``window_ctrl`` (second draw).
   The seven link writes of every window flush it before it is used.
+
+In round 7 the only survivor on both levels is mutant 95, the
+``link_array`` bit. No test can catch it, because no input sets that bit,
+and it needs none.
 
 The specification leaves the ``csr_cdc`` choice free at the ports, so no
 test was added for it. Its rule for counters fixes three things. The four
