@@ -1,8 +1,12 @@
 # ASAP7 clock tree
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Let a leaf span up to 60 um, so that the fanout limit of 24 closes it and not its span. The
+# registers behind each record gate of the window store are spread at one per 100 um2, so 24
+# of them span some 55 um. A 10 um span left 2.5 registers on the mean leaf of those branches.
 set clock_options [list -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 10]
+    -sink_clustering_size 24 -sink_clustering_max_diameter 60]
 set clock_skew_limit 30
 
 

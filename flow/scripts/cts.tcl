@@ -30,9 +30,9 @@ foreach clock {clk hclk} {
         }
     }
     dict for {net pins} $groups {
-        set buffer port_clock_delay_$delayed
-        insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -load_pins $pins \
-            -buffer_name $buffer -net_name ${buffer}_net
+        # Take the name that the inserted buffer was given, which adds a number to the one asked for
+        set buffer [get_full_name [insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -load_pins $pins \
+            -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_${delayed}_net]]
         set best ""
         foreach cell $clock_delay_cells {
             replace_cell [get_cells $buffer] $cell
