@@ -2,7 +2,7 @@
 
 # Outline from the routed cell area of the first full pass: the narrowest die on the site grid
 # that holds it at the target utilization over the core less its keep-out.
-set routed_cell_area 5900
+set routed_cell_area 5874.0
 set target_utilization 0.52
 set aspect 1.4
 set site_width 0.054
