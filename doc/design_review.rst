@@ -354,7 +354,9 @@ at the take, and the bound on the time to ``CFG_PENDING`` = 0. The cases that
 showed no fault include every phase of arrival, the take costing the stream
 no cycle, and the snapshot at the take. Where the RTL already behaved as the
 fixed text says, the fix is in the text alone. The covering runs are those of
-the patched copy's testbench (``make bench-1.2``), on both kits.
+the patched copy's testbench (``make bench-1.2``), on both kits. Since release
+2.0 the patches are part of the main sources and the same runs are those of
+``make bench``.
 
 .. list-table::
    :header-rows: 1
@@ -377,8 +379,9 @@ the patched copy's testbench (``make bench-1.2``), on both kits.
        follow whatever ``s_axis_tvalid`` does.
      - Core-reset, bus-reset and both-resets runs end with windows offered
        from the release, ``hresetn`` alone in each of the last 30 results of
-       a window (``FIGURE reset_ready_cycles``). Power-up itself with
-       ``tvalid`` high is not run.
+       a window (``FIGURE reset_ready_cycles``). Since release 2.0 the
+       ``clusters`` run also powers up with ``tvalid`` high
+       (``+valid_at_reset``).
    * - CB-2
      - Stream timing read as ready high in the boundary cycle, the
        configuration transfer as ready rising at its end: a set arriving in
@@ -487,3 +490,221 @@ the patched copy's testbench (``make bench-1.2``), on both kits.
      - The plan says launch for the first. The row speaks of a write while a
        set is in flight or being taken.
      - None needed.
+
+Release 2.0: the new layout
+---------------------------
+
+Release 2.0 lays release 1.2's function out again on new outlines, with
+shared ties, spares placed with the logic, a new clock tree and the block's
+own metal fill. Rows D2-1 to D2-5 are the faults found in the release's plan
+before it was written into doc/plan.rst. Rows D2-6 to D2-16 come from a
+reading of doc/plan.rst (sections Floorplan, Tie cells, Spares, Clock tree,
+Metal fill and density, Sizes and margins) with only the requirements beside
+it, which recomputed its formulas and tables and worked cases through them.
+Rows TB-1 to TB-3 are the changes to release 1.2's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D2-1
+     - The kit's installed filler scripts fill only the holes of a seal
+       ring, which a block has none of, so they draw no Activ, GatPoly or
+       metal fill on it. With a seal ring they would also fill the keep-out,
+       and their metal fill would exist in the GDS alone, where sign-off
+       timing does not see it.
+     - serious
+     - The block's metal fill is the project's own script, drawn in the
+       database before extraction, out of the keep-out, with the kit's
+       figures typed in.
+     - The density configuration on release 2.0's IHP GDS, and the keep-out
+       check on the final layout (runs/release_2.0.rst).
+   * - D2-2
+     - At 50% utilization the rows are full of cells and plain fill cells. A
+       3.4 um Activ fill square, 1.0 um from n-well edges and 0.42 um from
+       Activ, fits in neither well strip of a 3.78 um row, so Activ stays
+       near 29.7% against 35%, and the 800 um window over the keep-out near
+       21% against 25%.
+     - serious
+     - Activ density is stated in the plan with its figures and given to
+       the top level as the chip's share. The metal rules are the block's
+       target.
+     - The density configuration's per-rule results in the README and the
+       integration notes.
+   * - D2-3
+     - The sign-off command's density setting takes every density rule or
+       none, IHP rules cannot be waived and a release allows nothing open,
+       so ``density = true`` in the sign-off configuration would fail the
+       release on the Activ rules of D2-2.
+     - serious
+     - The sign-off configurations leave density out. The separate density
+       configuration runs the kit's whole density deck on release 2.0's GDS,
+       and each rule's result is listed.
+     - That run, in runs/release_2.0.rst.
+   * - D2-4
+     - The sign-off command keeps the last value of a figure that a run
+       prints twice, so a run playing two case files would report only the
+       second file's latency, and the throughput figure comes only from the
+       run named ``workload``.
+     - minor
+     - Each figure is printed once per run as the worst over its case files,
+       and the workload case stays alone in its run.
+     - The ``config,config_starve`` run prints ``latency_cycles`` 24, the
+       first file's value, after 24 and 19 for its two files.
+   * - D2-5
+     - The clock power baseline named the clock-tree buffer class (5.93 and
+       1.14 mW), not the clock network that the sign-off command reports
+       (``clock_power_mw`` 6.252 and 1.188 mW, clock gates included).
+     - minor
+     - The target is the sign-off command's ``clock_power_mw`` against
+       release 1.2's 6.252 and 1.188 mW.
+     - The sign-off power figures of 2.0 against 1.2 in
+       runs/release_2.0.rst.
+   * - D2-6
+     - The die-area table was computed from W = sqrt(1.4 x area): its
+       smallest dies (1690.08 x 1205.82 um, 131.76 x 93.96 um) lie under the
+       lower bounds, and its admitted areas could not be reproduced. The
+       formula left open whether margins apply to each side, how the height
+       is rounded and how much of the corner keep-out counts.
+     - serious
+     - The plan states the margins per side, the height in whole rows and the
+       keep-out's part inside the core, and the table comes from the
+       floorplan script's own solver over the dies on the grid.
+     - The floorplan check on the final layouts (die, aspect, utilization)
+       and the sign-off die-area goal.
+   * - D2-7
+     - The plan called the die-area bounds the specification's, gave an
+       expected IHP area that did not follow from its own figures, left
+       ASAP7's margin to its lower bound unstated, and offered a fallback
+       that would miss the utilization band.
+     - serious
+     - The bounds are named as the block's die-area goal. The plan gives
+       the first full pass's measured areas (912,010 and 5,874.0 um2), where
+       they stand against the bounds on both kits, and no fallback.
+     - The first full pass and the final layouts in runs/release_2.0.rst.
+   * - D2-8
+     - Choosing the narrowest die leaves at most 0.2 points of utilization
+       for growth in closure, and a placed layout in CI, before the tree and
+       repair, would read under the 49.5% floor of the band.
+     - serious
+     - The band applies to the final layout alone. The CI check on the
+       placed layout holds utilization only to the upper figure, as it did
+       before, and the outline may be set once more from a new area.
+     - The CI floorplan check on the placed layout and the sign-off floorplan
+       check on the final one, each with its own bar.
+   * - D2-9
+     - "2% of the period or 300 ps" read as either figure (114 or 300 ps on
+       IHP), the mean arrival was undefined, and a delay per leaf net seemed
+       to move the leaf's other registers.
+     - serious
+     - The plan states "whichever is more" (300 ps, 47 ps), the mean over
+       every register of the clock, and that the delayed port registers get
+       a net of their own behind the delay cell.
+     - The sign-off clock check at the slow and fast corners on the routed
+       layouts (``port_skew_ns``).
+   * - D2-10
+     - The tie split named one reach of 85 um on both kits, on a 132 um wide
+       ASAP7 die whose check allows 20 um. The distance metric was not given,
+       and tie-high and tie-low loads seemed to be pooled.
+     - serious
+     - The plan gives the cluster reach per kit (85 and 16 um), Manhattan
+       distance between cell centres in both the split and the check, and
+       separate groups for each polarity.
+     - The tie check on the placed layout in CI and on the final layouts,
+       and its case with one tie over its load limit.
+   * - D2-11
+     - The tie share, 0.94%, was taken over the placed cell area, which the
+       routed area exceeds. Over the routed area of the trial pass it reads
+       about 0.85%.
+     - minor
+     - The plan gives the share over the routed area of the first full pass
+       (0.89%), and the tie check measures it on the final layout.
+     - The tie check's ``tie_area`` item on the final IHP layout.
+   * - D2-12
+     - The keep-out takes 8.8% of the IHP die, so 35% over the die needs
+       about 38.4% outside it, and an 800 um window at the north-east corner
+       is 30% keep-out, so the rest of it needs about 35.6%. Squares of 5 um
+       at 0.42 um spacing would reach about 85% in empty areas, over the 60%
+       maximum. TopMetal1 and TopMetal2 are metal layers too.
+     - serious
+     - The fill's settings are given per layer, and the density run judges
+       every layer, TopMetal1 and TopMetal2 included, over the die and in
+       every window.
+     - The density configuration's per-rule results on release 2.0's GDS.
+   * - D2-13
+     - Activ stays at 29% against 35%, and about 22% in the corner window
+       against 25%, in a kit whose rules allow no waiver. A square of
+       1.78 um might fit between the well edges if the kit's Activ fill
+       minimum were 1 um, and decap cells in place of plain fill cells would
+       add Activ.
+     - serious
+     - No fix in this release. The kit's rules allow Activ fill from 1.0 um
+       wide (AFil.a1), 1.0 um from NWell (AFil.d), 1.1 um from Cont and
+       GatPoly (AFil.c) and 0.42 um from Activ (AFil.c1), so squares of up
+       to about 1.7 um might fit in the p-well strips over plain fill cells.
+       That was not tried, and the 3.4 um square of D2-2 is not the least
+       the rules allow. The kit's notes report that decap cells in the rows
+       break rule M1.b. The Activ shortfall stays the chip's share, as D2-2
+       and D2-3 state, and is listed as open.
+     - The density configuration's per-rule results in the README and the
+       integration notes. Not covered by a fix.
+   * - D2-14
+     - With half the ASAP7 cells on each side of the keep-out, the east side
+       would run near 43% and the west side near 65%, so the network region's
+       overflow would not be measured at 52%.
+     - minor
+     - No fix. The regions are sized from their units' own cell area, and
+       the final report gives each region's density (network 60%, match
+       61% on the trial pass), so neither side is light.
+     - The finishing stage's region densities and the network overflow in
+       runs/release_2.0.rst.
+   * - D2-15
+     - The unit table gave the match array 128 cluster entries, where seven
+       slots use 112, and the S x 90 operand bits did not seem to add up to
+       2 x S x 36.
+     - minor
+     - The table says 128 entries, 112 of them built at seven slots. S x 90
+       stands: the upper operand is 37 bits and the lower one 53, which
+       carries the position window in place of the position.
+     - The register counts of synthesis (7,807 registers).
+   * - D2-16
+     - The plan drew the fill before extraction but did not say that the
+       ECO stage, which reroutes, leaves the fill correct.
+     - minor
+     - The fill is drawn in the finishing stage, after the ECO stage's
+       routing, so every route that sign-off reads has its fill around it.
+     - Sign-off DRC and the density run on the final GDS.
+   * - TB-1
+     - The sign-off command takes at most twelve bench runs, and thirteen
+       case files must run; it keeps the last value of a figure printed
+       twice.
+     - change
+     - A run plays a list of case files (``+test=config,config_starve``),
+       each from both resets with every check of its own, and prints each
+       figure once as the worst over its files. Against release 1.2's bench
+       (commit 0df8352) 225 lines were added and 79 removed: the end-of-file
+       checks moved into a task ``finish_case`` that keeps the run's worst
+       figures, ``clear_case`` and ``start_case`` reset the bench's state
+       for each file, and the main block loops over the list.
+     - The twelve runs on both kits, and D2-4's run.
+   * - TB-2
+     - Power-up with ``s_axis_tvalid`` already high had not been run since
+       release 1.0.
+     - change
+     - ``+valid_at_reset`` offers the first window with ``tvalid`` high from
+       the fall of both resets through power-up: 62 lines added and 11
+       removed. The run checks that ready stays low and the output at its
+       reset values in reset, that the core takes the reset configuration
+       and then the held beat, and that ``STATUS`` reads 1 after release.
+     - The ``clusters +valid_at_reset`` run on both kits.
+   * - TB-3
+     - The patched copy's case folder is no longer built, so every run
+       failed to load its case file.
+     - change
+     - The default case folder is ``tests/cases`` (1 line added, 2 removed).
+     - Every run.

@@ -70,7 +70,7 @@ Module                    Function
 ``pair_compare``          one cross-row pair: score, cuts, valid (S x S copies)
 ``min_tree``              lowest score of S candidates, ties to the lower slot
 ``link_array``            best links, mutual test, sweep of the chain counts
-``match_array``           128 cluster entries, ternary match of the output record
+``match_array``           128 cluster entries (112 at seven slots), ternary match of the output record
 ``lowest_index_encoder``  lowest matching index, as in both reference documents
 ``result_out``            result word, two-entry skid buffer, registered stream
 ``window_ctrl``           phase sequencer, sweep counter, the five counters
@@ -188,6 +188,120 @@ Metal1 to Metal5 with straps on TopMetal1 and TopMetal2. ASAP7 routes signals
 on M1 to M7 with straps on M8 and M9. Both grids leave out the keep-out.
 The static drop limit is 3% (IHP) and 2% (ASAP7) per rail.
 
+Tie cells
+---------
+
+IHP has no flip-flop without an asynchronous reset, and every register of
+the block resets synchronously, so each register holds its ``RESET_B`` high
+from a tie cell. Release 1.2 gave each of them a tie of its own: 7,941 ties,
+57,633 um2 or 5.7% of the cell area. Release 2.0 shares them. After the
+spares are placed, the placement stage gathers the loads of every tie-high
+net and, apart from them, of every tie-low net, region by region. It splits
+each group across the longer side of its box, at multiples of eight, until
+each part holds at most eight loads within the cluster reach of its median
+point, in Manhattan distance between cell centres. A tie is placed at that
+point, and legalization moves it a few microns at most. The tie check holds
+the placed and the final layout to these rules, with the same distance:
+
+=============================  ==============  ==============
+Rule                           IHP SG13G2      ASAP7
+=============================  ==============  ==============
+Loads per tie, at most         8               8
+Cluster reach of the split     85 um           16 um
+Load to tie, at most           100 um          20 um
+Tie area, share of cells       under 1%        (no target)
+=============================  ==============  ==============
+
+Eight is IHP's Liberty fanout limit. Registers lie about one in 250 um2 on
+IHP, so eight of them span some 45 um, and the reach of 85 um keeps ties
+full where registers thin out. A tie net carries a constant, so its length
+costs only routing. ASAP7's registers need no tie, and its ties serve the
+spares' inputs and a few constants of the logic, so its reach follows the
+spares' spacing of about 5 um. A tie net that reaches a port keeps its own
+cell. The first full pass routed 1,116 IHP ties (8,100 um2, 0.89% of its
+912,010 um2) for 8,831 loads, and 109 ASAP7 ties for 785 loads.
+
+Spares
+------
+
+Spare cells are placed with the logic, after legalization, in the free
+sites of each region, about one for every hundred logic cells of the region
+and spread in proportion to where those cells lie. The kinds are those of
+release 1.1: inverter, NAND2, NOR2, AOI21, a 2-input multiplexer (an AO22 on
+ASAP7, which has none) and a scan flop. Every input is tied high on a shared
+tie, and the outputs stay open. The scripts find spares by the name prefix
+``spare_`` and ties by their master. Release 1.1 had 473 spares on IHP and 352
+on ASAP7; the trial placement gave 470 and 336.
+
+Clock tree
+----------
+
+Each clock has one tree from its pin on the south edge, built by the tree
+builder through the clock gates. ``clk`` reaches 7,517 registers, 790 of
+them behind no gate and the rest behind 115 gates: one for each of the 56
+store records (36 registers each), one for each of the 56 match entries (20
+each), and the comparator, link and count gates.
+``hclk`` reaches 284 registers. The leaves are clustered to the library's
+fanout limit, 8 on IHP and 24 on ASAP7, and a leaf may span 400 um on IHP
+and 60 um on ASAP7, so that the fanout limit closes it rather than its span.
+The registers behind one record or entry gate lie about one in 8,000 um2
+apart on IHP and one in 100 um2 on ASAP7, so eight of them span some 290 um
+and twenty-four some 55 um.
+
+Release 1.2's tree was built with spans of 60 um and 10 um. Its leaves
+closed on span in the gated branches with one to three registers each, and
+those branches alone took 2,229 buffers on IHP for 3,136 registers. The tree
+builder balanced the branches with only 8 delay buffers on IHP and 15 on
+ASAP7. Balancing is left to the tree builder, bounded by the skew limit
+(``-max_skew``, 150 ps and 30 ps), because the branches behind the gates must
+arrive with the free registers to keep hold repair small.
+
+==============================  ============  ============  ============  ============
+Figure                          IHP 1.2       IHP 2.0       ASAP7 1.2     ASAP7 2.0
+==============================  ============  ============  ============  ============
+Tree buffers, ``clk``           3,365         1,554         1,695         642
+Sinks per leaf, mean            2.9           (run record)  5.1           (run record)
+Clock power (tree and gates)    6.252 mW      4.99 mW       1.188 mW      1.05 mW
+==============================  ============  ============  ============  ============
+
+The 2.0 figures are those of the clock stage on the baseline placement with
+a sign-off power run after routing; the run record gives the final ones.
+Port registers must lie within 2% of the period or 300 ps of the mean
+arrival, whichever is more, on IHP (300 ps), and within 5% or 30 ps,
+whichever is more, on ASAP7 (47 ps). The mean is that of every register of
+the clock, as the constraints measure it. The clock stage moves the clock
+pins of the port registers that the tree clocks early by more than a quarter
+of that limit on IHP and a half on ASAP7 onto a net of their own behind one
+delay cell for each leaf net, so the leaf's other registers keep their
+arrival. It tries each delay cell of the kit and keeps the one that brings
+the group nearest the mean at the slow corner without breaking the clock
+slew limit. The quarter on IHP is there because routing moved the ingest
+registers a further 90 ps from the mean. Late registers get no delay, and
+the sign-off clock check judges the routed arrivals at both corners.
+
+Metal fill and density
+----------------------
+
+The kit asks for 35% to 60% of each metal layer over the die and 25% in every
+800 um window. Release 1.2's fill brought Metal1 to Metal5 to 12% to 24% and
+Activ to 29%, so a chip's fill would change a signed-off block. Release 2.0
+draws its own metal fill on Metal1 to Metal5 in the database, before
+extraction, so that sign-off times the block with it. The fill keeps out of
+the keep-out, which belongs to the top level. Fill squares are 1 to 5 um
+wide and stand 0.42 um from each other and from supply wires and cell
+shapes, as the kit's fill rules allow, and 0.6 um from signal wires and pins,
+which keeps the coupling that a square adds to a routed wire small. The kit's
+own filler scripts fill only inside a seal ring, which a block does not have,
+so the script is the project's.
+
+Activ is different. At 50% utilization the rows hold cells and plain fill
+cells, and an Activ fill square of 3.4 um, 1.0 um from the n-well edges and
+0.42 um from Activ, fits in neither well strip of a 3.78 um row, so the
+block's Activ stays near 29% against 35%. That share is left to the chip,
+whose fill reaches it over the whole die. The kit's rules allow squares down
+to 1.0 um, and squares of up to about 1.7 um might fit in the p-well strips
+over plain fill cells. Release 2.0 does not try them.
+
 Sizes and margins
 -----------------
 
@@ -195,38 +309,45 @@ Sizes and margins
 runs/slots.rst). The window period is then at most 16 x 7 + 32 = 144 cycles,
 and the testbench measures 137. The latency budget of 28 cycles holds 24.
 
-The outline was fixed from the routed cell area of the first full pass. The
-die is W wide and W / 1.4 high, the core is inset by the rows' margin, and the
-keep-out covers (W / 4)^2 on IHP and (W / 5)^2 on ASAP7, so W follows from::
+Release 2.0 sets the outline from the routed cell area of its own first full
+pass. The die is W wide and W / 1.4 high, rounded to whole rows. The core is
+inset on each side by the rows' margin (16 sites and 2 rows on IHP, 20 sites
+and 4 rows on ASAP7). The keep-out is a square of W / 4 on IHP and W / 5 on
+ASAP7, rounded out to sites and rows, and only its part inside the core is
+taken off. W is the narrowest width on the site grid for which::
 
-    cell area = utilization x (core area - keep-out area)
+    routed cell area <= utilization x (core area - keep-out area in the core)
 
-=====================  ====================  ==================
-Figure                 IHP SG13G2            ASAP7
-=====================  ====================  ==================
-Routed cell area       977,417 um2           5,925 um2
-Utilization target     50%                   52%
-Die                    1754.40 x 1254.96 um  132.84 x 95.04 um
-Keep-out               438.6 um square       26.6 um square
-Core less keep-out     1,963,761 um2         11,432 um2
-=====================  ====================  ==================
+with the specification's 50% and 52%. Cell area counts every placed cell but
+fill cells, taps and the kits' spacer cells, spares and ties included. The
+floorplan script solves this from the routed cell area that it states, so a
+new area gives a new outline without other edits. The final layout must then
+measure 49.5% to 50.0% on IHP and 51.5% to 52.0% on ASAP7 in the floorplan
+check, which takes the keep-out as the exact square. If closure moves it out
+of that band, the outline is set once more from the new area. The check on
+the placed layout in CI holds utilization only to its upper figure, since
+the tree and repair are still to come.
 
-The flow reports utilization as the final cell area over the free core area
-that its own report gives, rows and keep-out margins taken off:
+The die must also lie within 2.04 to 2.29 mm2 on IHP and 12,400 to 13,000 um2
+on ASAP7, the block's die-area goal. The dies on the grid within those bounds
+admit these routed cell areas at the target, by the solver's rounding:
 
-==============================  ====================  ==================
-Figure (final report)           IHP SG13G2            ASAP7
-==============================  ====================  ==================
-Free core area                  1,968,758 um2         11,420 um2
-Cell area, release 1.0          983,960 um2           5,874.5 um2
-Utilization, release 1.0        50.0%                 51.4%
-Cell area, release 1.1          1,006,694 um2         5,986.4 um2
-Utilization, release 1.1        51.1%                 52.4%
-==============================  ====================  ==================
+=====================  ==========================  ==========================
+Figure                 IHP SG13G2                  ASAP7
+=====================  ==========================  ==========================
+Smallest die           1691.04 x 1209.60 um        131.922 x 94.50 um
+Routed cells on it     914,463 um2                 5,867 um2
+Largest die            1790.88 x 1277.64 um        134.892 x 96.12 um
+Routed cells on it     1,023,482 um2               6,105 um2
+=====================  ==========================  ==========================
 
-Release 1.1 keeps the outline of release 1.0, so its added logic and spare
-cells raise utilization. On ASAP7 it passes the 52% target by 0.4 points, of
-which the spare cells take about half a point.
+The first full pass of release 2.0 (commit bc2b176) routed 912,010 um2 on IHP
+and 5,874.0 um2 on ASAP7. On IHP that is just under what the smallest die
+holds at 50%, so the solver gives that die, and the floorplan check measures
+49.86%. On ASAP7 it gives 132.084 x 94.50 um (12,482 um2). Shared ties, spares
+and the new clock tree leave IHP 2,100 um2 above the area at which the die
+area and the band could no longer both be met (the smallest die at 49.5%,
+905,300 um2). ASAP7 keeps about 90 um2 above that point.
 
 Timing margins are those of the specification, applied by the constraints:
 setup uncertainty 170 ps and 28 ps, hold uncertainty 50 ps and 8 ps, and 5%

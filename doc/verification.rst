@@ -590,6 +590,10 @@ passes on both levels in the run it shares with ``config``.
 Release 1.2
 -----------
 
+Release 2.0 merged release 1.2's patches into ``rtl/``, ``model/``, ``tb/``
+and ``tests/cases/``, so the main testbench (``make bench``) now runs what
+this section describes, and the targets below are in commit 62b0d34 only.
+
 Release 1.2 takes a configuration set at the window boundary (Falaise-TCR
 interface specification, section Configuration transfer). Its RTL, model,
 testbench and cases are patches in ``eco/`` that ``make patched-copy``
