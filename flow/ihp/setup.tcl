@@ -63,7 +63,6 @@ set place_density 0.6
 
 # Routing
 set route_adjustment 0.1
-set fill_rules $platform/fill.json
 
 # Shared ties. Every register holds its asynchronous RESET_B on a tie, since all resets are
 # synchronous, so ties share their loads up to Liberty's fanout limit. Eight registers at the

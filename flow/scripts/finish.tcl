@@ -10,12 +10,11 @@ source $flow/$kit/clock.tcl
 
 # Fill the rows, then the metal where the kit has density rules
 filler_placement $fill_cells
-if {[info exists fill_rules]} {
-    density_fill -rules $fill_rules
+if {[file exists $flow/$kit/fill.tcl]} {
+    source $flow/scripts/metal_fill.tcl
 }
 
-# Take the metal fill out of the keep-out, which belongs to the top level. The fill ignores the
-# keep-out's routing obstructions.
+# Take any metal fill out of the keep-out, which belongs to the top level
 set block [ord::get_db_block]
 set keepouts {}
 foreach blockage [$block getBlockages] {
