@@ -42,7 +42,8 @@ PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(KIT_FILES) flow/scripts/place.tcl 
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(KIT_FILES) flow/scripts/cts.tcl flow/$(KIT)/clock.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(KIT_FILES) flow/scripts/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/eco.tcl flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl
-FINISH_INPUTS = $(BUILD_DIR)/5_eco.odb $(KIT_FILES) flow/scripts/finish.tcl flow/scripts/merge_gds.py flow/$(KIT)/clock.tcl
+FINISH_INPUTS = $(BUILD_DIR)/5_eco.odb $(KIT_FILES) flow/scripts/finish.tcl flow/scripts/merge_gds.py flow/$(KIT)/clock.tcl \
+	flow/scripts/metal_fill.tcl $(wildcard flow/$(KIT)/fill.tcl)
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that changes,
 # so that stages follow content and not file dates.
