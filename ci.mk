@@ -80,3 +80,20 @@ check-ties-bad:
 		if [ $$status -eq 0 ] || ! grep -q "^FAIL  tie_loads" $(BUILD_DIR)/logs/check_ties_bad.log; then \
 			echo "check-ties-bad: the check passed a tie over its load limit"; exit 1; fi
 	@echo "check-ties-bad: the check failed on the overloaded tie, as it must"
+
+# Time the final layout with its metal fill as ground, which sign-off's extraction leaves out
+.PHONY: fill-timing fill-timing-bad
+fill-timing: $(BUILD_DIR)/6_final.odb
+	$(PNR_RUN) -log $(LOGS)/fill_timing.log flow/scripts/fill_timing.tcl > /dev/null 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|fill_timing)" $(LOGS)/fill_timing.log; \
+		grep -q "^fill_timing: \(PASS\|FAIL\)" $(LOGS)/fill_timing.log || { tail -5 $(LOGS)/fill_timing.log; exit 1; }; exit $$status
+
+# The same check must fail on a layout without fill, such as the placed one
+fill-timing-bad: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(BUILD_DIR)/fill_timing_bad/logs
+	@cp $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/fill_timing_bad/6_final.odb
+	BUILD_DIR=$(BUILD_DIR)/fill_timing_bad $(PNR_RUN) -log $(BUILD_DIR)/fill_timing_bad/logs/fill_timing.log \
+		flow/scripts/fill_timing.tcl > /dev/null 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL|fill_timing)|Error" $(BUILD_DIR)/fill_timing_bad/logs/fill_timing.log | tail -3; \
+		if [ $$status -eq 0 ]; then echo "fill-timing-bad: the check passed a layout without fill"; exit 1; fi
+	@echo "fill-timing-bad: the check failed on the layout without fill, as it must"

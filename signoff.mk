@@ -48,6 +48,9 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 		|| echo "$* scan_shift" >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) RESET_X_NETLIST=build/$*/final.v reset-x-netlist \
 		|| echo "$* reset_x" >> $(SIGNOFF_MISSES)
+	@if [ -f flow/$(KIT_$*)/fill.tcl ]; then \
+		$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) fill-timing fill-timing-bad || echo "$* fill_timing" >> $(SIGNOFF_MISSES); \
+	fi
 
 # Hashes of both levels' final DEFs, written once the release's layouts are final
 release-hashes:
