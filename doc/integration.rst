@@ -194,7 +194,8 @@ The clock ports stay undriven in the timing step, because your clock tree
 delivers them and a lumped pin capacitance cannot show how the block's clock
 port wire shields a weak driver. On IHP that wire carries 0.083 pF from the
 ``clk`` pin to the root buffer of the tree (0.046 pF for ``hclk``), and the
-model gives the pin 0.109 pF. With the ``sg13g2_buf_4`` of ``func.sdc`` on
+model gives the pin 0.109 pF (figures of release 1.2's views, not measured
+again on release 2.0). With the ``sg13g2_buf_4`` of ``func.sdc`` on
 ``clk``, flat timing has the driver take 160.6 ps at the slow corner, and
 timing with the model 142.6 ps. ``make check-views-signoff-timer
 CHECK_CLOCK_DRIVERS=1`` drives the clock ports too, and then gives the IHP
@@ -357,44 +358,59 @@ Keep-out
 =====  ===================================  ====================================
 Kit    Corners in the block's frame (um)    Reserved for
 =====  ===================================  ====================================
-IHP    (1315.680, 812.700) to               the sector's temperature and process
-       (1754.400, 1254.960)                 monitor
-ASAP7  (30.996, 34.020) to                  the TSV field to the stacked memory
-       (57.564, 61.020)                     die
+IHP    (1268.160, 786.240) to               the sector's temperature and process
+       (1691.040, 1209.600)                 monitor
+ASAP7  (30.780, 34.020) to                  the TSV field to the stacked memory
+       (57.240, 60.480)                     die
 =====  ===================================  ====================================
 
 The keep-out holds no cell, no signal wire, no grid and no metal fill of the
 block. The floorplan check of every ``make signoff`` confirms it on the final
 DEF. The only metal of the block that reaches into it is the Metal1 rail
-along its edges: 0.22 um along the south edge on IHP, and 9 nm along the
-south and north edges on ASAP7. You may place the monitor or the TSV field
-there and route over it on any layer, keeping the kit's spacing to those
-rails and to the block's pins on the edges around it. The IHP keep-out lies
-in the die's north-east corner, so the monitor's own pins can reach the
-chip's routing from its north and east sides.
+along its edges. You may place the monitor or the TSV field there and route
+over it on any layer, keeping the kit's spacing to those rails and to the
+block's pins on the edges around it. The IHP keep-out lies in the die's
+north-east corner, so the monitor's own pins can reach the chip's routing
+from its north and east sides.
 
 Density and fill
 ----------------
 
-The IHP block's metal fill is the flow's own, on Metal1 to Metal5, and it
-does not meet the kit's density rules: run on its own on the GDS of each
-release, the kit's density deck gives Activ 29.2%, Metal1 23.9%, Metal2
-11.7%, Metal3 17.0%, Metal4 17.3% and Metal5 21.2% over the block, against
-the kit's 35% minimum, and 800 um windows inside the block under the 25%
-window minimum on Activ and Metal1 to Metal5 (GatPoly 17.3%, TopMetal1 and
-TopMetal2 32.4% and 32.5% pass). The block has no Activ or GatPoly fill.
-The chip's fill must bring the block's area to the kit's densities, outside
-the keep-out, which is yours.
+The IHP block carries its own metal fill on Metal1 to Metal5 and both top
+metals, drawn at the finishing stage and kept out of the keep-out. Run on
+its own on release 2.0's GDS, the kit's density deck passes every metal
+rule over the block and in every 800 um window, and fails on Activ alone:
 
-The block was timed with its own fill only. Fill that you add over it
-changes the coupling of its wires: fill drawn again over the whole block in
-one of the recovery's trials raised the capacitance of some nets by 7 to
-14% and cost one path 169 ps, where the block has 229 ps of setup slack at
-the slow corner. Extract and time the block with the chip's fill in place,
-flat or from views written with it; the timing views delivered here do not
-hold for a block that you have filled. The run and its figures are in the
-record of the density rules in runs/. ASAP7 has no density rules in the
-sign-off command, and its block has no metal fill.
+==========  ==========  ================  ====================================
+Layer       Density     Kit's bounds      Result
+==========  ==========  ================  ====================================
+Activ       28.83%      35% to 55%        AFil.g fails; AFil.g2 fails in the
+                                          two north-east windows (24.33% and
+                                          23.92%)
+GatPoly     17.47%      at least 15%      passes
+Metal1      50.32%      35% to 60%        passes, windows too
+Metal2      39.82%      35% to 60%        passes, windows too
+Metal3      36.20%      35% to 60%        passes, windows too
+Metal4      40.13%      35% to 60%        passes, windows too
+Metal5      39.80%      35% to 60%        passes, windows too
+TopMetal1   42.28%      25% to 70%        passes
+TopMetal2   42.18%      25% to 70%        passes
+==========  ==========  ================  ====================================
+
+Activ is your share. The rows of a block at 50% utilization leave no room
+for an Activ fill square between the well edges (runs/density.rst gives the
+geometry), so the chip's fill must bring the block's area up to the kit's
+Activ density from outside it, or over the keep-out and the chip's own
+area, which are yours. Do not draw metal fill over the block: it is filled
+and timed as it is.
+
+The open extractor that sign-off uses does not read fill shapes, so sign-off
+timed the block without its fill. ``make fill-timing`` times it with every
+fill shape taken as ground, the most the fill can add. Release 2.0 keeps
+0.104 ns of setup slack at the slow corner that way (0.390 ns in sign-off)
+and 0.053 ns of hold at the fast corner (0.067 ns). If your flow extracts
+fill, expect the block's port timing to lie between the two. ASAP7 has no
+density rules in the sign-off command, and its block has no metal fill.
 
 Power grid
 ----------
@@ -402,9 +418,9 @@ Power grid
 =====  ==================================  =================  ====================
 Kit    Block grid                          Supply pins        Drop at sign-off
 =====  ==================================  =================  ====================
-IHP    Metal1 rails, TopMetal1 and         16 VDD and 17 VSS  VDD 0.17%, VSS 0.11%
+IHP    Metal1 rails, TopMetal1 and         17 VDD and 17 VSS  VDD 0.10%, VSS 0.17%
        TopMetal2 straps                    on TopMetal2       (limit 3%)
-ASAP7  M1 rails, M8 straps, M9 strap       29 VDD and 29 VSS  VDD 0.85%, VSS 0.95%
+ASAP7  M1 rails, M8 straps, M9 strap       30 VDD and 30 VSS  VDD 1.08%, VSS 1.55%
        pairs                               on M9              (limit 2%)
 =====  ==================================  =================  ====================
 
@@ -412,8 +428,10 @@ Connect the chip's grid to every supply pin along its whole length. Sign-off
 judged the static drop with each pin shape held at the ideal supply, so the
 figures above are the block's own share. The specification's limit is for
 each rail of the chip, so the drop from the chip's bumps to these pins must
-fit in what is left (2.8% on IHP, 1.0% on ASAP7 at the worst rail). The
-figures come from the release run, whose record is in runs/.
+fit in what is left (2.8% on IHP, 0.45% on ASAP7 at the worst rail). The
+figures come from release 2.0's sign-off run with ``--record``, whose record
+is in runs/release_2.0.rst. The smaller ASAP7 die puts its clock tree's root
+buffers closer together, and the drop rose from 0.95% in release 1.2.
 
 Clocks and budgets
 ------------------
@@ -422,20 +440,21 @@ Clocks and budgets
 timing constraints guide count from the mean clock arrival at the block's
 registers, so you balance your clock tree to deliver each clock edge at the
 block's ports that much earlier than at your own registers. The mean
-arrivals from the clock port in release 1.1, from its sign-off run:
+arrivals from the clock port in release 2.0, from its sign-off run:
 
-=====  ======  ==========  ==========  ==========
-Kit    Clock   Slow        Typical     Fast
-=====  ======  ==========  ==========  ==========
-IHP    clk     1.981 ns    1.298 ns    0.899 ns
-IHP    hclk    0.651 ns    0.412 ns    0.277 ns
-ASAP7  clk     249.8 ps    179.1 ps    139.7 ps
-ASAP7  hclk    100.5 ps    73.7 ps     58.9 ps
-=====  ======  ==========  ==========  ==========
+=====  ======  ==========  ==========  ==========  ======================
+Kit    Clock   Slow        Typical     Fast        Release 1.2, slow
+=====  ======  ==========  ==========  ==========  ======================
+IHP    clk     1.796 ns    1.144 ns    0.766 ns    1.981 ns
+IHP    hclk    0.516 ns    0.329 ns    0.225 ns    0.651 ns
+ASAP7  clk     246.7 ps    176.1 ps    136.7 ps    249.8 ps
+ASAP7  hclk    91.6 ps     67.5 ps     54.0 ps     100.5 ps
+=====  ======  ==========  ==========  ==========  ======================
 
-These lie within 11 ps (IHP) and 3 ps (ASAP7) of release 1.0's. Every
-register on a port path lies within 153 ps (IHP) or 24.4 ps (ASAP7) of that
-mean at every corner (record of the change, runs/eco_1.1.rst).
+The new tree is 185 ps shorter on IHP ``clk``, so a top balanced to release
+1.2's block must be balanced again. Every register on a port path lies
+within 118 ps (IHP) or 13.6 ps (ASAP7) of that mean at every corner
+(sign-off ``port_skew_ns``, limits 300 ps and 47 ps).
 
 Resets
 ------
@@ -457,23 +476,21 @@ the 14 flops of the synchronizers:
 Chain  Clock  Flops, IHP  Flops,      ASAP7 output
                           ASAP7
 =====  =====  ==========  ==========  ================================================
-0-3    clk    1,063       1,063       inverted (the scan flops have only an inverted
-                                      output)
-4      clk    1,064       1,063       inverted
-5      clk    1,065       1,064       not inverted
-6      clk    1,128       1,130       not inverted
+0-1    clk    1,072       1,072       see the scan shift check's chain list
+2-6    clk    1,073       1,073       see the scan shift check's chain list
 7      hclk   284         284         not inverted
 =====  =====  ==========  ==========  ================================================
 
-Release 1.1 inserted its 98 new registers into chains 4 to 7 (IHP) and 5 to 7
-(ASAP7), so those chains are longer than in release 1.0. On IHP no chain
-inverts. In the ``shift`` mode, drive ``test_mode`` and
+Release 2.0 stitches the chains anew, so they are balanced again. ASAP7's
+scan flops have only an inverted output, so a chain inverts where it holds
+an odd number of them; the scan shift check (``make scan-shift``) reads each
+chain's parity from the final netlist. On IHP no chain inverts. In the ``shift`` mode, drive ``test_mode`` and
 ``scan_en`` high and shift each chain from ``scan_in[n]`` to ``scan_out[n]``
 at the shift clock (50 MHz on IHP, 100 MHz on ASAP7). ``test_mode`` holds both
 resets inactive inside the block. For capture, drive ``scan_en`` low and give
 it time to reach every scan flop before the capture edge: its tree takes at
-most 2.26 ns on IHP and 0.35 ns on ASAP7 at the slow corner (the finishing
-stage's report of release 1.1). Keep ``scan_en`` and ``test_mode`` low in
+most 2.06 ns on IHP and 0.36 ns on ASAP7 at the slow corner (the finishing
+stage's report of release 2.0). Keep ``scan_en`` and ``test_mode`` low in
 functional mode.
 
 Power
@@ -481,16 +498,69 @@ Power
 
 Power at the sustained workload of the testbench (full windows back to back,
 ``clk`` at its sign-off period, ``hclk`` at 20 ns on IHP and 2.5 ns on
-ASAP7), at the typical corner, from the sign-off run of release 1.1. The
-activity comes from a simulation without cell delays, so glitch power is left
-out.
+ASAP7), at the typical corner, from release 2.0's sign-off run with
+``--record``. The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
-=====  ============  ========  ===================  =========  ==============
-Kit    Per instance  Leakage   Instances            Product    Release 1.0
-=====  ============  ========  ===================  =========  ==============
-IHP    25.85 mW      0.013 mW  36 per detector      930.5 mW   25.3, 911 mW
-ASAP7  4.82 mW       0.056 mW  32 per accelerator   154.2 mW   4.72, 151 mW
-=====  ============  ========  ===================  =========  ==============
+=====  ============  ============  ========  ===================  =========  ================
+Kit    Per instance  Clock         Leakage   Instances            Product    Release 1.2
+=====  ============  ============  ========  ===================  =========  ================
+IHP    24.32 mW      5.14 mW       0.012 mW  36 per detector      875.6 mW   25.85, 930.7 mW
+ASAP7  4.633 mW      1.05 mW       0.052 mW  32 per accelerator   148.3 mW   4.808, 153.9 mW
+=====  ============  ============  ========  ===================  =========  ================
+
+The clock column is the clock network, tree and gates (``clock_power_mw``).
+For 32 IHP blocks the product is 778.3 mW, and for 36 ASAP7 blocks 166.8 mW.
+
+Release 2.0 against release 1.2
+-------------------------------
+
+Release 2.0 has release 1.2's function on a new layout, so it is a new hard
+block: replace the abstract, the GDS, the netlist, the parasitics and the
+timing models together, place the block again and route to its pins again.
+``make compare-views`` of release 2.0's views against release 1.2's, rebuilt
+from commit a45cdaf, lists what changed:
+
+======================  ===========================  ===========================
+Item                    IHP SG13G2                   ASAP7
+======================  ===========================  ===========================
+Outline                 1754.40 x 1254.96 um, now    132.84 x 95.04 um, now
+                        1691.04 x 1209.60 um         132.084 x 94.50 um
+Die area                2,201,702 um2, now           12,625 um2, now 12,482 um2
+                        2,045,482 um2
+Keep-out                438.6 um square, now         26.6 um square, now
+                        422.9 um square              26.5 um square
+Pin shapes moved        467 (every pin, same side    504 (every pin, same side
+                        and order rules)             and order rules)
+Other abstract items    antenna figures of 163       obstructions of every
+                        pins, obstructions of        layer
+                        Metal1 and Metal2
+Flagged, slow corner    808 tables and pins of       1,098 tables and pins of
+                        1,226                        1,226
+======================  ===========================  ===========================
+
+Each pin keeps its side and its group's stretch of the edge, but every pin
+moves, because the edges are shorter: take the new places from the pin
+tables above. The differences of the timing models at the slow corner, at
+the point of each table where they are largest:
+
+=========================  ========================  ========================
+Arc                        IHP SG13G2                ASAP7
+=========================  ========================  ========================
+Clock tree path, latest    -103 to -279 ps           -11 to -22 ps
+Input setup                -2,539 to +356 ps         -230 to +24 ps
+Input hold                 -343 to +434 ps           -26 to +97 ps
+Clock to output            -459 to +532 ps           -371 to -63 ps
+Pin capacitance            -24.2 to +5.2 fF          -0.9 to +0.3 fF
+=========================  ========================  ========================
+
+The largest figures come from the tables' extreme points (the slowest input
+slew or the largest load). The shorter clock tree is the main cause: the
+block's registers are clocked 185 ps earlier on IHP ``clk``, so inputs have
+more hold to meet and outputs arrive earlier. Balance your tree to the new
+mean arrivals (Clocks and budgets) and time the top again with the new
+models. The block's power falls by 1.5 mW on IHP and 0.18 mW on ASAP7
+(Power), and it must not be filled over (Density and fill).
 
 Release 1.1 against release 1.0
 -------------------------------

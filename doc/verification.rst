@@ -267,6 +267,14 @@ Command                                What it does
                                        ``FLOORPLAN_FINAL=1``
 ``make check-floorplan-bad LEVEL=L``   the same on a copy with a cell in the
                                        keep-out, which must fail
+``make check-ties LEVEL=L``            the shared ties of the final layout (or
+                                       ``TIES_DEF``) against their limits
+``make check-ties-bad LEVEL=L``        the same on a copy with one tie over its
+                                       load limit, which must fail
+``make fill-timing LEVEL=L``           the IHP final layout timed with its metal
+                                       fill as ground, both modes
+``make fill-timing-bad``               the same on a layout without fill,
+                                       which must fail
 ``make network-overflow LEVEL=L``      overflow by layer in the network region
 ``make check-views LEVEL=L``           the hand-off views against the final
                                        layout, in the router
@@ -292,9 +300,9 @@ bench-verilator-asap7``, ``make bench`` and ``make bench-asap7``). The two
 runs that changed, ``+test=config,config_starve`` and ``+test=clusters
 +valid_at_reset``, also pass in Verilator at the testbench seeds 2 to 9 on
 both levels. The other runs are unchanged and were not run again at other
-seeds. The sign-off command's gate-level check passed all 22 items of each
-level with the testbench of release 1.0, exact latency check included, in
-the release run. It has not been run with the present testbench.
+seeds. The sign-off command's gate-level check passed all 24 items of each level
+with the present testbench on release 2.0's netlists, in the sign-off runs
+with ``--record`` (runs/release_2.0.rst).
 
 Figures
 -------
@@ -548,6 +556,15 @@ What is not covered
 * The four-state check is one short sequence from one unknown start. The
   testbench's runs on netlists from random and all-ones starts are the
   sign-off command's gate-level check.
+* Sign-off's extractor does not read fill shapes, so the IHP block is
+  signed off without its metal fill. ``make fill-timing`` times it with the
+  fill as ground, an upper bound, and fails on negative slack; floating fill
+  is not modelled.
+* The power-up run with ``s_axis_tvalid`` high passes a copy whose ready
+  rises before the configuration is taken (window 0 taken 5 cycles after
+  release instead of 14), because the specification gives no shortest wait.
+  A core that never takes its configuration fails only at the run's
+  watchdog, after 20,000 cycles.
 * The floorplan check found no fault of the keep-out's metal fill until it
   was given the item ``keepout_fill``: the IHP layouts before commit 1b7c6a6
   held 48,475 fill shapes there. It now fails on such a layout.

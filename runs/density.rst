@@ -72,3 +72,67 @@ open (README). Doing so is a change of every metal layer and of Activ and
 GatPoly fill, with a new timing closure and sign-off. ASAP7 was not run: the
 sign-off command has no density rules for that kit (``error run: asap7 has no
 density or Magic rules``).
+
+Release 2.0
+-----------
+
+Release 2.0 draws its own metal fill (``flow/scripts/metal_fill.tcl`` with
+the kit's figures in ``flow/ihp/fill.tcl``) on Metal1 to Metal5 and both top
+metals, in the database at the finishing stage, out of the keep-out. The
+same configuration ran on the final GDS of commit 1cba01b (the layout whose
+final DEF ``flow/release-2.0.sha256`` names), 12 minutes on one core::
+
+    signoff run signoff/falaise_ihp_density.toml -D layout=DIR --only drc --out build/density_20_ihp
+
+It fails on the two Activ rules alone. Every metal rule passes, the window
+rules included:
+
+.. code-block:: text
+
+   pass deck ran 590 KLayout rules, density
+   fail rule/AFil.g 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (845.52, 604.80) in falaise_tcr
+   fail rule/AFil.g2 2 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (1291.04, 800.00) in falaise_tcr, (1291.04, 809.60) in falaise_tcr
+
+==========  ==========  ==========  ================  =====================================
+Layer       1.2         2.0         Kit's bounds      Rules, result on 2.0
+==========  ==========  ==========  ================  =====================================
+Activ       29.16%      28.83%      35% to 55%        AFil.g fails, AFil.g2 fails in two
+                                                      windows (24.33% and 23.92%), AFil.g1
+                                                      and AFil.g3 pass
+GatPoly     17.31%      17.47%      at least 15%      GFil.g passes
+Metal1      23.85%      50.32%      35% to 60%        M1.j, M1.k, M1Fil.h, M1Fil.k pass
+Metal2      11.67%      39.82%      35% to 60%        M2.j, M2.k, M2Fil.h, M2Fil.k pass
+Metal3      17.02%      36.20%      35% to 60%        M3.j, M3.k, M3Fil.h, M3Fil.k pass
+Metal4      17.29%      40.13%      35% to 60%        M4.j, M4.k, M4Fil.h, M4Fil.k pass
+Metal5      21.25%      39.80%      35% to 60%        M5.j, M5.k, M5Fil.h, M5Fil.k pass
+TopMetal1   32.35%      42.28%      25% to 70%        TM1.c, TM1.d pass
+TopMetal2   32.49%      42.18%      25% to 70%        TM2.c, TM2.d pass
+==========  ==========  ==========  ================  =====================================
+
+The two failing Activ windows are the 800 um squares at the north-east
+corner, which hold the keep-out. The deck prints a window's density only
+where it fails, so the passing windows' figures are not known. The fill
+keeps 0.6 um from signal wires and pins and 0.42 um from supply wires, cell
+shapes and other fill (MFil.c, MFil.b), in squares of 1.0 to 5.0 um (MFil.a1,
+MFil.a2). Metal3, with the most signal wire, has the least margin (1.2
+points).
+
+Activ cannot be filled in the rows. Every cell, plain fill cells included,
+has n-well from 1.75 to 4.17 um in its 3.78 um row and a 0.30 um strip of
+Activ along each row edge. With flipped rows, the p-region about a ground
+rail is 3.50 um tall and the n-well about a supply rail 4.06 um. AFil.d
+(1.0 um to NWell) leaves bands of 1.50 and 2.06 um, and AFil.c1 (0.42 um to
+Activ) takes the middle 1.14 um of each around the edge strip, which leaves
+0.18 and 0.46 um, under the 1.0 um least width of AFil.a1. Only the core's
+margin ring, about 45,700 um2, could take Activ fill, which is worth 1 to 1.5
+points at most, so the Activ shortfall is given to the chip.
+
+The sign-off deck's own DRC, without density, passes on the same GDS (the
+sign-off runs of runs/release_2.0.rst). Sign-off's extraction does not read
+fill shapes: the finishing stage's SPEF of a layout with fill equalled the
+one without, byte for byte apart from its date. ``make fill-timing`` times
+the final layout with every fill shape moved onto a grounded net, which
+gives each wire the most that the fill could add (floating fill couples
+less). On release 2.0 it left 0.104 ns of setup slack at the slow corner,
+against 0.390 ns in sign-off, and 0.053 ns of hold at the fast corner,
+against 0.067 ns.
