@@ -97,3 +97,10 @@ fill-timing-bad: $(BUILD_DIR)/6_final.odb
 		grep -E "^(PASS|FAIL|fill_timing)|Error" $(BUILD_DIR)/fill_timing_bad/logs/fill_timing.log | tail -3; \
 		if [ $$status -eq 0 ]; then echo "fill-timing-bad: the check passed a layout without fill"; exit 1; fi
 	@echo "fill-timing-bad: the check failed on the layout without fill, as it must"
+
+# Count the endpoints whose setup slack lies under 5% of the period
+.PHONY: near-critical
+near-critical:
+	$(PNR_RUN) -log $(LOGS)/near_critical.log flow/scripts/near_critical.tcl > /dev/null 2>&1 \
+		|| { tail -5 $(LOGS)/near_critical.log; exit 1; }
+	@grep "^near_critical:" $(LOGS)/near_critical.log
