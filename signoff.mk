@@ -23,9 +23,11 @@ signoff:
 	fi
 	@echo "signoff: every step passed on $(LEVELS)"
 
+# Every make below names its level's build folder, since the one of the level that
+# started make is in the environment
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	@echo "signoff: $* from the RTL to GDS and views at $(SIGNOFF_THREADS) threads"
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) all views views-shift \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) all views views-shift \
 		|| { echo "$* layout" >> $(SIGNOFF_MISSES); exit 1; }
 	@echo "signoff: $* final DEF against $(RELEASE_HASHES)"
 	@(cd build && sha256sum $*/6_final.def) > build/$*.sha256
@@ -34,22 +36,22 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 	@echo "signoff: $* sign-off command"
 	@signoff run signoff/$*.toml $(SIGNOFF_FLAGS) || echo "$* signoff" >> $(SIGNOFF_MISSES)
 	@echo "signoff: $* own checks"
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) FLOORPLAN_DEF=build/$*/6_final.def \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) FLOORPLAN_DEF=build/$*/6_final.def \
 		FLOORPLAN_FINAL=1 FLOORPLAN_AT_MOST=1 check-floorplan || echo "$* check_floorplan" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) check-ties check-ties-bad \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) check-ties check-ties-bad \
 		|| echo "$* check_ties" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) network-overflow \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) network-overflow \
 		|| echo "$* network_overflow" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) \
 		check-views check-views-signoff-timer check-views-bad || echo "$* check_views" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) \
 		check-views-shift check-views-shift-signoff-timer check-views-shift-bad || echo "$* check_views_shift" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) scan-shift scan-shift-fault \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) scan-shift scan-shift-fault \
 		|| echo "$* scan_shift" >> $(SIGNOFF_MISSES)
-	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) RESET_X_NETLIST=build/$*/final.v reset-x-netlist \
+	@$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) RESET_X_NETLIST=build/$*/final.v reset-x-netlist \
 		|| echo "$* reset_x" >> $(SIGNOFF_MISSES)
 	@if [ -f flow/$(KIT_$*)/fill.tcl ]; then \
-		$(MAKE) --no-print-directory LEVEL=$* THREADS=$(SIGNOFF_THREADS) fill-timing fill-timing-bad || echo "$* fill_timing" >> $(SIGNOFF_MISSES); \
+		$(MAKE) --no-print-directory LEVEL=$* BUILD_DIR=build/$* THREADS=$(SIGNOFF_THREADS) fill-timing fill-timing-bad || echo "$* fill_timing" >> $(SIGNOFF_MISSES); \
 	fi
 
 # Hashes of both levels' final DEFs, written once the release's layouts are final
