@@ -301,5 +301,38 @@ proc fill_layer {layer_name figures} {
 foreach {layer_name figures} $metal_fill {
     fill_layer $layer_name $figures
 }
+
+# Take out the fill shapes that break the fill width or spacing rules once merged. The strips'
+# pieces follow the wires' jogs, and two of them can meet across a corner closer than the
+# least width, which square shrinking and growing cannot see. Each pass can leave a new
+# narrow part, so it runs again until the check finds nothing.
+set rules_file $build/fill_rules.txt
+set channel [open $rules_file w]
+foreach {layer_name figures} $metal_fill {
+    lassign $figures min_width max_width fill_space
+    puts $channel "$layer_name [dbu $min_width] [dbu $fill_space]"
+}
+close $channel
+for {set pass 1} {1} {incr pass} {
+    set fills [$block getFills]
+    set channel [open $build/fill_shapes.txt w]
+    foreach fill $fills {
+        set rect [$fill getRect]
+        puts $channel "[[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
+    close $channel
+    puts [exec $::env(KLAYOUT_PYTHON) $flow/scripts/fill_clean.py $rules_file $build/fill_shapes.txt $build/fill_taken.txt]
+    set channel [open $build/fill_taken.txt]
+    set taken [read -nonewline $channel]
+    close $channel
+    if {[llength $taken] == 0} break
+    if {$pass == 8} {
+        error "finish: fill still breaks its width or spacing rules after $pass passes"
+    }
+    foreach index $taken {
+        odb::dbFill_destroy [lindex $fills $index]
+    }
+    puts "finish: fill pass $pass took out [llength $taken] shapes"
+}
 array unset signal_boxes
 array unset supply_boxes
