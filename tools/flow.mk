@@ -4,6 +4,7 @@ SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 PICTURE_TOOL := openroad
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export KLAYOUT_PYTHON
 
 BUILD_DIR ?= build/$(LEVEL)
 STAMPS := $(BUILD_DIR)/stamps
@@ -43,7 +44,7 @@ CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(KIT_FILES) flow/scripts/cts.tcl flow/$(K
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(KIT_FILES) flow/scripts/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/eco.tcl flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl
 FINISH_INPUTS = $(BUILD_DIR)/5_eco.odb $(KIT_FILES) flow/scripts/finish.tcl flow/scripts/merge_gds.py flow/$(KIT)/clock.tcl \
-	flow/scripts/metal_fill.tcl $(wildcard flow/$(KIT)/fill.tcl)
+	flow/scripts/metal_fill.tcl flow/scripts/fill_clean.py $(wildcard flow/$(KIT)/fill.tcl)
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that changes,
 # so that stages follow content and not file dates.
