@@ -389,10 +389,10 @@ Activ       28.83%      35% to 55%        AFil.g fails; AFil.g2 fails in the
                                           23.92%)
 GatPoly     17.47%      at least 15%      passes
 Metal1      50.32%      35% to 60%        passes, windows too
-Metal2      39.82%      35% to 60%        passes, windows too
-Metal3      36.20%      35% to 60%        passes, windows too
-Metal4      40.13%      35% to 60%        passes, windows too
-Metal5      39.80%      35% to 60%        passes, windows too
+Metal2      39.41%      35% to 60%        passes, windows too
+Metal3      36.01%      35% to 60%        passes, windows too
+Metal4      40.04%      35% to 60%        passes, windows too
+Metal5      39.79%      35% to 60%        passes, windows too
 TopMetal1   42.28%      25% to 70%        passes
 TopMetal2   42.18%      25% to 70%        passes
 ==========  ==========  ================  ====================================
@@ -407,7 +407,7 @@ and timed as it is.
 The open extractor that sign-off uses does not read fill shapes, so sign-off
 timed the block without its fill. ``make fill-timing`` times it with every
 fill shape taken as ground, the most the fill can add. Release 2.0 keeps
-0.104 ns of setup slack at the slow corner that way (0.390 ns in sign-off)
+0.105 ns of setup slack at the slow corner that way (0.390 ns in sign-off)
 and 0.053 ns of hold at the fast corner (0.067 ns). If your flow extracts
 fill, expect the block's port timing to lie between the two. ASAP7 has no
 density rules in the sign-off command, and its block has no metal fill.

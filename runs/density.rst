@@ -79,7 +79,7 @@ Release 2.0
 Release 2.0 draws its own metal fill (``flow/scripts/metal_fill.tcl`` with
 the kit's figures in ``flow/ihp/fill.tcl``) on Metal1 to Metal5 and both top
 metals, in the database at the finishing stage, out of the keep-out. The
-same configuration ran on the final GDS of commit 1cba01b (the layout whose
+same configuration ran on the final GDS of commit dc9f289 (the layout whose
 final DEF ``flow/release-2.0.sha256`` names), 12 minutes on one core::
 
     signoff run signoff/falaise_ihp_density.toml -D layout=DIR --only drc --out build/density_20_ihp
@@ -101,10 +101,10 @@ Activ       29.16%      28.83%      35% to 55%        AFil.g fails, AFil.g2 fail
                                                       and AFil.g3 pass
 GatPoly     17.31%      17.47%      at least 15%      GFil.g passes
 Metal1      23.85%      50.32%      35% to 60%        M1.j, M1.k, M1Fil.h, M1Fil.k pass
-Metal2      11.67%      39.82%      35% to 60%        M2.j, M2.k, M2Fil.h, M2Fil.k pass
-Metal3      17.02%      36.20%      35% to 60%        M3.j, M3.k, M3Fil.h, M3Fil.k pass
-Metal4      17.29%      40.13%      35% to 60%        M4.j, M4.k, M4Fil.h, M4Fil.k pass
-Metal5      21.25%      39.80%      35% to 60%        M5.j, M5.k, M5Fil.h, M5Fil.k pass
+Metal2      11.67%      39.41%      35% to 60%        M2.j, M2.k, M2Fil.h, M2Fil.k pass
+Metal3      17.02%      36.01%      35% to 60%        M3.j, M3.k, M3Fil.h, M3Fil.k pass
+Metal4      17.29%      40.04%      35% to 60%        M4.j, M4.k, M4Fil.h, M4Fil.k pass
+Metal5      21.25%      39.79%      35% to 60%        M5.j, M5.k, M5Fil.h, M5Fil.k pass
 TopMetal1   32.35%      42.28%      25% to 70%        TM1.c, TM1.d pass
 TopMetal2   32.49%      42.18%      25% to 70%        TM2.c, TM2.d pass
 ==========  ==========  ==========  ================  =====================================
@@ -114,8 +114,10 @@ corner, which hold the keep-out. The deck prints a window's density only
 where it fails, so the passing windows' figures are not known. The fill
 keeps 0.6 um from signal wires and pins and 0.42 um from supply wires, cell
 shapes and other fill (MFil.c, MFil.b), in squares of 1.0 to 5.0 um (MFil.a1,
-MFil.a2). Metal3, with the most signal wire, has the least margin (1.2
-points).
+MFil.a2), and the shapes that break the fill width or spacing rules once
+merged are taken out (runs/release_2.0.rst). On commit 1cba01b, before that
+step, Metal2 was 39.82% and Metal3 36.20%. Metal3, with the most signal
+wire, has the least margin (1.0 point).
 
 Activ cannot be filled in the rows. Every cell, plain fill cells included,
 has n-well from 1.75 to 4.17 um in its 3.78 um row and a 0.30 um strip of
@@ -133,6 +135,6 @@ fill shapes: the finishing stage's SPEF of a layout with fill equalled the
 one without, byte for byte apart from its date. ``make fill-timing`` times
 the final layout with every fill shape moved onto a grounded net, which
 gives each wire the most that the fill could add (floating fill couples
-less). On release 2.0 it left 0.104 ns of setup slack at the slow corner,
+less). On release 2.0 it left 0.105 ns of setup slack at the slow corner,
 against 0.390 ns in sign-off, and 0.053 ns of hold at the fast corner,
 against 0.067 ns.
