@@ -59,6 +59,24 @@ density rules          0302b5b     IHP      drc only     n/a         n/a        
 density rules          30d05ea     IHP      drc only     n/a         n/a        n/a         n/a       fail: 12      n/a
 density rules          62b0d34     IHP      drc only     n/a         n/a        n/a         n/a       fail: 12      n/a
 density rules          1929fbb     IHP      drc only     n/a         n/a        n/a         n/a       fail: 12      n/a
+2.0 baseline           0df8352     IHP      finish       +0.219      0          +0.055      not read  n/a           994,866
+2.0 baseline           0df8352     ASAP7    finish       +0.040      0          +0.007      not read  n/a           5,908
+2.0 trial pass         fec7f78     IHP      finish       +0.341      0          +0.067      0         n/a           943,938
+2.0 trial pass         fec7f78     ASAP7    finish       +0.043      0          +0.006      0         n/a           5,993
+2.0 first full pass    bc2b176     IHP      finish       +0.365      0          +0.068      0         n/a           912,010
+2.0 first full pass    bc2b176     ASAP7    finish       +0.038      0          +0.008      0         n/a           5,874
+2.0 final layout       1cba01b     IHP      finish       +0.365      0          +0.068      0         n/a           912,010
+2.0 final layout       1cba01b     ASAP7    finish       +0.027      0          +0.008      0         n/a           5,830
+2.0 sign-off, record   1cba01b     IHP      signoff      +0.390      0          +0.067      0         0             912,010
+2.0 sign-off, record   1cba01b     ASAP7    signoff      +0.027      0          +0.008      0         0             5,834
+density rules          1cba01b     IHP      drc only     n/a         n/a        n/a         n/a       fail: 2       n/a
+extra DRC rules        1cba01b     IHP      drc only     n/a         n/a        n/a         n/a       2,900 (fill)  n/a
+2.0 fill cleaned       dc9f289     IHP      finish       +0.365      0          +0.068      0         n/a           912,010
+2.0 sign-off, record   dc9f289     IHP      signoff      +0.390      0          +0.067      0         0             912,010
+density rules          dc9f289     IHP      drc only     n/a         n/a        n/a         n/a       fail: 2       n/a
+release 2.0            c546c16     IHP      signoff      +0.390      0          +0.067      0         0             912,010
+release 2.0            c546c16     ASAP7    signoff      +0.027      0          +0.008      0         0             5,834
+extra DRC rules        dc9f289     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the
@@ -98,7 +116,12 @@ Records
   ``images/recovery_falaise_ihp.png`` and ``images/recovery_falaise_asap7.png``
   mark the changed cells.
 * ``density.rst``: the kit's density rules on the IHP GDS of every release,
-  which fail on the block alone, and what that asks of the top level.
+  which fail on the block alone before release 2.0, and on Activ alone in
+  release 2.0, and what that asks of the top level.
+* ``release_2.0.rst``: release 2.0's layout runs, the clock tree of release
+  1.2 broken down and 2.0's designed from it, the figures of 2.0 against 1.2
+  (``figures_2.0_LEVEL.inc``, ``cells_2.0_LEVEL.inc``, ``spares_2.0_LEVEL.inc``),
+  the sign-off runs and the own checks.
 
 The 1.2 first sign-off row stands for two IHP runs on working copies up to
 commit 4c6fb93, which failed the frozen check. The first named the layers
@@ -117,5 +140,7 @@ attempt 5's layouts the guard failed; on attempt 8's it holds. The 1.3
 sign-off rows are not a release: all end with the power goal and the bench
 run count open.
 
-The sign-off command compares its main figures with ``signoff.csv``, which a
-run with ``--record`` writes.
+The 2.0 rows before sign-off are the finishing stage's own figures; the
+final layout's IHP rows equal the first full pass's, since the outline did
+not change and the fill is not extracted. The sign-off command compares its
+main figures with ``signoff.csv``, which a run with ``--record`` writes.

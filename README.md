@@ -9,88 +9,48 @@ and counters sit behind AHB-Lite. One SystemVerilog RTL is hardened flat, with
 no macros, as two levels: `falaise_ihp` on IHP SG13G2 at 175 MHz and
 `falaise_asap7` on ASAP7 at 1.06 GHz.
 
-![IHP SG13G2 layout of release 1.2, with the two spare gates that the metal-only change wired in marked](doc/images/falaise_ihp.png)
+![IHP SG13G2 layout of release 2.0](doc/images/falaise_ihp.png)
 
 ## Targets and results
 
-Figures of release 1.2 from its sign-off runs with `--record` (runs/eco_1.2.rst),
-which the release run of commit 62b0d34 rebuilt from a clean checkout and
-signed off (runs/release_1.2.rst). Release 1.2 is release 1.1's layout with the
-configuration taken at the window boundary, wired into spare gates in metal
-alone, so release 1.1's figures, from its own release run, stand beside it.
+Release 2.0 is release 1.2's function laid out anew from synthesis on both
+kits. Its figures come from the sign-off runs with `--record` on the final
+layouts (runs/release_2.0.rst), which the release run of commit c546c16
+rebuilt from a clean checkout with every final DEF matching
+`flow/release-2.0.sha256`. Release 1.2's figures (commit 62b0d34) are from
+its release run, and its power and clock figures from the sign-off command
+run again on its rebuilt layouts.
 
-| Target | IHP SG13G2 | 1.2 | 1.1 | ASAP7 | 1.2 | 1.1 |
+| Target | IHP SG13G2 | 2.0 | 1.2 | ASAP7 | 2.0 | 1.2 |
 |---|---|---|---|---|---|---|
-| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.229 ns | +0.224 ns | 1.06 GHz | +0.025 ns | +0.025 ns |
-| Hold slack, every corner and mode | 0 | +0.032 ns | +0.032 ns | 0 | +0.005 ns | +0.005 ns |
+| Core clock, setup slack at the slow corner with OCV | 175 MHz | +0.390 ns | +0.229 ns | 1.06 GHz | +27.2 ps | +25.4 ps |
+| Hold slack, every corner and mode | 0 | +0.067 ns | +0.032 ns | 0 | +7.9 ps | +5.4 ps |
 | AHB-Lite clock, scan shift clock | 50 MHz, 50 MHz | met | met | 400 MHz, 100 MHz | met | met |
-| Port registers from the mean clock arrival | 300 ps | 153 ps | 153 ps | 47 ps | 24.4 ps | 24.4 ps |
+| Port registers from the mean clock arrival | 300 ps | 118 ps | 153 ps | 47 ps | 13.6 ps | 24.4 ps |
 | Latency, last beat to first result, measured | 28 cycles | 17 to 24 | 17 to 24 | 28 cycles | 17 to 24 | 17 to 24 |
 | Window period at 7 slots | 144 cycles | 137 | 137 | 144 cycles | 137 | 137 |
-| New configuration under continuous traffic, write to `CFG_PENDING` = 0 | 292 clk + 6 hclk (1.79 us) | 280.0 clk worst | never | 292 clk + 6 hclk (0.29 us) | 283.7 clk worst | never |
-| Cells added, removed, resized, moved by the change; nets rerouted | 0; at most 20 | 0; 8 | (functional change) | 0; at most 20 | 0; 5 | (functional change) |
-| Masks changed against the previous release | metal and via only | metal and via only | | metal and via only | metal and via only | |
-| Utilization over the core less its keep-out | 50% | 51.0% | 51.0% | 52% | 52.4% | 52.4% |
-| Outline, die area | 1.4:1, 2.19 to 2.203 mm2 | 2.2017 mm2, unchanged | 2.2017 mm2 | 1.4:1, 12,560 to 12,630 um2 | 12,625 um2, unchanged | 12,625 um2 |
+| New configuration under continuous traffic, write to `CFG_PENDING` = 0 | 292 clk + 6 hclk | 280.0 clk worst | 280.0 clk | 292 clk + 6 hclk | 283.7 clk worst | 283.7 clk |
+| Utilization over the core less its keep-out (floorplan check) | 49.5% to 50.0% | 49.86% | 50.94% | 51.5% to 52.0% | 51.59% | 52.37% |
+| Outline, die area | 1.4:1, 2.04 to 2.29 mm2 | 1691.04 x 1209.60 um, 2.0455 mm2 | 2.2017 mm2 | 1.4:1, 12,400 to 13,000 um2 | 132.084 x 94.50 um, 12,482 um2 | 12,625 um2 |
+| Tie cells, share of the cell area | under 1% | 1,116, 0.89% | 7,941, 5.74% | | 105, 0.08% | 50, 0.04% |
+| Clock tree cells | fewer than 1.2 | 1,573 | 3,430 | fewer than 1.2 | 665 | 1,712 |
+| Clock network power (`clock_power_mw`) | under 1.2 | 5.138 mW | 6.252 mW | under 1.2 | 1.049 mW | 1.188 mW |
 | Keep-out empty, pin sides, layers, scan chains | as specified | pass | pass | as specified | pass | pass |
-| Static IR drop per rail | 3% | 0.17% | 0.17% | 2% | 0.95% | 0.95% |
+| Static IR drop per rail | 3% | 0.17% | 0.17% | 2% | 1.55% | 0.95% |
 | Global-route overflow in the network region | 0 on every layer | 0 | 0 | 0 on every layer | 0 | 0 |
-| DRC (sign-off deck, which leaves out the density rules), LVS | clean | clean | clean | no class beyond a stock block's | clean | clean |
-| Coverage, mutants | 90%, 85% and 70% | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20 | same | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20 |
-| Power at the sustained workload, typical corner | | 25.85 mW | 25.85 mW | | 4.81 mW | 4.82 mW |
-| Sign-off | SIGNOFF PASS | **PASS** (release) | **PASS** (release) | SIGNOFF PASS | **PASS** (release) | **PASS** (release) |
+| DRC (sign-off deck), LVS | clean | clean | clean | no class beyond a stock block's | clean | clean |
+| Metal density, Metal1 to Metal5 (kit's deck, run on its own) | 35% to 60%, 25% a window | pass, 36.0% to 50.3% | fail, 11.7% to 23.9% | no rules | | |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 30 of 30, 19 of 20 | the same | same | 100%, 30 of 30, 19 of 20 | the same |
+| Power at the sustained workload, typical corner | | 24.32 mW | 25.85 mW | | 4.633 mW | 4.808 mW |
+| Sign-off with `--release` | SIGNOFF PASS | **PASS** (c546c16) | **PASS** | SIGNOFF PASS | **PASS** (c546c16) | **PASS** |
 
-Release 1.2 keeps release 1.1's base layers, cells, placement, pins, pin
-order, outline, clock tree and supply layers, which the sign-off command's
-frozen check confirms against the rebuilt release 1.1 layout. The change
-takes two spare gates on IHP (a NOR2 and an inverter) and one on ASAP7 (a
-NAND2), and the equivalence checker proves the edited netlist equal to the
-patched RTL's synthesis before routing. A layer-by-layer XOR of the two
-releases' GDS changes only metal and via layers on both kits. The congestion
-maps are in `runs/images/`.
-
-## Release 1.3, power and area recovery: open
-
-Release 1.3 was to bring utilization and power back to the specification's
-figures on release 1.2's routed layouts, with the function of release 1.2
-unchanged and no endpoint's setup slack below the smaller of its release
-1.2 slack and 5% of the period (the guard). It is not released. The stage,
-its checks and its record are in place (`make release-1.3 LEVEL=...`,
-`make guard`, runs/recovery_1.3.rst), and the guard now holds on both kits,
-but after eight attempts neither kit meets its utilization or power target,
-so both stay pending. Figures of commit 1929fbb's stage, rebuilt from an
-empty build folder at 4 threads, and of the sign-off command's runs with
-`--record` on those layouts (runs/recovery_1.3.rst, Result):
-
-| Target | IHP SG13G2 | 1.2 | 1.3 | ASAP7 | 1.2 | 1.3 |
-|---|---|---|---|---|---|---|
-| Utilization over the core less its keep-out (floorplan check) | at most 50.0% | 50.94% | 50.93% | at most 52.0% | 52.37% | 52.37% |
-| Power at the workload, typical corner | at most 25.32 mW | 25.854 mW | 25.853 mW | at most 4.72 mW | 4.808 mW | 4.759 mW |
-| Leakage | | 0.013 mW | 0.013 mW | | 0.056 mW | 0.033 mW |
-| Guard: endpoints under their 1.2 slack or 5% of the period, both modes | 0 | | 0 | 0 | | 0 |
-| Guard: worst hold against 1.2's, every corner and mode | not below | +32.1 ps fast | +32.2 ps fast | not below | +5.5 ps fast | +5.5 ps fast |
-| Setup slack, slow corner with OCV (sign-off) | | +0.229 ns | +0.229 ns | | +0.025 ns | +0.025 ns |
-| SLVT share | | | | at most 28% | 8.0% | 3.9% |
-| Cells moved, added; resized, removed | 0, filler only | | 0, 122 filler; 110, 0 | 0, filler only | | 0, 11 filler; 4,291, 4 |
-| Function against release 1.2 (sign-off equiv and rtl, equivalence checker) | equal | | proved | equal | | proved |
-| Masks changed against release 1.2 | | | base, metal and via (18 of 33 layers) | | | base, metal and via (23 of 44) |
-| Sign-off command, without `--release` | SIGNOFF PASS | PASS | OPEN: power goal, 13 bench runs (pending rows) | SIGNOFF PASS | PASS | OPEN: the same |
-| Sign-off command with `--release`, clean checkout of f51a4e4 | SIGNOFF PASS | PASS (62b0d34) | FAIL: the same two rows; every other check passed or, as the lock in the clone, was not applicable | SIGNOFF PASS | PASS (62b0d34) | FAIL: the same |
-
-What stands in the way, in short: the router draws new wires beside those
-that it keeps, and the endpoints whose release 1.2 slack is under 5% of the
-period may not lose even a picosecond. The stage now keeps every
-unchanged wire as it was, settles every endpoint before routing, and leaves
-out the cells on and beside the protected paths and their clock branches;
-that holds the guard, but it protects most of the buffers that removal
-would need (12,957 of 14,498 on IHP), so that resizing and, on ASAP7,
-slower thresholds are what remain. On IHP the registers, clock tree, clock
-gates and ties that the recovery leaves as they are take 62% of the cell
-area and 20.3 of the 25.85 mW; on ASAP7 the threshold swaps cut leakage from
-56 to 33 uW, and even no leakage at all would leave 4.726 mW. The first
-attempt, without the guard, removed 2,270 buffers on IHP and reached
-50.04% and 25.68 mW, and 51.8% and 4.724 mW on ASAP7: the targets are out of
-reach with the guard and the cells that must stay as they are.
+The ties are shared, at most eight loads within 100 um on IHP, where every
+register held its `RESET_B` on a tie of its own. The clock tree's leaves
+close on the library's fanout limit, not on their span, which had left one
+to three registers on most leaves behind the store and match clock gates.
+The IHP fill is the block's own, drawn before extraction and kept out of
+the keep-out. Spares for about 1% of the logic are placed with the logic, 465 on
+IHP and 339 on ASAP7. The congestion maps are in `runs/images/`.
 
 ## Releases
 
@@ -101,103 +61,80 @@ and signs off that release with:
 
 | Release | Commit | What it holds |
 |---|---|---|
-| 1.0 | 0302b5b | Both levels from RTL to GDS in a whole flow, RTL frozen at 6c847c1, signed off with the release bars (runs/release.rst). The kit's extra DRC rules ran on its IHP GDS (0 markers, runs/closure.rst). |
-| 1.1 | 30d05ea | Release 1.0 with the `SWEEP_LIMITED` counter at `0x030`, taken into release 1.0's final layouts by a scripted functional change with about 1% spare cells, and signed off against them with the frozen check (runs/eco_1.1.rst, runs/release_1.1.rst). The RTL is frozen at the commit of the change, 013d173. |
-| 1.2 | 62b0d34 | Release 1.1 with a configuration set taken at the window boundary, so that it reaches the next window under continuous traffic. The RTL, model, testbench and cases of release 1.1 stay in `rtl/`, `model/`, `tb/` and `tests/cases/`; the change is a set of patches in `eco/`, applied to a copy, and a metal-only change on release 1.1's layout, signed off with its own configurations `signoff/LEVEL_1.2.toml` (runs/eco_1.2.rst, runs/release_1.2.rst). |
+| 1.0 | 0302b5b | Both levels from RTL to GDS in a whole flow, RTL frozen at 6c847c1 (runs/release.rst). |
+| 1.1 | 30d05ea | Release 1.0 with the `SWEEP_LIMITED` counter at `0x030`, taken into release 1.0's final layouts by a scripted functional change with about 1% spare cells (runs/eco_1.1.rst, runs/release_1.1.rst). |
+| 1.2 | 62b0d34 | Release 1.1 with a configuration set taken at the window boundary, as patches in `eco/` and a metal-only change on release 1.1's layouts (runs/eco_1.2.rst, runs/release_1.2.rst). |
+| 1.3 | not released | Power and area recovery on release 1.2's layouts. Its stage is in commit 1929fbb and its record in runs/recovery_1.3.rst; at commit a45cdaf, `make signoff` rebuilds releases 1.0 to 1.2 and runs it. It missed its utilization and power targets after eight attempts with its guard holding, and the sign-off command's cap of twelve bench runs stood against its thirteen, so it was never released. |
+| 2.0 | c546c16 | Release 1.2's function, with the patches merged into the main sources (RTL frozen at 0df8352), laid out anew on new outlines with shared ties, spares at placement, a new clock tree and the IHP block's own metal fill (runs/release_2.0.rst). A new hard block for the top level: new outline, pins and views (doc/integration.rst, Release 2.0 against release 1.2). |
 
-The command above on release 1.2's commit rebuilds all three: release 1.0
-from commit 0302b5b (`make start`, checked against `flow/release-1.0.sha256`),
-release 1.1 with this checkout's flow, whose final DEF is checked against
-`flow/release-1.1.sha256`, and then the change (`make release-1.2
-LEVEL=...`). It signs off release 1.2 alone, since releases 1.0 and 1.1 are
-signed off from their own commits. To rebuild release 1.0 or 1.1 on its
-own, check out its commit and run the same command.
-
-Release 1.3 has no release commit. On this checkout, `make signoff` rebuilds
-releases 1.0, 1.1 and 1.2 the same way, checks release 1.2's final DEF
-against `flow/release-1.2.sha256`, runs the recovery stage, and runs the
-sign-off command on release 1.3's configurations and the project's own
-checks. Without `--release` it ends with the two pending rows of those
-configurations open (the power goal, and the command's cap of twelve bench
-runs) and the floorplan check failed on utilization, as in
-runs/recovery_1.3.rst. With `--release`, under which nothing may be open, it
-cannot pass while those rows stand: on a fresh clone of commit f51a4e4 it
-rebuilt releases 1.0, 1.1 and 1.2 with every final DEF matching its hash,
-ran the recovery to the same final DEFs as the Result above, and gave
-SIGNOFF FAIL on both kits on those two rows alone, with every other check
-passed and every own check but the floorplan check's utilization passed
-(68 minutes at 4 threads; runs/recovery_1.3.rst, A clean checkout). The
-command refuses `--record` beside `--release`: renew the record in a run of
-its own.
+On release 2.0's commit the command builds both levels from the RTL to GDS
+and views, checks each final DEF against `flow/release-2.0.sha256`, runs the
+sign-off command on `signoff/LEVEL.toml` and the project's own checks, and
+ends with `signoff: every step passed` or a list of the failed steps. To
+rebuild an earlier release, check out its commit and run the same command;
+the stages that took releases 1.1 to 1.3 into earlier layouts are in those
+commits, not in this checkout.
 
 Open, and written down:
 
+- The IHP block's Activ stays at 28.8% against the kit's 35% (24.3% and
+  23.9% in the two north-east 800 um windows against 25%), because no Activ
+  fill square of the kit fits between the well edges of its rows; the chip's
+  fill must make it up (doc/integration.rst, Density and fill). Smaller
+  squares in the p-well strips over plain fill cells were not tried. The
+  sign-off configurations leave the density rules out, since the command
+  takes all of them or none; `signoff/falaise_ihp_density.toml` runs them on
+  their own (runs/density.rst).
+- The extractor that sign-off runs does not read fill shapes, so sign-off
+  times the IHP block without its fill. `make fill-timing`, with every fill
+  shape taken as ground, stands in as an upper bound: +0.105 ns of setup and
+  +0.053 ns of hold on release 2.0.
 - Under continuous traffic a window started between a configuration write
   and the read of `CFG_PENDING` = 0 may run on either set; software must wait
-  for that read (doc/interface.rst, Configuration transfer). Power-up with
-  `s_axis_tvalid` already high is not run in the testbench, only both resets
-  mid-traffic.
-- Windows with records dropped take one cycle more for each, so 64 beats at
-  7 slots take 145 cycles (doc/interface.rst, Stream timing); full windows
-  take 137 of 144.
-- ASAP7 utilization is 52.4% against 52%, within the floorplan check's point,
-  with the outline kept from release 1.0. Its setup slack is 25 ps (2.7% of
-  the period).
-- On IHP one path of the `scan_en` tree is within 3 ps of the flow's own
-  budget after metal fill. Sign-off holds `scan_en` constant.
-- On IHP a weak driver on the clock ports puts the models up to 26 ps off flat
-  timing (doc/integration.rst, Clock ports). On ASAP7 the view check in
-  OpenSTA reads the kit's clock gate without the `SE` condition of one arc,
-  which otherwise leaves the gated registers unclocked in shift mode
-  (doc/integration.rst, Shift-mode timing models).
-- The kit's extra DRC rules were not run on release 1.2's IHP GDS at its
-  release; they ran later on its GDS rebuilt from committed files, as on
-  release 1.1's (runs/eco_1.1.rst) and release 1.3's rebuilt GDS of commit
-  1929fbb, each with 0 markers in 862 rule categories
-  (runs/recovery_1.3.rst). Density is checked neither by those runs nor by
-  the sign-off runs (next item).
-- The kit's density rules, which the sign-off configurations leave out, fail
-  on the IHP block alone, in every release (runs/density.rst): its own metal
-  fill brings Metal1 to Metal5 to 12% to 24% and Activ to 29%, against the
-  kit's 35%, and 800 um windows inside it stay under 25%. The chip's fill
-  must make that up, and the block must then be timed with that fill in
-  place (doc/integration.rst, Density and fill). The sign-off command has no
-  density rules for ASAP7.
-- One control mutant survives (runs/mutants.rst).
-- Release 1.3 is open (above). Its utilization targets (50.0%, 52.0%) and
-  power targets (25.32 mW, 4.72 mW) are missed after eight attempts, with
-  the guard holding; its sign-off configurations list the missed power goal
-  and a `tool:` row: the sign-off command takes at most twelve bench runs,
-  and release 1.3's bench adds `config_starve` to release 1.2's twelve, so
-  `config_starve` runs in `make bench-misses-1.2` instead. The row was tried
-  again with the command's version 1.6d on release 1.3's rebuilt layouts and
-  still fails on the thirteenth run.
+  for that read (doc/interface.rst, Configuration transfer). Windows with
+  records dropped take one cycle more for each, so 64 beats at 7 slots take
+  145 cycles.
+- ASAP7 setup slack is 27 ps (2.9% of the period), and its utilization lies
+  0.09 point inside the band.
+- The power-up run with `s_axis_tvalid` high does not catch a ready that
+  rises before the configuration is taken, since the specification gives no
+  shortest wait, and a core that never takes its configuration shows only at
+  the run's watchdog.
+- On IHP a weak driver on the clock ports put release 1.2's models up to
+  26 ps off flat timing (doc/integration.rst, Clock ports); not measured
+  again on release 2.0. The `scan_en` tree reaches every scan flop in
+  2.06 ns at the slow corner; its margin to the flow's budget was not
+  measured again.
+- One control mutant survives, `u_link.up_count[113]`, a bit that no window
+  can set (runs/mutants.rst).
+- The kit's extra IHP DRC rules are left out of the release bars for a
+  block of this size and run on their own (`make extra-drc`). On an earlier
+  layout (commit 1cba01b) they found 2,900 markers on the fill, which the
+  finishing stage now takes out; on release 2.0's GDS they pass, 0 markers
+  in 862 rules (runs/release_2.0.rst).
 
 ## Using the repository
 
 You need the installed tools of `tools/README.rst` (synthesis, the router, the
-simulator and the equivalence checker), OpenROAD, KLayout, Verilator, the IHP
-SG13G2 and ASAP7 kits under `$PDK_ROOT` and `$FLOW_HOME`, and the sign-off
-command `signoff`, which is the project's sign-off and is required.
+simulator and the equivalence checker), OpenROAD, OpenSTA, KLayout, Verilator,
+the IHP SG13G2 and ASAP7 kits under `$PDK_ROOT` and `$FLOW_HOME`, and the
+sign-off command `signoff`, which is the project's sign-off and is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sources, design files and testbench through sign-off, synthesis and layout through global placement on both kits, equivalence of the placed netlist, early sign-off of the constraints, and the floorplan and scan check, with a list of every step and its result |
-| `make all LEVEL=falaise_ihp` | release 1.1 of one level to GDS (`falaise_asap7` for the other): synthesis, then the change stage on release 1.0's layout; `LAYOUT_FROM=route` runs the whole flow instead |
-| `make release-1.2 LEVEL=...` | release 1.2: release 1.1 built and checked by its final DEF hash, the patched copy synthesized, the change mapped onto spares, proved, routed, and its GDS, picture and views in `build/LEVEL_1.2` |
-| `make patched-copy`, `make bench-1.2` | the copy of the sources with `eco/*.patch` applied, and its testbench |
-| `make mask-compare BASE_GDS=... NEW_GDS=...` | the layers that differ between two GDS files, by XOR |
-| `make views-shift LEVEL=...`, `make check-views-shift LEVEL=...` | the shift-mode timing models and their check |
-| `make start LEVEL=...` | release 1.0 rebuilt from commit 0302b5b and checked by its final DEF hash |
-| `make frozen-config LEVEL=...`, `make spare-table LEVEL=...` | the frozen section of the sign-off configuration and the spare cell table, from the change stage's records |
-| `make views LEVEL=...` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
+| `make ci` | the test command: sources, design files and testbench through sign-off, synthesis and layout through placement on both kits, equivalence of the placed netlist, early sign-off of the constraints, the floorplan and scan check and the tie check, with a list of every step and its result |
+| `make all LEVEL=falaise_ihp` | one level from the RTL to GDS and pictures (`falaise_asap7` for the other) |
+| `make views LEVEL=...`, `make views-shift LEVEL=...` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC, and the shift-mode timing models |
+| `make check-views LEVEL=...`, `make check-views-shift LEVEL=...` | the check of the hand-off views against the final layout |
+| `make compare-views LEVEL=... BASE_VIEWS=DIR` | the abstract and timing models against another release's |
+| `make check-floorplan LEVEL=...`, `make check-ties LEVEL=...` | the floorplan and scan targets, and the shared ties, with their bad cases (`-bad`) |
+| `make network-overflow LEVEL=...` | overflow by layer in the network region, and the congestion map |
+| `make fill-timing LEVEL=falaise_ihp` | timing of the final layout with its metal fill as ground |
+| `make scan-shift LEVEL=...`, `make reset-x-netlist LEVEL=...` | the scan shift through every chain and the four-state reset check on the final netlist |
 | `make bench`, `make bench-verilator` | the testbench in the four-state simulator or in Verilator |
-| `make bench-misses` | the listed misses, each of which must fail as recorded |
-| `make check-views LEVEL=...` | the check of the hand-off views against the final layout |
-| `make release-1.3 LEVEL=...` | release 1.2 built and checked by its final DEF hash (`flow/release-1.2.sha256`), then the recovery stage, its timing ECO rounds, GDS, picture and views in `build/LEVEL_1.3` |
-| `make guard LEVEL=...`, `make guard-bad LEVEL=...` | the recovery's guard on the final timing reports against release 1.2's, and the same check failing on a planted endpoint |
-| `make recovery-equiv LEVEL=...` | the recovered netlist proved equal to release 1.2's patched synthesis |
-| `make signoff` | releases 1.0, 1.1 and 1.2 of both levels rebuilt from a clean checkout, then release 1.3's recovery, the sign-off command on release 1.3 of each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars. Release 1.2 is signed off from its own commit, 62b0d34 |
+| `make spare-table LEVEL=...`, `make pin-table LEVEL=...` | the spare cell table and the integration pin table, from the final DEF |
+| `make density`, `make extra-drc` | the kit's density rules and its extra DRC rules on the IHP GDS, each on its own |
+| `make signoff` | both levels from a clean checkout to GDS and views, the final DEF hashes, the sign-off command on each and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 
@@ -206,11 +143,11 @@ Build results go to `build/`, which you can make a link to a cache folder.
 | Document | Contents |
 |---|---|
 | `doc/interface.rst` | ports, formats, register map, resets, and the outcome wherever requests meet |
-| `doc/plan.rst` | the design plan: units, pipeline, clocking, floorplan |
+| `doc/plan.rst` | the design plan: units, pipeline, clocking, floorplan, ties, spares, clock tree, fill, sizes |
 | `doc/constraints.rst` | clocks, budgets and exceptions by mode |
-| `doc/integration.rst` | views and their check, pins, keep-out, grid, clock arrival, resets, scan and power for the top level |
+| `doc/integration.rst` | views and their check, pins, keep-out, density and fill, grid, clock arrival, resets, scan, power, and what changed against earlier releases |
 | `doc/design_review.rst` | the review findings and what covers each |
 | `doc/verification.rst` | model, testbench, mutants, coverage and own checks |
 | `flow/README.rst` | the layout flow |
 | `tools/README.rst` | tool versions and which tool runs each step |
-| `runs/` | the table of runs and a record of each run that decided something: the closure record, the records of the changes (`eco_1.1.rst`, `eco_1.2.rst`) with the spare cells, the release records, and the recovery's analysis and attempts (`recovery_1.3.rst`) |
+| `runs/` | the table of runs and a record of each run that decided something: the closure record, the records of the changes (`eco_1.1.rst`, `eco_1.2.rst`) with the spare cells, the release records (`release_2.0.rst` for the current one), the recovery's analysis and attempts (`recovery_1.3.rst`) and the density rules (`density.rst`) |
