@@ -104,3 +104,10 @@ near-critical:
 	$(PNR_RUN) -log $(LOGS)/near_critical.log flow/scripts/near_critical.tcl > /dev/null 2>&1 \
 		|| { tail -5 $(LOGS)/near_critical.log; exit 1; }
 	@grep "^near_critical:" $(LOGS)/near_critical.log
+
+# Setup endpoints of the finished layout by path class, against the checkout's constraints
+.PHONY: path-classes
+path-classes:
+	$(PNR_RUN) -log $(LOGS)/path_classes.log flow/scripts/path_classes.tcl > /dev/null 2>&1 \
+		|| { tail -5 $(LOGS)/path_classes.log; exit 1; }
+	@grep "^path_classes:" $(LOGS)/path_classes.log

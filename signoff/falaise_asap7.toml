@@ -88,3 +88,31 @@ workload = "+test=workload +hclk_ns=2.5"
 module = "window_ctrl"
 text = ["default: begin"]
 reason = "phase is written only with the five codes of phase_t, so codes 5 to 7 never occur and no input reaches the default item"
+
+# Release 2.1: the 1.2 GHz speed grade of release 2.0's block. The grade is the period of clk
+# in the functional mode, and the block stays the same cycle for cycle: the bench's window
+# period and latencies equal release 2.0's (137 cycles a window at 7 slots, 19 to 24 cycles of
+# latency), where the locked bench holds the period only to its budget.
+[[goal]]
+figure = "period_clk_ns"
+max = 0.8334
+
+[[goal]]
+figure = "bench_min_window_cycles"
+min = 137
+max = 137
+
+[[goal]]
+figure = "bench_max_window_cycles"
+min = 137
+max = 137
+
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 19
+max = 19
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 24
+max = 24

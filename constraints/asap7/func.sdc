@@ -3,7 +3,7 @@
 set constraints [file dirname [info script]]
 
 # Clocks, in ps like every time in these files
-set clk_period 943
+set clk_period 833
 set hclk_period 2500
 source [file join $constraints clocks.sdc]
 
