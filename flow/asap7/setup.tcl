@@ -81,6 +81,11 @@ set hold_margin 10
 # global routing.
 set setup_margin 10
 
+# Threshold rule at placement: each cell on the worst path to an endpoint with setup slack under
+# this share of the clk period takes the faster flavor of its footprint, RVT to LVT
+set vt_slack_share 0.1
+set vt_faster {R L}
+
 # Placement density of the bins, over the regions' own density of about half
 set place_density 0.6
 

@@ -18,6 +18,12 @@ buffer_ports
 set_max_fanout $max_fanout [current_design]
 repair_design
 
+# Where the kit sets a threshold rule, faster flavors on the paths near the clock, ahead of repair
+if {[info exists vt_slack_share]} {
+    source $flow/scripts/vt_assign.tcl
+    assign_thresholds place
+}
+
 # Repair setup on placed wires, keeping every register and the reset gates, so that checks still pair them
 hook repair
 repair_timing -setup -setup_margin $setup_margin
