@@ -39,7 +39,7 @@ SYNTH_INPUTS = tools/synth.tcl $(KIT_SETUP) $(SDC_FILES) $(DESIGN_FILE) $(RTL_FI
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(KIT_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
 	flow/$(KIT)/floorplan.tcl flow/$(KIT)/pdn.tcl
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(KIT_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-	flow/scripts/spares.tcl flow/$(KIT)/spares.tcl flow/scripts/ties.tcl
+	flow/scripts/spares.tcl flow/$(KIT)/spares.tcl flow/scripts/ties.tcl flow/scripts/vt_assign.tcl
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(KIT_FILES) flow/scripts/cts.tcl flow/$(KIT)/clock.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(KIT_FILES) flow/scripts/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/eco.tcl flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl
