@@ -81,10 +81,10 @@ set hold_margin 10
 # global routing.
 set setup_margin 10
 
-# Threshold rule at placement: each cell on the worst path to an endpoint with setup slack under
-# this share of the clk period takes the faster flavor of its footprint, RVT to LVT
-set vt_slack_share 0.1
-set vt_faster {R L}
+# Thresholds: synthesis and the router's repair choose each cell's flavor by slack, within the
+# SLVT share that each stage's report checks. The threshold stage at placement (vt_slack_share,
+# vt_faster; flow/scripts/vt_assign.tcl) is not set: at 10% of the period it took 2,734 registers
+# to LVT, whose hold buffers cost 33 um2 more than they saved (runs/release_2.1.rst, run B).
 
 # Placement density of the bins, over the regions' own density of about half
 set place_density 0.6
