@@ -37,7 +37,14 @@ puts "synth: [llength $::env(RTL_FILES)] source files"
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 # Build
-synthesize -stages $build/synth_stages
+# ASAP7 at 0.833 ns: high effort builds at medium as well and keeps the better, and its result
+# routed with 64 um2 less cell area than medium's at the same slack (runs/release_2.1.rst, run E).
+# IHP builds at the default effort, as in release 2.0.
+if {$::env(KIT) eq "asap7"} {
+    synthesize -effort high -stages $build/synth_stages
+} else {
+    synthesize -stages $build/synth_stages
+}
 report_results
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt
