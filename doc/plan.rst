@@ -357,3 +357,99 @@ about 0.87 ns of the 0.943 ns ASAP7 cycle for clock-to-output, logic, wires
 and setup. The ASAP7 figure sets the depth of every stage of the compare and
 match pipelines. The release run of commit 0302b5b left 0.242 ns and
 0.017 ns of setup slack.
+
+Speed grade: ASAP7 at 0.833 ns (release 2.1)
+---------------------------------------------
+
+Release 2.1 is release 2.0's block, cycle for cycle, with ASAP7's ``clk``
+at 0.833 ns (1.2 GHz) in the functional mode. The RTL, the ports, the
+window period (137 cycles at seven slots), the latencies (19 to 24 cycles),
+the outline and the pins stay as in release 2.0, and so does the IHP level,
+whose final DEF must keep release 2.0's hash. Every other ASAP7 target is
+release 2.0's: setup uncertainty 28 ps and hold 8 ps, 5% derates, the
+segment and result budgets of 377 ps and 472 ps from the mean clock
+arrival, the AHB-Lite budget of 1.25 ns on ``hclk`` at 400 MHz, scan shift
+at 100 MHz, SLVT at most 28% of cells, static drop at most 2% per rail, and
+port registers within 5% of the period or 30 ps of the mean arrival,
+whichever is more (41.65 ps at 0.833 ns). The crossing bounds are one
+``clk`` period and follow it. This section was written after the first
+five layout runs at 0.833 ns, which runs/release_2.1.rst records.
+
+Cycle budget by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between flops, after the uncertainty and the 5% late derate, a path has
+about 0.77 ns of the 0.833 ns cycle for clock-to-output, logic, wires and
+setup, 0.10 ns less than at 0.943 ns. ``make path-classes`` times release
+2.0's routed ASAP7 layout with the 0.833 ns constraints (timing only, the
+finished layout's extraction, functional mode, slow corner) and puts each
+failing endpoint in the first class that its path matches:
+
+=================  =========  ==========  ==========================================
+Class              Failing    Worst       Worst path
+                   endpoints  slack (ps)
+=================  =========  ==========  ==========================================
+Comparators        65         -83.0       ``slope_folded[0]`` to ``candidate``, pair
+                                          (5,2): nine ``FAx1`` of one ripple carry
+                                          chain take about 0.40 ns of 0.85 ns
+Row pair net       199        -59.5       ``u_ctrl.pair_select[0]`` to
+                                          ``u_pairs.lower_operand[12]``: select
+                                          fanout, then two carry chains
+Minimum trees      91         -56.0       a ``candidate`` to ``middle_path[0][0]``
+                                          of ``u_min_above`` of row 4
+Ports              26         -53.6       ``m_axis_tready`` to ``result_data[10]``
+Control            4          -17.4       ``clone_event`` to ``clones_count[31]``
+Match array        4          -10.6       ``key_a_one[4]`` to ``match_vector[12]``
+Ingest             2          -2.0        a record field to a record gate enable
+Link array sweep   0          --
+Output             0          --
+Crossings          0          --
+=================  =========  ==========  ==========================================
+
+391 endpoints fail, all of them on ``clk``. The configuration's score cut
+reaches the comparators of the row pairs through trees of ``BUFx2`` and
+``BUFx3`` buffers of up to 22 loads a stage; that path misses by 2.7 ps.
+The comparators, the row pair net and the minimum trees must each gain 60
+to 85 ps with the flow's 10 ps setup margin, and the other classes under
+30 ps.
+
+How the grade is reached
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan prefers what costs no area, because on the fixed outline the band
+of 51.5% to 52.0% leaves 5,819 to 5,876 um2 of cell area, about 46 um2
+above release 2.0's 5,830 and 11 um2 below it.
+
+* Adders' structure and mapping. Synthesis reads the 0.833 ns constraints,
+  so it builds the sums, the comparisons and the minimum trees for that
+  period. ASAP7 synthesis runs at its high effort, which also builds at the
+  default effort and keeps the better netlist. Both synthesis settings are
+  judged after routing, by cell area at the same slack, since the band
+  binds before slack does.
+* Thresholds. Synthesis and the router's repair choose each cell's flavor
+  by slack from LVT, RVT and SLVT (every flavor of a cell has the same
+  outline, so a swap costs no area). The rule is the SLVT share: every
+  stage counts SLVT cells and stops above 28%. Release 2.0 holds 8.1%. A
+  threshold stage at placement that gives LVT to every cell on a path
+  within 10% of the period of failing is kept as a script
+  (flow/scripts/vt_assign.tcl) and is judged by area too.
+* Sizing and buffering are the repair's, at placement, after the tree and
+  on global routes, with the setup margin of 10 ps and the hold margin of
+  10 ps at the fast corner, as in release 2.0.
+* Configuration fanout. The score cut's trees are left to the repair, with
+  the kit's fanout limit of 24; the path is 2.7 ps short on release 2.0's
+  layout and no register is duplicated.
+* Clock tree. The targets stay release 2.0's: leaves closed by the fanout
+  limit of 24 within 60 um, a skew bound of 30 ps, and port registers that
+  arrive more than half of the 41.65 ps limit early moved behind a delay
+  cell. The tree's delay does not depend on the period, so its cells stay
+  about as many, and its power rises with the clock; the record states it
+  as energy per cycle.
+* Outline. Release 2.0's outline and pins, 132.084 x 94.50 um, so that the
+  top level takes the block with new timing models only. Only if the cell
+  area that the grade needs lies above 5,876 um2 is the outline set once
+  more by the formula above, within the die-area goal; past about 6,105 um2
+  area is recovered instead.
+
+No RTL change is planned: every class above is inside one pipeline stage of
+release 2.0, and a stage that added a cycle would change the port cycles.

@@ -18,7 +18,8 @@ set classes {
     "match array" {u_match.* u_encoder.*}
     output {u_out.*}
     control {u_ctrl.*}
-    ingest {u_ingest.* u_store.* u_pairs.*}
+    "row pair net" {u_pairs.*}
+    ingest {u_ingest.* u_store.*}
     registers {u_csr.* u_cdc.* u_rst_sync.* u_rst_to_hclk.* u_hrst_to_clk.*}
 }
 
@@ -71,7 +72,7 @@ foreach path_end $ends {
 }
 
 set file [open $reports/path_classes.txt w]
-set header [format "%-17s %9s %11s %11s  %s" class endpoints "WNS (ns)" "TNS (ns)" "worst path"]
+set header [format "%-17s %9s %11s %11s  %s" class endpoints "WNS (ns)" "sum (ns)" "worst path"]
 puts $file "path_classes: setup endpoints under $limit_ns ns of slack, func mode, slow corner"
 puts $file $header
 puts "path_classes: [llength $ends] endpoints under $limit_ns ns of slack"
