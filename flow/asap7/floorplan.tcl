@@ -75,12 +75,18 @@ make_region csr [list [list $match_x0 $core_y0 $west_x1 $csr_y1]]
 make_region network [list [list $network_x0 $core_y0 $network_x1 $core_y1]]
 make_region output [list [list $output_x0 $core_y0 $core_x1 $core_y1]]
 
-# Pins: segments west, results east, AHB-Lite south by the CSR
-set middle [expr {$die_width / 2}]
-pin_side {s_axis_* scan_in*} left:*
-pin_side {m_axis_* scan_out*} right:*
-pin_side {clk rst_n} [format "bottom:%.2f-%.2f" [expr {$middle - 2}] [expr {$middle + 2}]]
-pin_side {scan_en test_mode} [format "bottom:%.2f-%.2f" [expr {$middle + 4}] [expr {$middle + 8}]]
-pin_side {h*} [format "bottom:%.2f-%.2f" $match_x0 [expr {min($west_x1, $middle - 4)}]]
-place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] \
-    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Pins: release 2.0's, each at the same place on the same layer with the same shape, so that the
+# top level takes the speed grade with new timing models only. flow/asap7/pins.tcl is generated
+# from release 2.0's final DEF; it keeps 2.0's sides: segments west, results east, AHB-Lite south
+# by the CSR, clk and rst_n at the middle of the south edge.
+source $flow/asap7/pins.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM FIXED COVER}} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "floorplan: [llength $unplaced] ports have no place in flow/asap7/pins.tcl: [lrange $unplaced 0 9]"
+}
