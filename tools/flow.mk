@@ -37,7 +37,7 @@ SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/$(KIT)/*
 KIT_FILES = $(KIT_SETUP) flow/scripts/load.tcl flow/scripts/overflow.tcl flow/scripts/extract.tcl $(SDC_FILES) $(wildcard $(FLOW_HOOKS)/*.tcl)
 SYNTH_INPUTS = tools/synth.tcl $(KIT_SETUP) $(SDC_FILES) $(DESIGN_FILE) $(RTL_FILES)
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(KIT_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
-	flow/$(KIT)/floorplan.tcl flow/$(KIT)/pdn.tcl
+	flow/$(KIT)/floorplan.tcl flow/$(KIT)/pdn.tcl $(wildcard flow/$(KIT)/pins.tcl)
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(KIT_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/spares.tcl flow/$(KIT)/spares.tcl flow/scripts/ties.tcl flow/scripts/vt_assign.tcl
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(KIT_FILES) flow/scripts/cts.tcl flow/$(KIT)/clock.tcl
