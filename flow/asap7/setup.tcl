@@ -73,8 +73,10 @@ set parasitic_scale {slow 1.0 typical 1.0 fast 1.0}
 # The platform gives the grid layers no resistance, which stops the drop analysis.
 set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
-# Hold margin for repair, in ps
-set hold_margin 10
+# Hold margin for repair, in ps. Release 2.0 held 10; at 0.833 ns, on release 2.0's pins, 5 ps
+# took 19 um2 of hold buffers and 23 um2 of cell area off, and left 7 ps of hold at the fast
+# corner (run J).
+set hold_margin 5
 
 # Setup margin for repair before routing, in ps. The extracted wires of the routed layout,
 # at the slow corner's capacitance, come out slower than the estimates of placement and
@@ -85,6 +87,10 @@ set setup_margin 10
 # SLVT share that each stage's report checks. The threshold stage at placement (vt_slack_share,
 # vt_faster; flow/scripts/vt_assign.tcl) is not set: at 10% of the period it took 2,734 registers
 # to LVT, whose hold buffers cost 33 um2 more than they saved (runs/release_2.1.rst, run B).
+
+# Each setup repair first swaps thresholds alone, which costs no area, then sizes and buffers what
+# is left. On release 2.0's pins this took 100 um2 off the routed cell area at 0.833 ns (run G).
+set repair_vt_first 1
 
 # Placement density of the bins, over the regions' own density of about half
 set place_density 0.6

@@ -63,6 +63,7 @@ puts "cts: $delayed clock delays for port registers"
 
 # Repair setup at the slow corner, then hold at the fast one, shift paths included
 hook repair
+repair_thresholds_first $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 

@@ -59,6 +59,15 @@ proc read_constraints {} {
     hook load
 }
 
+# Where the kit sets repair_vt_first, a setup repair that only swaps thresholds comes ahead of
+# the full one, so that flavors, which cost no area, take what they can before sizes and buffers
+proc repair_thresholds_first {margin} {
+    global repair_vt_first
+    if {[info exists repair_vt_first] && $repair_vt_first} {
+        repair_timing -setup -setup_margin $margin -sequence vt_swap
+    }
+}
+
 # Copy of a SPEF file with its capacitance unit scaled
 proc scaled_spef {source target scale} {
     set channel [open $source]

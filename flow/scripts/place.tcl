@@ -26,6 +26,7 @@ if {[info exists vt_slack_share]} {
 
 # Repair setup on placed wires, keeping every register and the reset gates, so that checks still pair them
 hook repair
+repair_thresholds_first $setup_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Legalize

@@ -16,6 +16,7 @@ report_overflow route first
 estimate_parasitics -global_routing
 hook repair
 global_route -start_incremental
+repair_thresholds_first $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 if {$antenna_cell ne ""} {
