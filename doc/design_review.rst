@@ -708,3 +708,89 @@ Rows TB-1 to TB-3 are the changes to release 1.2's testbench.
      - change
      - The default case folder is ``tests/cases`` (1 line added, 2 removed).
      - Every run.
+
+Release 2.1: the ASAP7 speed grade
+----------------------------------
+
+Release 2.1 closes release 2.0's ASAP7 block at 0.833 ns with the same RTL,
+pins and outline (doc/plan.rst, Speed grade). Rows SG-1 to SG-5 are the
+design review notes of that plan, each with the run or check that covers
+it. Row SG-6 was found by the view comparison of the first full layout at
+0.833 ns. No RTL changed, so no change review of the RTL was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - On the fixed outline the band of 51.5% to 52.0% leaves 5,819 to
+       5,876 um2 of cell area. A flow that meets 0.833 ns by sizing and
+       buffering can pass timing and still fail the band: the first full
+       run at 0.833 ns met setup with 27 ps and routed 5,904.3 um2 (52.3%).
+     - serious
+     - Each setting is judged by routed cell area at the same slack, and
+       the settings that cost no area go first: high-effort synthesis on
+       ASAP7, a threshold-only setup repair ahead of each full one, and a
+       hold margin of 5 ps in place of 10.
+     - The floorplan check on the final layout with ``FLOORPLAN_FINAL=1
+       FLOORPLAN_AT_MOST=1``, which holds both edges of the band; runs A to
+       J in runs/release_2.1.rst.
+   * - SG-2
+     - The locked bench holds the window period only to its budget of
+       16 x 7 + 32 = 144 cycles, so a block one cycle slower a window, or
+       with other latencies, would pass it.
+     - serious
+     - The ASAP7 sign-off configuration has goals with ``min`` equal to
+       ``max`` at release 2.0's figures: 137 cycles for the shortest and
+       the longest window, 19 and 24 cycles for the shortest and the
+       longest latency.
+     - The goals of the release run of sign-off.
+   * - SG-3
+     - The fallback of a longer period covers only a missed period. A miss
+       of any other target (the band, the SLVT share, drop, port skew,
+       overflow) at 0.833 ns must leave the release open, not move the
+       period.
+     - serious
+     - Every other target is a check or a goal of the release run or an
+       own check of ``make signoff``; a miss stays in the pending list and
+       the release run then ends open.
+     - The release run and its own checks (runs/release_2.1.rst).
+   * - SG-4
+     - The shared flow scripts, hooks, synthesis script and stage list are
+       read by both kits, so an ASAP7 change in them could change IHP's
+       layout, which must keep release 2.0's final DEF.
+     - serious
+     - Each ASAP7 change in a shared file sits behind a test of the kit:
+       settings that only ASAP7's setup defines (``repair_vt_first``,
+       ``vt_slack_share``), a test of the kit in the synthesis script, and
+       a pin file that only the ASAP7 folder holds. IHP is rebuilt after
+       each such change and its final DEF compared with release 2.0's
+       hash.
+     - The release run's hash compare of both final DEFs against
+       flow/release-2.1.sha256, whose IHP line equals release 2.0's.
+   * - SG-5
+     - Clock network power rises with the clock, so release 2.1's
+       ``clock_power_mw`` against release 2.0's reads as a regression of
+       the tree where none took place.
+     - minor
+     - The README's clock-power row for ASAP7 2.1 gives energy per cycle,
+       ``clock_power_mw`` times the period, against release 2.0's. Release
+       2.0's row against release 1.2 stays as it was.
+     - The sign-off power figures of both release runs, in the README and
+       runs/release_2.1.rst.
+   * - SG-6
+     - The floorplan placed the pins anew along their sides, by the new
+       netlist's connections, so 362 items of the abstract moved against
+       release 2.0's and the block was no drop-in.
+     - serious
+     - The ASAP7 floorplan places every signal pin at release 2.0's place,
+       layer and shape from flow/asap7/pins.tcl, which scripts/pin_places.py
+       generates from release 2.0's final DEF, and stops if a port has
+       none.
+     - ``make compare-views`` against release 2.0's views, and the stop on
+       a copy of the pin file without ``hclk``.
