@@ -111,3 +111,10 @@ path-classes:
 	$(PNR_RUN) -log $(LOGS)/path_classes.log flow/scripts/path_classes.tcl > /dev/null 2>&1 \
 		|| { tail -5 $(LOGS)/path_classes.log; exit 1; }
 	@grep "^path_classes:" $(LOGS)/path_classes.log
+
+# Margin of the scan_en tree to the flow's budget on the finished layout
+.PHONY: scan-enable-margin
+scan-enable-margin:
+	$(PNR_RUN) -log $(LOGS)/scan_enable_margin.log flow/scripts/scan_enable_margin.tcl > /dev/null 2>&1 \
+		|| { tail -5 $(LOGS)/scan_enable_margin.log; exit 1; }
+	@grep "^scan_enable_margin:" $(LOGS)/scan_enable_margin.log
