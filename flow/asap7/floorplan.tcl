@@ -45,6 +45,11 @@ set keepout_x [expr {$margin_x + floor(($die_width / 3 - $keepout_side / 2 - $ma
 set keepout_y [expr {$margin_y + floor(($die_height / 2 - $keepout_side / 2 - $margin_y) / $row_pair + 1e-6) * $row_pair}]
 set keepout_x1 [expr {$margin_x + ceil(($die_width / 3 + $keepout_side / 2 - $margin_x) / $site_width - 1e-6) * $site_width}]
 set keepout_y1 [expr {$margin_y + ceil(($die_height / 2 + $keepout_side / 2 - $margin_y) / $row_pair - 1e-6) * $row_pair}]
+# The M9 straps stop 0.04 um short of the keep-out, so the rails along its top and bottom edges
+# get no via stack over its width and are fed through 26 um of M1 from its sides. At 0.833 ns
+# the clock buffers that stood on the bottom one dropped VSS by 3.8%. The row on each side of
+# the keep-out is cut over its width, so that no cell stands on those rails.
+set keepout_row_margin $row_height
 make_keepout $keepout_x $keepout_y $keepout_x1 $keepout_y1
 set keepout_area [expr {($keepout_x1 - $keepout_x) * ($keepout_y1 - $keepout_y)}]
 

@@ -126,15 +126,18 @@ proc make_region {name boxes} {
 
 # Keep-out: no cells, no signal wires and no grid
 proc make_keepout {x0 y0 x1 y1} {
-    global all_routing_layers
+    global all_routing_layers keepout_row_margin
     set block [ord::get_db_block]
     create_blockage -region [list $x0 $y0 $x1 $y1]
 
-    # Cut the rows, so that neither taps nor rails enter it
+    # Cut the rows, so that neither taps nor rails enter it. Where a kit sets keepout_row_margin,
+    # the rows within that distance above and below the keep-out are cut across its width too,
+    # since the rails along its top and bottom edges have no via stack over that width.
+    set margin [expr {[info exists keepout_row_margin] ? $keepout_row_margin : 0.0}]
     set k0 [dbu $x0]
-    set l0 [dbu $y0]
+    set l0 [dbu [expr {$y0 - $margin}]]
     set k1 [dbu $x1]
-    set l1 [dbu $y1]
+    set l1 [dbu [expr {$y1 + $margin}]]
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMax] <= $l0 || [$box yMin] >= $l1 || [$box xMax] <= $k0 || [$box xMin] >= $k1} continue
