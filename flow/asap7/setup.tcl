@@ -78,6 +78,17 @@ set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # corner (run J).
 set hold_margin 5
 
+# Delay cells that hold repair alone may use, which the dont_use list bars elsewhere. Nine in ten
+# hold buffers of the first layouts at 0.833 ns delay a scan-in pin on a shift path between
+# neighbouring flops. HB1xp67 gives a BUFx2's delay on 80% of its area, and HB4xp67 2.6 times
+# its delay on 1.4 times its area.
+set hold_delay_cells {}
+foreach vt {L R SL} {
+    foreach size {1 2 3 4} {
+        lappend hold_delay_cells HB${size}xp67_ASAP7_75t_$vt
+    }
+}
+
 # Setup margin for repair before routing, in ps. The extracted wires of the routed layout,
 # at the slow corner's capacitance, come out slower than the estimates of placement and
 # global routing.

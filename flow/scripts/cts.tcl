@@ -65,7 +65,7 @@ puts "cts: $delayed clock delays for port registers"
 hook repair
 repair_thresholds_first $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Legalize
 adopt_cells

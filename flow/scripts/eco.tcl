@@ -106,7 +106,7 @@ for {set round 1} {$round <= $eco_rounds && ([timing_missed] || [llength [slow_c
     upsize_clock_drivers
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
 
     # Legalize the new and resized cells
     adopt_cells

@@ -68,6 +68,20 @@ proc repair_thresholds_first {margin} {
     }
 }
 
+# Hold repair. Where the kit names hold_delay_cells, delay cells that its dont_use list bars
+# elsewhere, hold repair alone may use them, since they give more delay for their area than
+# buffers do
+proc repair_hold {margin} {
+    global hold_delay_cells
+    if {[info exists hold_delay_cells]} {
+        unset_dont_use $hold_delay_cells
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[info exists hold_delay_cells]} {
+        set_dont_use $hold_delay_cells
+    }
+}
+
 # Copy of a SPEF file with its capacitance unit scaled
 proc scaled_spef {source target scale} {
     set channel [open $source]

@@ -18,7 +18,7 @@ hook repair
 global_route -start_incremental
 repair_thresholds_first $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 if {$antenna_cell ne ""} {
     repair_antennas $antenna_cell -ratio_margin 30
 }
