@@ -7,24 +7,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M1 rails joined by via stacks to pairs of M9 straps, which take the chip's grid. A rail has
-# 70 ohm/um, so the pairs repeat at most every 5.4 um. One pair stands 0.1 um east of the
-# keep-out, beside the network's clock buffers, and one ends 0.1 um west of it, so that the
-# rails that the keep-out cuts are fed at their ends on both sides: the pitch is the largest up
-# to 5.4 um that fits a whole number of pitches across the keep-out and one pair. With a pitch
-# of 5.4 um the VSS strap next to the keep-out's west edge stood 4.1 um from it, and the clock
-# buffers on those rail ends dropped VSS by 1.93% (run K). The two straps of a pair stand 1 um
-# apart, which the deck asks beside long M9 edges. Straps under 0.5 um wide need only 0.04 um
-# of spacing to the keep-out, so the straps that it cuts still feed the rows right above and
-# below it.
+# 70 ohm/um, so the pairs repeat every 5.4 um, and one pair stands 0.1 um east of the keep-out,
+# beside the network's clock buffers. The two straps of a pair stand 1 um apart, which the deck
+# asks beside long M9 edges. Straps under 0.5 um wide need only 0.04 um of spacing to the
+# keep-out, so the straps that it cuts still feed the rows right above and below it.
 set strap_width 0.4
-set strap_spacing 1.0
-set pair_span [expr {2 * $strap_width + $strap_spacing}]
-set strap_span [expr {$keepout_x1 - $keepout_x + 0.2 + $pair_span}]
-set strap_pitch [expr {floor(1000 * $strap_span / ceil($strap_span / 5.4)) / 1000.0}]
+set strap_pitch 5.4
 set strap_offset [expr {fmod($keepout_x1 + 0.1 + $strap_width / 2 - $core_x0, $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing 1.0 -pitch $strap_pitch -offset $strap_offset
 
 # Limit each stack to three cuts at a pitch of 0.114. Its landings on M2 to M7 then stay under
 # 0.3 um, within the deck's maximum widths of M5 and M7, and block few tracks. Its M8 landing
@@ -71,4 +63,4 @@ foreach name {VDD VSS} {
         incr straps
     }
 }
-puts [format "floorplan: M9 strap pairs every %.3f um, %d M8 straps over the rails" $strap_pitch $straps]
+puts [format "floorplan: M9 strap pairs every %.1f um, %d M8 straps over the rails" $strap_pitch $straps]
