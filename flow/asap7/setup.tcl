@@ -94,6 +94,16 @@ foreach vt {L R SL} {
 # global routing.
 set setup_margin 10
 
+# Margins on the global routes, in ps. There the estimates read setup some 30 ps worse than the
+# extraction after routing (run L: +5.7 ps after the threshold swaps on the global routes, +55 ps
+# once extracted), and the repair to the full setup margin upsized 869 cells for paths that the
+# extraction then timed with room. The global routes are repaired only where they miss, and the
+# ECO stage repairs on the extracted wires, as sign-off extracts them, to its own margins. With
+# the hold margin at 0 there too, the hold cells added on the global routes stayed about as many
+# (600 against 605, runs N1 and N2).
+set route_setup_margin 0
+set route_hold_margin 0
+
 # Thresholds: synthesis and the router's repair choose each cell's flavor by slack, within the
 # SLVT share that each stage's report checks. The threshold stage at placement (vt_slack_share,
 # vt_faster; flow/scripts/vt_assign.tcl) is not set: at 10% of the period it took 2,734 registers

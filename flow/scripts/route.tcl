@@ -16,9 +16,13 @@ report_overflow route first
 estimate_parasitics -global_routing
 hook repair
 global_route -start_incremental
-repair_thresholds_first $setup_margin
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_hold $hold_margin
+# A kit may set margins of its own for the global routes, whose estimates part from the extraction
+# that the ECO stage times
+set margin_setup [expr {[info exists route_setup_margin] ? $route_setup_margin : $setup_margin}]
+set margin_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
+repair_thresholds_first $margin_setup
+repair_timing -setup -setup_margin $margin_setup -skip_last_gasp
+repair_hold $margin_hold
 if {$antenna_cell ne ""} {
     repair_antennas $antenna_cell -ratio_margin 30
 }
