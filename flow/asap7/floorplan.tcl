@@ -50,6 +50,19 @@ set keepout_y1 [expr {$margin_y + ceil(($die_height / 2 + $keepout_side / 2 - $m
 # the clock buffers that stood on the bottom one dropped VSS by 3.8%. The row on each side of
 # the keep-out is cut over its width, so that no cell stands on those rails.
 set keepout_row_margin $row_height
+# The M9 strap pairs of flow/asap7/pdn.tcl start 0.1 um east of the keep-out and repeat every
+# strap_pitch, VDD then VSS, so the VSS strap of the last pair west of the keep-out ends some
+# 4 um short of it. West of it the rails of the cut rows ran on to the keep-out's edge fed from
+# one end, and the clock buffers there dropped VSS by 1.93% (run M). Those rows end at that VSS
+# strap.
+set strap_width 0.4
+set strap_spacing 1.0
+set strap_pitch 5.4
+set pair_span [expr {2 * $strap_width + $strap_spacing}]
+set first_pair [expr {$keepout_x1 + 0.1}]
+set vss_east [expr {$first_pair + $pair_span - $strap_pitch * ceil(($first_pair + $pair_span - $keepout_x) / $strap_pitch)}]
+set keepout_row_west [expr {$keepout_x - $vss_east}]
+puts [format "floorplan: rows beside the keep-out end at the VSS strap %.2f um west of it" $keepout_row_west]
 make_keepout $keepout_x $keepout_y $keepout_x1 $keepout_y1
 set keepout_area [expr {($keepout_x1 - $keepout_x) * ($keepout_y1 - $keepout_y)}]
 

@@ -11,12 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # beside the network's clock buffers. The two straps of a pair stand 1 um apart, which the deck
 # asks beside long M9 edges. Straps under 0.5 um wide need only 0.04 um of spacing to the
 # keep-out, so the straps that it cuts still feed the rows right above and below it.
-set strap_width 0.4
-set strap_pitch 5.4
+# strap_width, strap_spacing and strap_pitch are set in flow/asap7/floorplan.tcl, which cuts the
+# rows beside the keep-out to the straps
 set strap_offset [expr {fmod($keepout_x1 + 0.1 + $strap_width / 2 - $core_x0, $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing 1.0 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 
 # Limit each stack to three cuts at a pitch of 0.114. Its landings on M2 to M7 then stay under
 # 0.3 um, within the deck's maximum widths of M5 and M7, and block few tracks. Its M8 landing

@@ -126,14 +126,18 @@ proc make_region {name boxes} {
 
 # Keep-out: no cells, no signal wires and no grid
 proc make_keepout {x0 y0 x1 y1} {
-    global all_routing_layers keepout_row_margin
+    global all_routing_layers keepout_row_margin keepout_row_west
     set block [ord::get_db_block]
     create_blockage -region [list $x0 $y0 $x1 $y1]
 
     # Cut the rows, so that neither taps nor rails enter it. Where a kit sets keepout_row_margin,
     # the rows within that distance above and below the keep-out are cut across its width too,
-    # since the rails along its top and bottom edges have no via stack over that width.
+    # since the rails along its top and bottom edges have no via stack over that width. Where it
+    # sets keepout_row_west, the cut rows also end that far west of the keep-out, where their
+    # rails would run on past the last strap that feeds them.
     set margin [expr {[info exists keepout_row_margin] ? $keepout_row_margin : 0.0}]
+    set west [expr {[info exists keepout_row_west] ? $keepout_row_west : 0.0}]
+    set w0 [dbu [expr {$x0 - $west}]]
     set k0 [dbu $x0]
     set l0 [dbu [expr {$y0 - $margin}]]
     set k1 [dbu $x1]
@@ -146,7 +150,7 @@ proc make_keepout {x0 y0 x1 y1} {
         set name [$row getName]
         set orient [$row getOrient]
         set y [$box yMin]
-        set left [expr {($k0 - [$box xMin]) / $step}]
+        set left [expr {max(0, ($w0 - [$box xMin]) / $step)}]
         set right [expr {([$box xMax] - $k1) / $step}]
         set right_x [expr {[$box xMax] - $right * $step}]
         set row_x [$box xMin]
