@@ -77,6 +77,16 @@ density rules          dc9f289     IHP      drc only     n/a         n/a        
 release 2.0            c546c16     IHP      signoff      +0.390      0          +0.067      0         0             912,010
 release 2.0            c546c16     ASAP7    signoff      +0.027      0          +0.008      0         0             5,834
 extra DRC rules        dc9f289     IHP      drc only     n/a         n/a        n/a         n/a       0, 862 rules  n/a
+2.1 run A, 0.833 ns    d68ec98     ASAP7    finish       +0.027      0          +0.008      0         n/a           5,904
+2.1 run E              bd5e45d     ASAP7    finish       +0.021      0          +0.009      0         n/a           5,840
+2.1 run F, 2.0 pins    fa414b6     ASAP7    finish       +0.024      0          +0.006      0         n/a           5,986
+2.1 run J              3f35c96     ASAP7    finish       +0.040      0          +0.007      0         n/a           5,864
+2.1 run J sign-off     3f35c96     ASAP7    signoff      +0.046      0          +0.007      0         0             5,868
+2.1 run K              d35e8ad     ASAP7    finish       +0.052      0          +0.008      0         n/a           5,923
+2.1 run L              a33905b     ASAP7    finish       +0.055      0          +0.004      0         n/a           5,881
+2.1 run N2, record     5d4877b     ASAP7    signoff      +0.042      0          +0.007      0         0             5,826
+2.1 run M, record      2e3f963     ASAP7    signoff      +0.015      0          +0.004      0         0             5,861
+2.1 run O, record      42b1e0e     ASAP7    signoff      +0.022      0          +0.005      1 (M4)    0             5,827
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the
@@ -118,6 +128,13 @@ Records
 * ``density.rst``: the kit's density rules on the IHP GDS of every release,
   which fail on the block alone before release 2.0, and on Activ alone in
   release 2.0, and what that asks of the top level.
+* ``release_2.1.rst``: the ASAP7 speed grade at 0.833 ns: release 2.0's
+  layout timed at the new period by path class, the layout runs A to O and
+  what each decided, the worst paths of the final layout, the figures of 2.1
+  against 2.0 (``figures_2.1_falaise_asap7.inc``,
+  ``cells_2.1_falaise_asap7.inc``), power and energy, the clock ports' model
+  offset and the ``scan_en`` margin on both kits, the sign-off runs and the
+  own checks.
 * ``release_2.0.rst``: release 2.0's layout runs, the clock tree of release
   1.2 broken down and 2.0's designed from it, the figures of 2.0 against 1.2
   (``figures_2.0_LEVEL.inc``, ``cells_2.0_LEVEL.inc``, ``spares_2.0_LEVEL.inc``),
@@ -144,3 +161,12 @@ The 2.0 rows before sign-off are the finishing stage's own figures; the
 final layout's IHP rows equal the first full pass's, since the outline did
 not change and the fill is not extracted. The sign-off command compares its
 main figures with ``signoff.csv``, which a run with ``--record`` writes.
+
+The 2.1 rows are ASAP7 alone: its IHP layout is release 2.0's, whose final
+DEF every 2.1 commit rebuilt unchanged. The run E row's figures are the
+flow's at its finishing stage; its sign-off run with ``--record`` passed but
+its pins had moved (release_2.1.rst). The N2 and M records were replaced by
+O's, which ``signoff.csv`` holds. On O the flow's global route left 1 track
+over on 1 gcell of M4 in the network region, which detailed routing cleared;
+``make network-overflow``, the open global router on the routed DEF, gives 0
+on every layer there.

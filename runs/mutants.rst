@@ -375,6 +375,22 @@ one ``hclk`` edge earlier. The mutant's remaining harm is that the held bus
 changes while ``hclk`` samples it, a crossing fault that zero-delay
 simulation cannot show.
 
+Release 2.1 (ASAP7 at 0.833 ns)
+-------------------------------
+
+The sign-off runs of release 2.1's ASAP7 layouts, with the locked bench
+unchanged, caught 30 of 30 mutants of the whole draw and 18 of 20 of the
+control draw. Beside ``u_link.up_count[113]``, survivor 109 inverts
+``snapshot_arrive`` as the load condition of ``u_cdc.windows_register``:
+that register then takes the held snapshot at every ``hclk`` edge but the
+one where the handshake arrives, so it shows a new snapshot some two
+``hclk`` cycles early and holds it through the arrival. Release 2.0's
+sign-off at 0.943 ns caught the same mutant. No run has checked why 0.833 ns
+does not; with ``hclk`` at exactly three ``clk`` periods the bench's counter
+reads keep one phase against the snapshot handshake, which is the likely
+cause. The bench is locked for release 2.1, so no test was added, and the
+survivor is listed in the README.
+
 Coverage
 --------
 
