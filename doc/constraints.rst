@@ -39,11 +39,16 @@ Clocks
 =======  ===============  ==========  ==========
 Clock    Mode             IHP         ASAP7
 =======  ===============  ==========  ==========
-clk      func             5.714 ns    943 ps
+clk      func             5.714 ns    833 ps
 hclk     func             20 ns       2500 ps
 clk      shift            20 ns       10000 ps
 hclk     shift            20 ns       10000 ps
 =======  ===============  ==========  ==========
+
+ASAP7's ``clk`` is 833 ps from release 2.1 on, the 1.2 GHz speed grade;
+releases 1.0 to 2.0 ran it at 943 ps (1.06 GHz), and the figures below that
+follow the period (the scan ports' budgets, what the budgets leave inside the
+block and the crossing bounds) were then those of 943 ps.
 
 Every clock carries a setup uncertainty of 170 ps on IHP and 28 ps on ASAP7,
 and a hold uncertainty of 50 ps and 8 ps. On-chip variation is a derate of
@@ -51,8 +56,8 @@ and a hold uncertainty of 50 ps and 8 ps. On-chip variation is a derate of
 alike.
 
 On IHP the uncertainty takes 0.17 / 5.714 = 3.0% of the core period, and on
-ASAP7 28 / 943 = 3.0%. The late derate then leaves a register-to-register
-path (5.714 - 0.17) / 1.05 = 5.28 ns on IHP and (943 - 28) / 1.05 = 871 ps
+ASAP7 28 / 833 = 3.4%. The late derate then leaves a register-to-register
+path (5.714 - 0.17) / 1.05 = 5.28 ns on IHP and (833 - 28) / 1.05 = 767 ps
 on ASAP7 of delay before derating, less the capture flop's setup time. Once
 the clock tree is built, the derates also cost up to 10% of the part of the
 insertion delay that the launching and capturing flops do not share, so you
@@ -79,14 +84,14 @@ Ports                                                  Dir    Clock  IHP        
 ``m_axis_tready``                                      in     clk    2.86 ns     472 ps
 ``hresetn`` and the other AHB-Lite inputs              in     hclk   10 ns       1250 ps
 ``hreadyout``, ``hrdata``, ``hresp``                   out    hclk   10 ns       1250 ps
-``scan_in[6:0]``, ``scan_out[6:0]``                    both   clk    2.29 ns     377 ps
+``scan_in[6:0]``, ``scan_out[6:0]``                    both   clk    2.29 ns     333 ps
 ``scan_in[7]``, ``scan_out[7]``                        both   hclk   8 ns        1000 ps
-``scan_en``, ``test_mode``                             in     clk    2.29 ns     377 ps
+``scan_en``, ``test_mode``                             in     clk    2.29 ns     333 ps
 ``rst_n``                                              in     none   bound only  bound only
 =====================================================  =====  =====  ==========  ==========
 
 The scan ports get 40% of their clock's period (0.4 x 5.714 = 2.29 ns on IHP
-and 0.4 x 943 = 377 ps on ASAP7 for ``clk``). ``scan_en`` and ``test_mode``
+and 0.4 x 833 = 333 ps on ASAP7 for ``clk``). ``scan_en`` and ``test_mode``
 reach both domains but are timed on ``clk``, which holds seven of the eight
 chains. A second delay on ``hclk`` would time them from ``hclk`` into the
 ``clk`` domain as well, against the crossing bound. Their paths into the
@@ -98,10 +103,10 @@ What the budgets leave inside the block, in functional mode:
 ==================================  =============================  ========================
 Path                                IHP                            ASAP7
 ==================================  =============================  ========================
-``s_axis`` input to first flop      5.714 - 2.29 - 0.17 = 3.25 ns  943 - 377 - 28 = 538 ps
-flop to ``s_axis_tready``           5.714 - 2.29 - 0.17 = 3.25 ns  943 - 377 - 28 = 538 ps
-``m_axis_tready`` to first flop     5.714 - 2.86 - 0.17 = 2.68 ns  943 - 472 - 28 = 443 ps
-flop to ``m_axis`` output           5.714 - 2.86 - 0.17 = 2.68 ns  943 - 472 - 28 = 443 ps
+``s_axis`` input to first flop      5.714 - 2.29 - 0.17 = 3.25 ns  833 - 377 - 28 = 428 ps
+flop to ``s_axis_tready``           5.714 - 2.29 - 0.17 = 3.25 ns  833 - 377 - 28 = 428 ps
+``m_axis_tready`` to first flop     5.714 - 2.86 - 0.17 = 2.68 ns  833 - 472 - 28 = 333 ps
+flop to ``m_axis`` output           5.714 - 2.86 - 0.17 = 2.68 ns  833 - 472 - 28 = 333 ps
 AHB-Lite, either way                20 - 10 - 0.17 = 9.83 ns       2500 - 1250 - 28 = 1222 ps
 ==================================  =============================  ========================
 
@@ -120,10 +125,10 @@ meaning between asynchronous clocks.
 =============================  ===============  ========  ========
 Crossing                       Bound            IHP       ASAP7
 =============================  ===============  ========  ========
-hclk to clk                    one clk period   5.714 ns  943 ps
-clk to hclk                    one clk period   5.714 ns  943 ps
+hclk to clk                    one clk period   5.714 ns  833 ps
+clk to hclk                    one clk period   5.714 ns  833 ps
 ``hresetn`` to clk             one hclk period  20 ns     2500 ps
-``rst_n`` to both domains      one clk period   5.714 ns  943 ps
+``rst_n`` to both domains      one clk period   5.714 ns  833 ps
 =============================  ===============  ========  ========
 
 From hclk to clk cross the held configuration of ``csr_cdc``, its request

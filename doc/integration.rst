@@ -202,19 +202,20 @@ CHECK_CLOCK_DRIVERS=1`` drives the clock ports too, and then gives the IHP
 models the largest differences below. Setup at the inputs and the earliest
 output come out optimistic, and hold and the latest output pessimistic, by
 about the same amount on every port of a clock. At the slow corner the setup
-of ``hresetn`` is 18.2 ps optimistic against ``clk`` and 10.1 ps against
-``hclk``.
+of ``hresetn`` in release 1.2 was 18.2 ps optimistic against ``clk`` and
+10.1 ps against ``hclk``. Measured again on release 2.0's IHP layout and on
+release 2.1's ASAP7 layout (runs/release_2.1.rst, Hand-off measurements):
 
-=======  ============  =============
-Corner   ``clk``       ``hclk``
-         ports         ports
-=======  ============  =============
-slow     26.3 ps       12.4 ps
-typical  20.2 ps       8.7 ps
-fast     15.3 ps       7.5 ps
-=======  ============  =============
+=======  ============  =============  ============  =============  ============  =============
+Corner   IHP 1.2       IHP 1.2        IHP 2.0       IHP 2.0        ASAP7 2.1     ASAP7 2.1
+         ``clk``       ``hclk``       ``clk``       ``hclk``       ``clk``       ``hclk``
+=======  ============  =============  ============  =============  ============  =============
+slow     26.3 ps       12.4 ps        23.1 ps       8.1 ps         2.28 ps       0.67 ps
+typical  20.2 ps       8.7 ps         16.9 ps       6.7 ps         2.18 ps       0.46 ps
+fast     15.3 ps       7.5 ps         14.3 ps       5.5 ps         2.32 ps       0.30 ps
+=======  ============  =============  ============  =============  ============  =============
 
-The ASAP7 models stay within 1.3 ps with the clock drivers. On IHP, drive
+The ASAP7 models stay within 2.4 ps with the clock drivers. On IHP, drive
 ``clk`` and ``hclk`` from a strong buffer next to the pins, or time the ports
 flat where a few tens of ps matter.
 
@@ -463,7 +464,8 @@ Resets
 ``rst_n`` is asynchronous and is synchronized inside the block. ``hresetn`` is
 an AHB-Lite input with its port budget, so release it synchronously to
 ``hclk``. Hold each reset low for at least four ``hclk`` periods plus four
-``clk`` periods, which is 102.9 ns on IHP and 13.8 ns on ASAP7. What each
+``clk`` periods, which is 102.9 ns on IHP and 13.8 ns on ASAP7 (13.3 ns at
+0.833 ns, release 2.1). What each
 reset does alone is specified in the interface specification (Resets).
 
 Test
@@ -490,8 +492,11 @@ at the shift clock (50 MHz on IHP, 100 MHz on ASAP7). ``test_mode`` holds both
 resets inactive inside the block. For capture, drive ``scan_en`` low and give
 it time to reach every scan flop before the capture edge: its tree takes at
 most 2.06 ns on IHP and 0.36 ns on ASAP7 at the slow corner (the finishing
-stage's report of release 2.0). Keep ``scan_en`` and ``test_mode`` low in
-functional mode.
+stage's report of release 2.0), and 0.30 ns on ASAP7 in release 2.1. Within
+the flow's own budget for it, an input delay of 40% of the ``clk`` period,
+the tree leaves +0.318 ns of setup slack on IHP (release 2.0's layout) and
++0.028 ns on ASAP7 (release 2.1), by ``make scan-enable-margin``. Keep
+``scan_en`` and ``test_mode`` low in functional mode.
 
 Power
 -----
@@ -511,6 +516,107 @@ ASAP7  4.633 mW      1.05 mW       0.052 mW  32 per accelerator   148.3 mW   4.8
 
 The clock column is the clock network, tree and gates (``clock_power_mw``).
 For 32 IHP blocks the product is 778.3 mW, and for 36 ASAP7 blocks 166.8 mW.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 is release 2.0's ASAP7 block as a 1.2 GHz speed grade: ``clk``
+at 0.833 ns in the functional mode, the same RTL, ports and cycle timing
+(137 cycles a window at seven slots, 19 to 24 cycles of latency), and every
+other target as in release 2.0. The IHP block is release 2.0's, with the
+same final DEF. For ASAP7, replace the GDS, netlist, parasitics and timing
+models; the outline and every pin stay. ``make compare-views`` of release
+2.1's views against release 2.0's, rebuilt by its release run from commit
+c546c16:
+
+======================  ==========================================================
+Item                    ASAP7, release 2.1 against release 2.0
+======================  ==========================================================
+Outline, keep-out       unchanged, 132.084 x 94.50 um, keep-out 26.5 um square
+Signal pins             none moved: same place, layer and shape for all 210
+                        (flow/asap7/pins.tcl fixes them from release 2.0's DEF)
+Supply pins             none moved: the M9 strap pairs keep release 2.0's pitch
+Other abstract items    obstructions on M1 to M8 and on the threshold implant
+                        layers, inside the outline (14 items)
+Timing models           1,061 of 1,226 tables and pins flagged at the slow
+                        corner (over 2.1 ps or a tenth of a pin's capacitance)
+======================  ==========================================================
+
+The differences of the timing models at the slow corner, at the point of
+each table where they are largest:
+
+=========================  ==============================================
+Arc                        ASAP7, release 2.1 against release 2.0
+=========================  ==============================================
+Clock tree path, latest    -12.3 to +1.8 ps
+Input setup                -107 to +286 ps
+Input hold                 -96 to +35 ps
+Clock to output            -107 to +200 ps
+Output transition          +170 to +377 ps
+Pin capacitance            -0.3 to +4.1 fF
+=========================  ==============================================
+
+The largest figures lie at the tables' extreme points (the slowest input
+slew, or the largest load, 306.6 fF). The output buffers are ``BUFx2`` RVT
+cells where release 2.0 had ``BUFx3`` SLVT cells, because the repair sized
+them to the 3 fF load and the budgets that the constraints give and no
+further: at the tables' largest load an output's transition is up to 377 ps
+slower. Time your level with the new models at the loads that your wiring
+gives. The setup limits of the minimum period fall by 64 to 113 ps, since
+the block now runs at 0.833 ns.
+
+What the top level changes:
+
+* ``clk`` at 0.833 ns: the port budgets are the same in ps (377 ps for the
+  segment ports and 472 ps for the result ports from the mean clock
+  arrival), so they are a larger share of the cycle. The crossing bounds of
+  the block's constraints follow the period.
+* The mean clock arrivals from the clock port, from the sign-off run with
+  ``--record`` of the final layout, and release 2.0's:
+
+  =======  ======  ==========  ==========  ==========
+  Release  Clock   Slow        Typical     Fast
+  =======  ======  ==========  ==========  ==========
+  2.1      clk     255.4 ps    182.2 ps    141.2 ps
+  2.0      clk     246.7 ps    176.1 ps    136.7 ps
+  2.1      hclk    89.8 ps     66.3 ps     53.2 ps
+  2.0      hclk    91.6 ps     67.5 ps     54.0 ps
+  =======  ======  ==========  ==========  ==========
+
+  The ``clk`` tree is 8.7 ps longer at the slow corner; balance your tree to
+  it. Every register on a port path lies within 18.8 ps of the mean (limit
+  41.65 ps, 5% of the period).
+* Hold each reset low for four ``hclk`` plus four ``clk`` periods, 13.3 ns at
+  0.833 ns. A new configuration takes at most 292 ``clk`` plus 6 ``hclk``
+  cycles, 0.26 us.
+* Static drop: 0.83% on VDD and 0.81% on VSS (release 2.0: 1.08% and 1.55%),
+  which leaves the chip 1.17% of the 2% limit at the worst rail. The rows
+  beside the keep-out now end at the straps that feed them, so the block
+  draws no current through rail ends west of and along the keep-out.
+* Power per instance rises with the clock (Power at 0.833 ns, below).
+
+Power at 0.833 ns
+~~~~~~~~~~~~~~~~~
+
+From the sign-off run with ``--record`` of release 2.1's final layout: the
+sustained workload at ``clk`` 0.833 ns and ``hclk`` 2.5 ns, typical corner,
+activity from a simulation without cell delays.
+
+==============================  ==============  ==============
+Figure                          2.1 (0.833 ns)  2.0 (0.943 ns)
+==============================  ==============  ==============
+Power per instance              5.231 mW        4.633 mW
+Internal, switching, leakage    3.300, 1.871,   2.882, 1.699,
+                                0.060 mW        0.052 mW
+Clock network                   1.248 mW        1.049 mW
+Clock energy per cycle          1.040 pJ        0.989 pJ
+Energy per window, 7 slots      597.0 pJ        598.5 pJ
+(137 cycles)
+32 instances                    167.4 mW        148.3 mW
+==============================  ==============  ==============
+
+The energy of a window stays the same within 0.3%; the power rises by 12.9%
+with the clock, whose frequency rises by 13.2%.
 
 Release 2.0 against release 1.2
 -------------------------------

@@ -271,7 +271,8 @@ reaches the core at most 2 ``clk`` edges after its launch, and the
 acknowledge of a take reaches the ``hclk`` side at most 2 ``hclk`` edges
 after the take. A set that carries a later write is launched one ``hclk``
 edge after that, so the round trip between two takes is at most
-3 ``hclk`` plus 2 ``clk`` cycles (12.5 ``clk`` cycles on IHP, 10 on ASAP7),
+3 ``hclk`` plus 2 ``clk`` cycles (12.5 ``clk`` cycles on IHP, 10 on ASAP7 at
+0.943 ns and 11 at 0.833 ns),
 less than the shortest window (21 cycles for one beat).
 
 In release 1.2 the core copies a received set into its working configuration
@@ -300,7 +301,8 @@ and of the next one. The two periods arise when the write comes just after
 an earlier set has been launched: that set is taken at the next boundary,
 and the set carrying the write at the boundary after it. With
 ``s_axis_tvalid`` held high and full windows at S = 7 the bound is 292
-``clk`` plus 6 ``hclk`` cycles (1.79 us on IHP, 0.29 us on ASAP7).
+``clk`` plus 6 ``hclk`` cycles (1.79 us on IHP, 0.29 us on ASAP7 at 0.943 ns and
+0.26 us at 0.833 ns).
 
 Releases 1.0 and 1.1 take a set only in an idle cycle. Under back-to-back
 windows with ``s_axis_tvalid`` held high a set then waits, ``CFG_PENDING``
@@ -356,7 +358,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each
 reset must be held low for at least four ``hclk`` periods plus four ``clk``
-periods (102.9 ns on IHP, 13.8 ns on ASAP7), so that both halves of the
+periods (102.9 ns on IHP, 13.8 ns on ASAP7 at 0.943 ns and 13.3 ns at 0.833 ns),
+so that both halves of the
 configuration and counter handshakes and their synchronizers are clear before
 either side restarts. While ``test_mode`` is 1, both resets are held inactive
 inside the block. A reset pulsed while ``test_mode`` is 1 has no effect if

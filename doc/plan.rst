@@ -14,6 +14,8 @@ Level               Kit             ``clk``     ``hclk``    Planned size  First 
 ``falaise_asap7``   ASAP7           0.943 ns    2.5 ns      29,824 cells  45,000 cells
 ==================  ==============  ==========  ==========  ============  ==============
 
+Release 2.1 runs ``falaise_asap7`` at 0.833 ns (Speed grade, below).
+
 The planned size is the cell count that synthesis gives at seven slots per
 row, before scan and the clock tree. The specification's first estimate was
 made before the number of slots was chosen, and no value from 6 to 10 meets
