@@ -385,7 +385,14 @@ Round  Testbench                         All         Control     Level
 7      release 2.0: thirteen case files  30 of 30    19 of 20    both
        in twelve runs, and power-up
        with TVALID high
+8      release 2.1: round 7's bench,     30 of 30    18 of 20    ASAP7
+       locked, with ``clk`` at 0.833 ns
 =====  ================================  ==========  ==========  ============
+
+Round 8's second survivor, ``snapshot_arrive`` inverted as the load
+condition of ``u_cdc.windows_register``, was caught at 0.943 ns; the bench is
+locked for release 2.1 and no test was added (runs/mutants.rst, Release
+2.1).
 
 The survivors of round 1 and the tests that answered them:
 
