@@ -716,7 +716,7 @@ Release 2.1 closes release 2.0's ASAP7 block at 0.833 ns with the same RTL,
 pins and outline (doc/plan.rst, Speed grade). Rows SG-1 to SG-5 are the
 design review notes of that plan, each with the run or check that covers
 it. Row SG-6 was found by the view comparison of the first full layout at
-0.833 ns. No RTL changed, so no change review of the RTL was needed.
+0.833 ns, and row SG-7 by the sign-off drop check of run J. No RTL changed, so no change review of the RTL was needed.
 
 .. list-table::
    :header-rows: 1
@@ -735,11 +735,12 @@ it. Row SG-6 was found by the view comparison of the first full layout at
      - serious
      - Each setting is judged by routed cell area at the same slack, and
        the settings that cost no area go first: high-effort synthesis on
-       ASAP7, a threshold-only setup repair ahead of each full one, and a
-       hold margin of 5 ps in place of 10.
+       ASAP7, a threshold-only setup repair ahead of each full one, a hold
+       margin of 5 ps in place of 10, the kit's delay cells for hold repair,
+       and on the global routes repair only where they miss.
      - The floorplan check on the final layout with ``FLOORPLAN_FINAL=1
-       FLOORPLAN_AT_MOST=1``, which holds both edges of the band; runs A to
-       J in runs/release_2.1.rst.
+       FLOORPLAN_AT_MOST=1``, which holds both edges of the band (51.52%);
+       runs A to O in runs/release_2.1.rst.
    * - SG-2
      - The locked bench holds the window period only to its budget of
        16 x 7 + 32 = 144 cycles, so a block one cycle slower a window, or
@@ -794,3 +795,16 @@ it. Row SG-6 was found by the view comparison of the first full layout at
        none.
      - ``make compare-views`` against release 2.0's views, and the stop on
        a copy of the pin file without ``hclk``.
+   * - SG-7
+     - The M9 straps stop short of the keep-out, so the rails along its top
+       and bottom edges, and the rail ends between the last VSS strap west of
+       it and its edge, are fed through M1 alone. At 0.833 ns the clock
+       buffers on them dropped VSS by 3.82% (run J, limit 2%) and, with the
+       top and bottom rows cut, by 1.93% (run M). Moving the straps (run N)
+       moved the supply pins.
+     - serious
+     - The rows beside the keep-out are cut: above and below it across its
+       width, and west of it to the last VSS strap, so that no cell stands
+       on those rails. The straps and supply pins stay release 2.0's.
+     - Sign-off's drop check on the final layout (0.81% VSS, 0.83% VDD) and
+       ``make compare-views`` (no supply pin moved).

@@ -455,3 +455,14 @@ above release 2.0's 5,830 and 11 um2 below it.
 
 No RTL change is planned: every class above is inside one pipeline stage of
 release 2.0, and a stage that added a cycle would change the port cycles.
+
+What the layout runs changed in this plan (runs/release_2.1.rst): the pins
+are fixed at release 2.0's places from its final DEF, since the floorplan
+had placed them anew; each repair before routing swaps thresholds alone
+first; hold repair keeps a margin of 5 ps and may use the kit's delay cells,
+since nine in ten hold cells delay a scan-in pin; the global routes are
+repaired only where they miss, and the ECO stage repairs on the extracted
+wires; and the rows beside the keep-out are cut where no via stack feeds
+their rails. The threshold stage at placement is left unset. The final
+layout holds 5,826.6 um2 of cells (51.52%), 8.4% SLVT, setup +21.8 ps and
+hold +5.3 ps at sign-off.
