@@ -340,3 +340,100 @@ beside the keep-out showing as the empty strip west of it and the empty rows
 above and below it:
 
 .. image:: ../doc/images/falaise_asap7_2.1.png
+
+Sign-off
+--------
+
+With ``--record`` on the final layout (``signoff run
+signoff/falaise_asap7.toml --record``, commit 42b1e0e's files and layout),
+and on the layouts before it:
+
+.. code-block:: text
+
+   run J  SIGNOFF FAIL falaise_asap7 (not signed off): 26 passed; failed: ir
+          fail drop/VSS: 3.8201 % (at most 2), 26.7 mV at clkbuf_leaf_1_clk (39.096, 34.02)
+   run N2 SIGNOFF PASS falaise_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   run M  SIGNOFF PASS falaise_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   run O  SIGNOFF PASS falaise_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+          PASS  goals        13 of 13 items passed
+          PASS  ir           2 of 2 items passed   (VDD 0.83 %, VSS 0.81 %)
+
+The goals are the locked limits' four and the configuration's own: the
+period of ``clk`` at most 0.8334 ns, and the bench's shortest and longest
+window at 137 cycles and shortest and longest latency at 19 and 24 cycles.
+
+The release run: a fresh clone of commit 42b1e0e under the project's folder,
+into an empty build folder, with one command at 4 threads::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+For each level it built the layout from the RTL, the GDS, the views of both
+modes and the pictures, checked the final DEF against
+``flow/release-2.1.sha256``, ran the sign-off command with the release bars
+and then every own check. It ended with ``signoff: every step passed on
+falaise_ihp falaise_asap7`` and exit status 0 after 40.3 minutes:
+
+.. code-block:: text
+
+   signoff: falaise_ihp final DEF matches, cd0ef0360607
+   SIGNOFF PASS falaise_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   signoff: falaise_asap7 final DEF matches, 266cf3470f5b
+   PASS  slack        30 of 30 items passed, 146 s
+   PASS  mutants      2 of 2 items passed, 307 s
+   PASS  ir           2 of 2 items passed, 364 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS falaise_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff: every step passed on falaise_ihp falaise_asap7
+
+IHP's final DEF is release 2.0's, so IHP's sign-off and own checks are
+those of release 2.0's layout under release 2.1's files. Nothing is pending
+(``signoff/pending`` is empty), and ``signoff lock`` passes on the commit.
+
+=================================  ===============================  ===========================
+Own check, release run             Target                           ASAP7 2.1
+=================================  ===============================  ===========================
+Floorplan, scan, utilization band  ``check-floorplan``              every item passes, 51.52%,
+                                                                    SLVT 8.4%, 0 pins misplaced
+Shared ties                        ``check-ties``                   at most 8 loads, 16.0 um
+Ties, bad case                     ``check-ties-bad``               fails, as it must
+Network region overflow            ``network-overflow``             0 on every layer
+Views against the final layout     ``check-views``, both timers     every step passes
+Views with planted faults          ``check-views-bad``              fail, as they must
+Shift models, both timers          ``check-views-shift``            every step passes
+Shift models with planted faults   ``check-views-shift-bad``        fail, as they must
+Scan shift through every chain     ``scan-shift``                   8 of 8 chains, 0 wrong
+Scan shift on a broken copy        ``scan-shift-fault``             fails, as it must
+Four-state reset, final netlist    ``reset-x-netlist``              no control output unknown
+Views against release 2.0's        ``compare-views``                no pin moved; 14 abstract
+                                                                    items (obstructions)
+=================================  ===============================  ===========================
+
+On IHP every own check of release 2.0 passed again in the same run, fill
+timing with the fill as ground and its bad case included.
+
+Run times: a whole layout run at 4 threads took 3.4 to 3.9 minutes (runs A,
+C, D, F); a sign-off run with ``--record`` about 7 minutes on ASAP7; the
+release run 40.3 minutes for both levels.
+
+Not run or not met
+------------------
+
+* The band's floor is met by 0.02 point (51.52% against 51.5%): routed cell
+  area moved by up to 60 um2 between runs whose settings could not explain
+  it, about the band's width.
+* Setup slack is 21.8 ps and hold slack 5.3 ps at sign-off, thinner than
+  release 2.0's 27.2 ps and 7.9 ps.
+* The flow's own global route of the final layout left 1 track over on 1
+  gcell of M4 in the network region, which detailed routing cleared; the
+  open global router on the routed DEF gives 0 (Congestion).
+* The output ports are driven by ``BUFx2`` RVT cells, where release 2.0 had
+  ``BUFx3`` SLVT; at the models' largest load their transitions are up to
+  377 ps slower (doc/integration.rst, Release 2.1 against release 2.0).
+* A second control mutant survives at 0.833 ns (runs/mutants.rst, Release
+  2.1); the bench is locked, and no test was added.
+* The kit's extra IHP DRC rules and density rules were not run again: IHP's
+  final DEF is release 2.0's, and its GDS comes from that DEF by the same
+  finishing stage; they ran on release 2.0's GDS (runs/release_2.0.rst).
+* The plan's speed grade section was written after the first five layout
+  runs, not before the first.

@@ -108,6 +108,10 @@ Open, and written down:
   utilization lies 0.02 point above the band's floor (51.52% against 51.5%):
   routed cell area moved by up to 60 um2 between layout runs whose settings
   could not explain it, about the band's width (runs/release_2.1.rst).
+- On ASAP7 release 2.1 the flow's own global route left 1 track over on 1
+  gcell of M4 in the network region, which detailed routing cleared; the
+  measured result, the open global router on the routed DEF with its
+  congestion map, is 0 on every layer (runs/release_2.1.rst, Congestion).
 - ASAP7 release 2.1's output ports are driven by `BUFx2` RVT cells where
   release 2.0 had `BUFx3` SLVT, sized for the constraints' 3 fF load: at
   larger loads the new models' output transitions are up to 377 ps slower
