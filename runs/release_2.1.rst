@@ -437,3 +437,10 @@ Not run or not met
   finishing stage; they ran on release 2.0's GDS (runs/release_2.0.rst).
 * The plan's speed grade section was written after the first five layout
   runs, not before the first.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit 6195350, with an empty home folder:
+``ci: 20 steps ran, 20 passed, 0 failed`` in about 6 minutes. Later commits
+change the record alone.
