@@ -92,6 +92,8 @@ M         2e3f963      margins of 0 on the global routes; the ECO   5,856.9, 51.
                        stage keeps its own on the extraction
 N         variant of   M9 strap pairs on both sides of the          5,802.8, 51.4%  +16, +3
           2e3f963      keep-out, pitch 4.743 um
+N1        variant of   N with the setup margin of 10 ps on the      5,822.2, 51.5%  +42, +6
+          2e3f963      global routes
 N2        5d4877b      N's grid with the stage margins of L         5,821.3,        +43, +7
                                                                     check 51.52%
 ========  ===========  ===========================================  ==============  ==========
@@ -141,16 +143,19 @@ What each run decided:
   PASS, setup +41.8 ps, hold +6.7 ps). But the new pitch moved the M9 supply
   pins: ``make compare-views`` found 59 VDD and 59 VSS pin shapes moved, and
   the chip's grid meets the block on M9. Commit 12b46e7 returned to release
-  2.0's grid, and M is the release's layout.
+  2.0's grid. N1 and N2 differ only in the hold margin on the global routes
+  (0 and 5 ps), and both added about 600 hold cells there: that margin is
+  not what L's global routes had paid for.
 
 Routed cell area moved by up to 60 um2 between runs whose changes could not
 account for it (K against J changed only the rows beside the keep-out, and
 added 59 um2), which is about the band's width of 57 um2. Each setting above
 was judged with that spread in mind, and the release's layout is one whose
-every setting has a reason of its own; M lands 0.3 point inside the band.
+every setting has a reason of its own. M landed 0.3 point inside the band
+(51.8%); the release's layout, O, lands 0.02 point above its floor.
 
-Five more runs followed M. O, the release's layout, is M with the cut rows
-west of the keep-out ending at the last VSS strap:
+After N2 came O, the release's layout: M with the cut rows west of the
+keep-out ending at the last VSS strap.
 
 ========  ===========  ===========================================  ==============  ==========
 Run       Commit       What changed, and why                        Cells (um2)     Setup,
