@@ -151,8 +151,9 @@ Routed cell area moved by up to 60 um2 between runs whose changes could not
 account for it (K against J changed only the rows beside the keep-out, and
 added 59 um2), which is about the band's width of 57 um2. Each setting above
 was judged with that spread in mind, and the release's layout is one whose
-every setting has a reason of its own. M landed 0.3 point inside the band
-(51.8%); the release's layout, O, lands 0.02 point above its floor.
+every setting has a reason of its own. M landed at 51.83%, inside the band
+and 0.17 point under its top; the release's layout, O, lands 0.02 point above
+its floor.
 
 After N2 came O, the release's layout: M with the cut rows west of the
 keep-out ending at the last VSS strap.
