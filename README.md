@@ -57,7 +57,8 @@ close on the library's fanout limit, not on their span, which had left one
 to three registers on most leaves behind the store and match clock gates.
 The IHP fill is the block's own, drawn before extraction and kept out of
 the keep-out. Spares for about 1% of the logic are placed with the logic, 465 on
-IHP and 339 on ASAP7. The congestion maps are in `runs/images/`.
+IHP and 339 on ASAP7 (334 in release 2.1). The congestion maps are in
+`runs/images/`.
 
 ## Releases
 
