@@ -439,8 +439,11 @@ Not run or not met
 * A second control mutant survives at 0.833 ns (runs/mutants.rst, Release
   2.1); the bench is locked, and no test was added.
 * The kit's extra IHP DRC rules and density rules were not run again: IHP's
-  final DEF is release 2.0's, and its GDS comes from that DEF by the same
-  finishing stage; they ran on release 2.0's GDS (runs/release_2.0.rst).
+  final DEF is release 2.0's, and the IHP GDS of release 2.1's release run
+  equals that of release 2.0's release run record for record, the dates in
+  the library and cell headers left out (a comparison of the two files run
+  once, not a check of the project); they ran on release 2.0's GDS
+  (runs/release_2.0.rst).
 * The plan's speed grade section was written after the first five layout
   runs, not before the first.
 
