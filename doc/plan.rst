@@ -466,3 +466,109 @@ wires; and the rows beside the keep-out are cut where no via stack feeds
 their rails. The threshold stage at placement is left unset. The final
 layout holds 5,826.6 um2 of cells (51.52%), 8.4% SLVT, setup +21.8 ps and
 hold +5.3 ps at sign-off.
+
+Decoupling cells and port cells (release 2.2)
+---------------------------------------------
+
+Release 2.2 is release 2.1's block, cycle for cycle, on the same outlines,
+pins and clocks (IHP at 5.714 ns as release 2.0, ASAP7 at 0.833 ns). It
+adds decap cells to both layouts and fixes ASAP7's port cells by rule.
+
+Where the decap cells go
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing stage places them after the repair on the global routes and
+before detailed routing, so that the router sees their Metal1. They are
+placed by flow/scripts/decap.tcl, which reads the rows, the placed cells and
+the hard blockages of the database and finds each row's free stretches
+(gaps). Each gap takes the region's share of its width, plus what the
+region's earlier gaps could not take, in the widest decap cells that fit.
+The cells sit side by side in the middle of the gap, so that the sites
+next to the logic cells stay free. The rest of the gap is plain fill, which
+the finishing stage adds. The decap cells are FIRM, so that no later
+legalization moves them under routed wires. The keep-out has no rows, and
+the spares are placed cells, so no decap cell takes a spare's place or
+enters the keep-out.
+
+A repair after the decap stage (the ECO stage) takes out every decap cell
+that a new or resized cell overlaps, before it legalizes the cells, so that
+a buffer is placed where the repair put it. The spares, their ties and the
+metal-only change path of release 1.2 use no free site, so decap cells do
+not change them.
+
+Switched and decap capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The switched capacitance per cycle is the dynamic power (internal and
+switching) at the workload over V squared times f, from the last sign-off
+power figures. The decap capacitance is that of the kit's device models at
+the typical corner, from an AC analysis of each cell's netlist
+(scripts/decap_capacitance.py). The cell counts and areas are those of the
+decap stage run on the routed layouts of releases 2.0 (IHP) and 2.1
+(ASAP7) with a share of 75%.
+
+==============================  =====================  =====================
+Figure                          IHP SG13G2             ASAP7
+==============================  =====================  =====================
+Dynamic power, workload         24.31 mW (2.0)         5.171 mW (2.1)
+Supply, clock                   1.20 V, 175 MHz        0.70 V, 1.200 GHz
+Switched capacitance per cycle  96.5 pF                8.8 pF
+Free row area                   916,916 um2            5,299 um2
+Decap cells at 75%              59,045                 23,345
+Decap area                      687,469 um2            3,974 um2
+Largest cell, capacitance       decap_8, 35.5 fF       DECAPx10 RVT, 3.95 fF
+Decap capacitance               1.89 nF                44.6 pF
+Ratio to switched charge        about 20               about 5
+==============================  =====================  =====================
+
+Which cells and how much
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On IHP the Activ density rule sets the share. Release 2.0's layout holds
+28.8% Activ against the kit's 35% (AFil.g), and 24.3% and 23.9% in the two
+north-east 800 um windows against 25% (AFil.g2). Within its outline
+``sg13g2_decap_8`` holds 42.1% Activ and ``sg13g2_decap_4`` 40.8%, against
+21.5% in ``sg13g2_fill_2`` and 15.7% in ``sg13g2_fill_1``. The 6.2 points
+missing over the 2,045,482 um2 die take about 584,000 um2 of decap cells,
+64% of the free rows. The plan sets 75% in every region: that gives about
+36.1% by this count and leaves 25% of each region's free row area as plain
+fill, over the 10% that placement changes need. The finishing stage's fill
+adds ``sg13g2_fill_8`` and ``sg13g2_fill_4`` (28.8% and 26.3% Activ) ahead
+of the two narrow cells, which raises the plain fill's Activ as well. The
+kit's Liberty gives a ``sg13g2_decap_8`` 0.79 nW of leakage at the typical
+corner, so the decap cells leak about 45 uW, four times the logic's 11.7
+uW, and add 0.2% to the block's power.
+
+On ASAP7 no density rule binds, and the share is set to IHP's 75% for the
+same reserve of plain fill. Every region gets the same share, since the
+clock tree's leaves and the registers that switch each cycle lie in every
+region. The kit's Liberty has no decap cell, so sign-off's power leaves
+them out: their leakage and capacitance are not modelled there, and the
+figures above are estimates from the device models. The flavor is RVT:
+the models give a ``DECAPx10`` 3.95 fF in RVT, 4.01 fF in LVT and 4.06 fF
+in SLVT, and 24, 33 and 44 pA of leakage, so RVT gives nearly the same
+capacitance for the least leakage, none of which sign-off can count.
+
+Port cells on ASAP7
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's repair sized the output drivers to the constraints' 3 fF
+load and no further (``BUFx2`` RVT, against release 2.0's ``BUFx3``
+SLVT). The placement stage now replaces the cell on each output port's net
+with ``BUFx4_ASAP7_75t_SL`` and the cell on each input port's net with
+``BUFx2_ASAP7_75t_R``, places each at its pin, and holds both the cell and
+the net between it and the pin dont_touch, so that no later repair resizes,
+swaps or bypasses them (flow/scripts/port_drivers.tcl). Clock ports are
+left to the tree builder. The output driver is release 2.0's cell one size
+up, so that at the models' largest load no output is slower than release
+2.0's. The input buffer is the cell behind most inputs of releases 2.0 and
+2.1, so the pin loads stay as the top level has them. IHP's port cells are
+left as release 2.0 placed them.
+
+Targets
+~~~~~~~
+
+Both levels keep every release 2.1 target. The utilization bands count
+logic cells, with decap and fill apart and the decap area reported beside.
+IHP's density rules must pass on the block alone, and then join its
+sign-off configuration.
