@@ -33,12 +33,18 @@ set scan_cells {SDF*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Port cells, fixed at placement and kept by every repair. The output driver is release 2.0's
+# BUFx3 SLVT a size up, so that no output is slower than 2.0's at the models' largest load. The
+# input buffer is the cell behind most inputs of releases 2.0 and 2.1, whose pin load it keeps.
+set port_output_driver BUFx4_ASAP7_75t_SL
+set port_input_buffer BUFx2_ASAP7_75t_R
 set tap_cell TAPCELL_ASAP7_75t_L
 set fill_cells {}
 foreach vt $thresholds {
     lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
-set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
 set antenna_cell {}
 set max_fanout 24
 set slvt_share_limit 0.28
@@ -124,3 +130,10 @@ set route_adjustment 0.15
 set tie_max_loads 8
 set tie_reach 20
 set tie_cluster_reach 16
+
+# Decoupling cells before detailed routing, RVT, which leaks least at the same capacitance. The
+# kit's Liberty does not model them, so sign-off's power leaves them out. Capacitance in fF at the
+# typical corner, estimated from the kit's device models (scripts/decap_capacitance.py).
+set decap_share 0.75
+set decap_capacitance {DECAPx10_ASAP7_75t_R 3.95 DECAPx6_ASAP7_75t_R 2.37 DECAPx4_ASAP7_75t_R 1.58
+    DECAPx2_ASAP7_75t_R 0.79 DECAPx1_ASAP7_75t_R 0.40}

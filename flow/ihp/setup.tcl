@@ -21,7 +21,7 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set port_buffer sg13g2_buf_4
 set tap_cell {}
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set antenna_cell sg13g2_antennanp
 set max_fanout 8
@@ -71,3 +71,10 @@ set route_adjustment 0.1
 set tie_max_loads 8
 set tie_reach 100
 set tie_cluster_reach 85
+
+# Decoupling cells before detailed routing. The share of each region's free row area is set by
+# the kit's Activ density rule, since a decap cell holds about twice the Activ of a fill cell.
+# Capacitance in fF at the typical corner, from the kit's device models
+# (scripts/decap_capacitance.py).
+set decap_share 0.75
+set decap_capacitance {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_constraints
 source $flow/$kit/clock.tcl
 source $flow/$kit/eco.tcl
+source $flow/scripts/decap.tcl
 
 # Time both modes at both corners on the extracted wires
 write_extraction eco_routed
@@ -108,7 +109,10 @@ for {set round 1} {$round <= $eco_rounds && ([timing_missed] || [llength [slow_c
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
     repair_hold $eco_hold_margin
 
-    # Legalize the new and resized cells
+    # Legalize the new and resized cells, in the sites of any decap cells under them
+    if {[info exists decap_share]} {
+        clear_decaps
+    }
     adopt_cells
     detailed_placement
     check_placement -verbose

@@ -38,10 +38,10 @@ puts "finish: $removed fill shapes taken out of the keep-out, [llength [$block g
 global_connect
 check_placement -verbose
 
-# Save the layout and the netlist without fill
+# Save the layout, and the netlist without fill and decap cells
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells $fill_cells $build/final.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells] $build/final.v
 
 # Report on extracted wires
 read_extraction finish

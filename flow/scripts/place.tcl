@@ -15,6 +15,10 @@ global_placement -density $place_density -timing_driven -routability_driven -inc
 # Buffer the ports and repair slew, capacitance and fanout, scan_en's tree among them
 estimate_parasitics -placement
 buffer_ports
+if {[info exists port_output_driver]} {
+    source $flow/scripts/port_drivers.tcl
+    set port_cells [fix_port_drivers]
+}
 set_max_fanout $max_fanout [current_design]
 repair_design
 
@@ -40,6 +44,9 @@ source $flow/scripts/ties.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[info exists port_cells]} {
+    report_port_drivers place $port_cells
+}
 
 # Report and save
 estimate_parasitics -placement

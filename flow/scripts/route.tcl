@@ -32,6 +32,14 @@ global_route -end_incremental
 report_overflow route final
 check_placement -verbose
 
+# Put the decap cells into the free rows before detailed routing, so that the router sees their
+# Metal1
+if {[info exists decap_share]} {
+    source $flow/scripts/decap.tcl
+    insert_decaps route $decap_share
+    check_placement -verbose
+}
+
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
 puts "route: [detailed_route_num_drvs] violations left by the router"
