@@ -39,10 +39,10 @@ SYNTH_INPUTS = tools/synth.tcl $(KIT_SETUP) $(SDC_FILES) $(DESIGN_FILE) $(RTL_FI
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(KIT_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
 	flow/$(KIT)/floorplan.tcl flow/$(KIT)/pdn.tcl $(wildcard flow/$(KIT)/pins.tcl)
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(KIT_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-	flow/scripts/spares.tcl flow/$(KIT)/spares.tcl flow/scripts/ties.tcl flow/scripts/vt_assign.tcl
+	flow/scripts/spares.tcl flow/$(KIT)/spares.tcl flow/scripts/ties.tcl flow/scripts/vt_assign.tcl flow/scripts/port_drivers.tcl
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(KIT_FILES) flow/scripts/cts.tcl flow/$(KIT)/clock.tcl
-ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(KIT_FILES) flow/scripts/route.tcl
-ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/eco.tcl flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl
+ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb $(KIT_FILES) flow/scripts/route.tcl flow/scripts/decap.tcl
+ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(KIT_FILES) flow/scripts/eco.tcl flow/$(KIT)/eco.tcl flow/$(KIT)/clock.tcl flow/scripts/decap.tcl
 FINISH_INPUTS = $(BUILD_DIR)/5_eco.odb $(KIT_FILES) flow/scripts/finish.tcl flow/scripts/merge_gds.py flow/$(KIT)/clock.tcl \
 	flow/scripts/metal_fill.tcl flow/scripts/fill_clean.py $(wildcard flow/$(KIT)/fill.tcl)
 
@@ -85,7 +85,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 	$(PNR_RUN) -log $(LOGS)/place.log flow/scripts/place.tcl > /dev/null 2>&1 \
 		|| { tail -30 $(LOGS)/place.log; exit 1; }
-	@grep -E "^(place|scan|spares|ties):" $(LOGS)/place.log || true
+	@grep -E "^(place|scan|spares|ties|port_drivers):" $(LOGS)/place.log || true
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(PNR_RUN) -log $(LOGS)/cts.log flow/scripts/cts.tcl > /dev/null 2>&1 \
@@ -95,12 +95,12 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(PNR_RUN) -log $(LOGS)/route.log flow/scripts/route.tcl > /dev/null 2>&1 \
 		|| { tail -30 $(LOGS)/route.log; exit 1; }
-	@grep -E "^route:" $(LOGS)/route.log || true
+	@grep -E "^(route|decap):" $(LOGS)/route.log || true
 
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco
 	$(PNR_RUN) -log $(LOGS)/eco.log flow/scripts/eco.tcl > /dev/null 2>&1 \
 		|| { tail -30 $(LOGS)/eco.log; exit 1; }
-	@grep -E "^eco:" $(LOGS)/eco.log | grep -v "density" || true
+	@grep -E "^(eco|decap):" $(LOGS)/eco.log | grep -v "density" || true
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
 	$(PNR_RUN) -log $(LOGS)/finish.log flow/scripts/finish.tcl > /dev/null 2>&1 \
