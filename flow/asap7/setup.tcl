@@ -39,6 +39,10 @@ set port_buffer BUFx4_ASAP7_75t_L
 # input buffer is the cell behind most inputs of releases 2.0 and 2.1, whose pin load it keeps.
 set port_output_driver BUFx4_ASAP7_75t_SL
 set port_input_buffer BUFx2_ASAP7_75t_R
+
+# scan_en roots a tree of some 7,900 scan-enable pins, whose budget in the flow's constraints
+# missed by 38 ps behind a BUFx2 RVT. It keeps release 2.1's cell.
+set port_cell_exceptions {scan_en BUFx6f_ASAP7_75t_SL}
 set tap_cell TAPCELL_ASAP7_75t_L
 set fill_cells {}
 foreach vt $thresholds {
@@ -79,10 +83,10 @@ set parasitic_scale {slow 1.0 typical 1.0 fast 1.0}
 # The platform gives the grid layers no resistance, which stops the drop analysis.
 set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
-# Hold margin for repair, in ps. Release 2.0 held 10; at 0.833 ns, on release 2.0's pins, 5 ps
-# took 19 um2 of hold buffers and 23 um2 of cell area off, and left 7 ps of hold at the fast
-# corner (run J).
-set hold_margin 5
+# Hold margin for repair, in ps. Release 2.1 held 5 ps to stay under the band's top. With the
+# decap cells and fixed port cells the layout lands under the band's floor, so the margin is
+# release 2.0's 10 ps again.
+set hold_margin 10
 
 # Delay cells that hold repair alone may use, which the dont_use list bars elsewhere. Nine in ten
 # hold buffers of the first layouts at 0.833 ns delay a scan-in pin on a shift path between
@@ -97,8 +101,9 @@ foreach vt {L R SL} {
 
 # Setup margin for repair before routing, in ps. The extracted wires of the routed layout,
 # at the slow corner's capacitance, come out slower than the estimates of placement and
-# global routing.
-set setup_margin 10
+# global routing. Release 2.1 held 10 ps; 15 ps spends the room under the band's floor that
+# the decap cells and fixed port cells left.
+set setup_margin 15
 
 # Margins on the global routes, in ps. There the estimates read setup some 30 ps worse than the
 # extraction after routing (run L: +5.7 ps after the threshold swaps on the global routes, +55 ps

@@ -38,6 +38,14 @@ puts "finish: $removed fill shapes taken out of the keep-out, [llength [$block g
 global_connect
 check_placement -verbose
 
+# Stop if a repair changed a port cell that the kit's rule fixes
+if {[info exists port_output_driver]} {
+    source $flow/scripts/port_drivers.tcl
+    if {[check_port_drivers finish] > 0} {
+        error "finish: port cells differ from the rule"
+    }
+}
+
 # Save the layout, and the netlist without fill and decap cells
 write_db $build/6_final.odb
 write_def $build/6_final.def

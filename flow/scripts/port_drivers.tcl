@@ -16,7 +16,7 @@ proc clock_source_ports {} {
 # are dont_touch, so that no repair resizes, swaps or bypasses them: the timing models promise the
 # top level these drivers and pin loads.
 proc fix_port_drivers {} {
-    global port_output_driver port_input_buffer
+    global port_output_driver port_input_buffer port_cell_exceptions
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -47,6 +47,9 @@ proc fix_port_drivers {} {
             error "port_drivers: [$bterm getName] has [llength [$net getITerms]] cells on its net, one expected"
         }
         set inst [[lindex $iterms 0] getInst]
+        if {[info exists port_cell_exceptions] && [dict exists $port_cell_exceptions [$bterm getName]]} {
+            set cell [dict get $port_cell_exceptions [$bterm getName]]
+        }
 
         # Swap the cell, and place it at the pin, inside the core
         if {[[$inst getMaster] getName] ne $cell} {
@@ -83,4 +86,33 @@ proc report_port_drivers {stage fixed} {
         }
     }
     puts [format "port_drivers: %s, farthest port cell %.2f um from its pin (%s)" $stage [microns $farthest] $name]
+}
+
+# Count the ports whose cell is not the rule's, or not dont_touch
+proc check_port_drivers {stage} {
+    global port_output_driver port_input_buffer port_cell_exceptions
+    set block [ord::get_db_block]
+    set clock_ports [clock_source_ports]
+    set wrong 0
+    set checked 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+        set direction [$bterm getIoType]
+        set cell [expr {$direction eq "INPUT" ? $port_input_buffer : $port_output_driver}]
+        if {[info exists port_cell_exceptions] && [dict exists $port_cell_exceptions [$bterm getName]]} {
+            set cell [dict get $port_cell_exceptions [$bterm getName]]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            incr checked
+            if {[[$inst getMaster] getName] ne $cell || ![$inst isDoNotTouch] || ![$net isDoNotTouch] \
+                    || [llength [$net getITerms]] != 1} {
+                puts "port_drivers: [$bterm getName] has [[$inst getMaster] getName] [$inst getName], not the rule's $cell"
+                incr wrong
+            }
+        }
+    }
+    puts "port_drivers: $stage, $checked port cells checked, $wrong not as the rule sets"
+    return $wrong
 }
