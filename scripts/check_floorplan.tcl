@@ -220,6 +220,8 @@ if {[catch {
     set core [box_list [$block getCoreArea]]
     set free_area [expr {[overlap $core $core] - [overlap $core $keepout]}]
     set cell_area 0.0
+    set decap_area 0.0
+    set decap_count 0
     set intruders {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -227,10 +229,19 @@ if {[catch {
         if {[overlap $box $keepout] > 0} {
             lappend intruders [$inst getName]
         }
+        if {[$master getName] in $decap_cells} {
+            incr decap_count
+            set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight]}]
+        }
         if {[$master getType] ne "CORE"} continue
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
     set utilization [expr {$cell_area / $free_area}]
+
+    # Report the decap cells beside the logic, which the bands count alone
+    puts [format "check_floorplan: %d decap cells, %.1f um2, %.2f%% of the core less its keep-out, not counted" \
+        $decap_count [expr {$decap_area / [dbu 1] / [dbu 1]}] [expr {100 * $decap_area / $free_area}]]
+
     # A placed layout must leave room for the tree and repair, and a final
     # layout must land on the specification's figure within one point.
     # A recovered layout must land at or under the figure, within one point below it
