@@ -6,3 +6,6 @@ include = "signoff/falaise_ihp.base.toml"
 # Leave them out, as a release of a block over 10,000 cells does.
 [decks]
 extra_rules = false
+
+# The kit's density rules, which the block meets alone with its decap cells and metal fill
+density = true
