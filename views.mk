@@ -175,6 +175,18 @@ compare-views:
 		status=$$?; cat $(COMPARE_VIEWS_DIR)/compare_views.log; \
 		if [ $$status -ne 0 ] || ! grep -q "^compare_views: finished" $(COMPARE_VIEWS_DIR)/compare_views.log; then exit 1; fi
 
+# Output transitions of the new timing models at the base models' largest load, none slower than
+# the base's by more than the view check's tolerance. 2.1's models against 2.0's fail it.
+OUTPUT_TRANSITION_TOLERANCE ?= 2.1
+.PHONY: output-transitions
+output-transitions:
+	@test -n "$(BASE_VIEWS)" || { echo "output_transitions: give BASE_VIEWS, the views to compare against"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+		echo "output_transitions: $$corner"; \
+		python3 scripts/output_transitions.py --tolerance $(OUTPUT_TRANSITION_TOLERANCE) \
+			$(BASE_VIEWS)/$(TOP)_$$corner.lib $(NEW_VIEWS)/$(TOP)_$$corner.lib || exit 1; \
+	done
+
 # The comparison must report a planted pin move and a planted arc change, and fail on a missing
 # model and on a line that it cannot parse
 PLANTED_VIEWS = $(BUILD_DIR)/views_planted
