@@ -377,41 +377,41 @@ from its north and east sides.
 Density and fill
 ----------------
 
-The IHP block carries its own metal fill on Metal1 to Metal5 and both top
-metals, drawn at the finishing stage and kept out of the keep-out. Run on
-its own on release 2.0's GDS, the kit's density deck passes every metal
-rule over the block and in every 800 um window, and fails on Activ alone:
+The IHP block meets the kit's density rules on its own. Decap cells stand in
+75% of each region's free row area and plain fill in the rest, and the block
+carries its own metal fill on Metal1 to Metal5 and both top metals, drawn at
+the finishing stage and kept out of the keep-out. The kit's density deck on
+release 2.2's GDS (``make density``), and release 2.0's figures:
 
-==========  ==========  ================  ====================================
-Layer       Density     Kit's bounds      Result
-==========  ==========  ================  ====================================
-Activ       28.83%      35% to 55%        AFil.g fails; AFil.g2 fails in the
-                                          two north-east windows (24.33% and
-                                          23.92%)
-GatPoly     17.47%      at least 15%      passes
-Metal1      50.32%      35% to 60%        passes, windows too
-Metal2      39.41%      35% to 60%        passes, windows too
-Metal3      36.01%      35% to 60%        passes, windows too
-Metal4      40.04%      35% to 60%        passes, windows too
-Metal5      39.79%      35% to 60%        passes, windows too
-TopMetal1   42.28%      25% to 70%        passes
-TopMetal2   42.18%      25% to 70%        passes
-==========  ==========  ================  ====================================
+==========  ==========  ==========  ================  ============================
+Layer       2.2         2.0         Kit's bounds      2.2's result
+==========  ==========  ==========  ================  ============================
+Activ       35.98%      28.83%      35% to 55%        passes, every 800 um window
+                                                      too (AFil.g to g3)
+GatPoly     23.32%      17.47%      at least 15%      passes
+Metal1      40.04%      50.32%      35% to 60%        passes, windows too
+Metal2      39.41%      39.41%      35% to 60%        passes, windows too
+Metal3      36.01%      36.01%      35% to 60%        passes, windows too
+Metal4      40.04%      40.04%      35% to 60%        passes, windows too
+Metal5      39.79%      39.79%      35% to 60%        passes, windows too
+TopMetal1   42.28%      42.28%      25% to 70%        passes
+TopMetal2   42.18%      42.18%      25% to 70%        passes
+==========  ==========  ==========  ================  ============================
 
-Activ is your share. The rows of a block at 50% utilization leave no room
-for an Activ fill square between the well edges (runs/density.rst gives the
-geometry), so the chip's fill must bring the block's area up to the kit's
-Activ density from outside it, or over the keep-out and the chip's own
-area, which are yours. Do not draw metal fill over the block: it is filled
-and timed as it is.
+IHP's sign-off configuration runs these rules from release 2.2 on
+(``[decks] density = true``). The keep-out holds no fill and no cells: it is
+yours, and the chip's fill there and around the block must meet the kit's
+rules over the chip. Do not draw fill over the block itself.
 
 The open extractor that sign-off uses does not read fill shapes, so sign-off
-timed the block without its fill. ``make fill-timing`` times it with every
-fill shape taken as ground, the most the fill can add. Release 2.0 keeps
-0.105 ns of setup slack at the slow corner that way (0.390 ns in sign-off)
-and 0.053 ns of hold at the fast corner (0.067 ns). If your flow extracts
-fill, expect the block's port timing to lie between the two. ASAP7 has no
-density rules in the sign-off command, and its block has no metal fill.
+timed the block without its metal fill. ``make fill-timing`` times it with
+every fill shape taken as ground, the most the fill can add. Release 2.2
+keeps 0.108 ns of setup slack at the slow corner that way, against 0.390 ns
+in sign-off, and 0.053 ns of hold at the fast corner, against 0.067 ns
+(release 2.0: 0.105 and 0.053 ns). If your flow extracts fill,
+expect the block's port timing to lie between the two. ASAP7 has no density
+rules in the sign-off command, and its block has decap cells and no metal
+fill.
 
 Power grid
 ----------
@@ -495,7 +495,11 @@ most 2.06 ns on IHP and 0.36 ns on ASAP7 at the slow corner (the finishing
 stage's report of release 2.0), and 0.30 ns on ASAP7 in release 2.1. Within
 the flow's own budget for it, an input delay of 40% of the ``clk`` period,
 the tree leaves +0.318 ns of setup slack on IHP (release 2.0's layout) and
-+0.028 ns on ASAP7 (release 2.1), by ``make scan-enable-margin``. Keep
++0.028 ns on ASAP7 (release 2.1), by ``make scan-enable-margin``. In
+release 2.2 the ASAP7 tree takes at most 0.310 ns and misses that budget by
+0.0225 ns, because the budget counts from the mean ``clk`` arrival, which
+rose by 26.3 ps, while the ``hclk`` scan flops keep their own: allow the tree
+0.31 ns before the capture edge. Keep
 ``scan_en`` and ``test_mode`` low in functional mode.
 
 Power
@@ -516,6 +520,92 @@ ASAP7  4.633 mW      1.05 mW       0.052 mW  32 per accelerator   148.3 mW   4.8
 
 The clock column is the clock network, tree and gates (``clock_power_mw``).
 For 32 IHP blocks the product is 778.3 mW, and for 36 ASAP7 blocks 166.8 mW.
+
+Release 2.2 against release 2.1
+-------------------------------
+
+Release 2.2 is release 2.1's RTL, ports, cycle timing, outlines, pins and
+clocks, with decap cells in both blocks, ASAP7's port cells fixed by rule,
+and the IHP block's Activ density met inside its outline. For both kits,
+replace the GDS, netlist, parasitics and timing models; the outline and
+every pin stay. ``make compare-views`` of release 2.2's views against
+release 2.1's (ASAP7) and release 2.0's (IHP), each rebuilt by its release
+run:
+
+======================  ============================  ==========================
+Item                    ASAP7, 2.2 against 2.1        IHP, 2.2 against 2.0
+======================  ============================  ==========================
+Outline, keep-out       unchanged                     unchanged
+Signal pins             none moved (210)              none moved (210)
+Supply pins             none moved                    none moved
+Other abstract items    obstructions on M2 to M7 and  none
+                        on the threshold implant
+                        layers (12 items)
+Timing models           1,066 of 1,226 tables and     0 flagged; largest
+                        pins flagged at the slow      difference 0.00 ps at
+                        corner                        every corner
+======================  ============================  ==========================
+
+The IHP block's timing models equal release 2.0's: its placement, clock
+tree and signal wires are release 2.0's, and only the free rows changed.
+ASAP7's models change at the slow corner, at the point of each table where
+the change is largest, by:
+
+=========================  ======================  ======================
+Arc                        2.2 against 2.1         2.2 against 2.0
+=========================  ======================  ======================
+Clock tree path            +7.6 to +23.7 ps        +5.7 to +23.6 ps
+Input setup                -74 to +148 ps          -111 to +416 ps
+Input hold                 -19 to +67 ps           -77 to +57 ps
+Clock to output            -195 to +73 ps          -74 to +69 ps
+Output transition          -455 to -224 ps         -80 to -54 ps
+Pin capacitance            -0.7 to +1.8 fF         -0.5 to +6.0 fF
+=========================  ======================  ======================
+
+Every output port is now driven by a ``BUFx4`` SLVT cell and every input
+port, but for the clocks and ``scan_en`` (a ``BUFx6f`` SLVT), feeds one
+``BUFx2`` RVT cell at its pin, and these cells stay as the rule sets them
+through every repair (flow/README.rst, Port cells). At release 2.0's largest
+load of the models (92.16 fF), every output transition of release 2.2 is at
+least 54 ps faster than release 2.0's at the slow corner, 39 ps at the
+typical and 30 ps at the fast one (``make output-transitions``). The input
+setup figures move with the input cells and the clock tree, whose latest
+path is up to 23.7 ps longer.
+
+What the top level changes:
+
+* The mean ``clk`` arrival of the ASAP7 block, from the sign-off run of the
+  final layout: 281.7 ps slow, 204.1 ps typical, 160.5 ps fast (release 2.1:
+  255.4, 182.2 and 141.2 ps); ``hclk`` 97.3, 71.8 and 57.4 ps (89.8, 66.3 and
+  53.2 ps). Balance your tree to the new figures. Every register on a port
+  path lies within 14.6 ps of the mean (limit 41.65 ps). The IHP block's
+  arrivals are release 2.0's.
+* Density: the IHP block meets every rule of the kit's density deck on its
+  own (Density and fill). Leave it unfilled, as before.
+* Power per instance, from the sign-off runs of the final layouts, at the
+  sustained workload and the typical corner:
+
+  ======================  ====================  ====================
+  Figure                  IHP, 2.2 (2.0)        ASAP7, 2.2 (2.1)
+  ======================  ====================  ====================
+  Power per instance      24.364 mW (24.322)    5.157 mW (5.231)
+  Leakage                 0.0538 mW (0.0117)    0.0627 mW (0.0600)
+  Decap cells' leakage    0.042 mW, 78% of it   not modelled
+  Clock network           5.138 mW (5.138)      1.170 mW (1.248)
+  36 instances            877.1 mW (875.6)      185.7 mW (188.3)
+  32 instances            779.6 mW (778.3)      165.0 mW (167.4)
+  ======================  ====================  ====================
+
+  IHP's power rises by the decap cells' leakage alone, 0.79 nW a
+  ``sg13g2_decap_8`` in the kit's Liberty. ASAP7's decap cells are not in the
+  kit's Liberty, so sign-off's power leaves them out; the kit's device
+  models give them about 0.2 uW in all (3,970 um2 of cells at 23.9 pA a
+  ``DECAPx10`` RVT of 0.32 um2, at 0.7 V), under 0.01% of the block. ASAP7's clock network
+  draws 0.078 mW less (its tree is a different build) and the rest moves
+  with the cells that repair chose.
+* Decoupling: 1.89 nF in the IHP block and about 45 pF (estimated) in the
+  ASAP7 block, about 20 and 5 times the charge that each switches in a
+  cycle at the workload.
 
 Release 2.1 against release 2.0
 -------------------------------

@@ -39,7 +39,8 @@ def read_components(path):
 
 # Class of an instance, by master and name, first match wins
 CLASSES = [
-    ("fill", lambda name, master: re.search(r"(?i)fill|decap", master)),
+    ("decap", lambda name, master: re.search(r"(?i)decap", master)),
+    ("fill", lambda name, master: re.search(r"(?i)fill", master)),
     ("antenna", lambda name, master: re.search(r"(?i)antenna", master)),
     ("tap", lambda name, master: re.search(r"(?i)tap", master)),
     ("spare", lambda name, master: name.startswith("spare_") and not re.search(r"(?i)tie", master)),
@@ -104,7 +105,7 @@ def main():
             label = classify(name, master)
             by_class[label][0] += 1
             by_class[label][1] += sizes[master]
-            if label not in ("fill", "tap", "antenna"):
+            if label not in ("decap", "fill", "tap", "antenna"):
                 by_drive[drive(master)] += 1
                 by_flavor[flavor(master)] += 1
         counts.append((by_class, by_drive, by_flavor))
@@ -119,7 +120,7 @@ def main():
             cells, area = by_class.get(label, [0, 0.0])
             row += [f"{cells:,}", f"{area:,.1f}"]
         rows.append(row)
-    for name, select in (("cells, fill and taps aside", lambda l: l not in ("fill", "tap")),):
+    for name, select in (("cells, decap, fill and taps aside", lambda l: l not in ("decap", "fill", "tap")),):
         row = [name]
         for by_class, _, _ in counts:
             row += [f"{sum(v[0] for l, v in by_class.items() if select(l)):,}",
