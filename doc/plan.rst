@@ -572,3 +572,13 @@ Both levels keep every release 2.1 target. The utilization bands count
 logic cells, with decap and fill apart and the decap area reported beside.
 IHP's density rules must pass on the block alone, and then join its
 sign-off configuration.
+
+What the layout runs changed in this plan (runs/release_2.2.rst): IHP met
+the Activ bound with the first run (35.98%). On ASAP7 the port rule gives
+``scan_en``, which roots the tree of 7,908 scan-enable pins, release 2.1's
+``BUFx6f`` SLVT in place of the input rule's ``BUFx2`` RVT. The decap cells
+and fixed port cells left the ASAP7 layout under the band's floor with
+release 2.1's margins, so the hold margin is release 2.0's 10 ps again and
+the setup margin before routing 15 ps, and the ECO stage's hold margin is
+2 ps, since each hold repair pads some 0.6% of the cell area besides what
+it needs.
