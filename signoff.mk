@@ -7,7 +7,7 @@ SIGNOFF_THREADS ?= 4
 # beside --release: renew the record in a run of its own
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := build/signoff_misses.txt
-RELEASE_HASHES := flow/release-2.1.sha256
+RELEASE_HASHES := flow/release-2.2.sha256
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) release-hashes
 
