@@ -400,6 +400,53 @@ Both resets together give the state after power-up: registers at reset values,
 counters 0, no window in flight, ready low until the configuration has
 arrived.
 
+Ready after both resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After both resets, ``s_axis_tready`` rises once the core has taken the reset
+configuration, so the wait is set by the configuration handshake. The
+``hclk`` side launches the set at the first ``hclk`` edge at which neither
+reset holds it: the first edge after ``hresetn`` rises or the third after
+``rst_n`` rises, whichever is later, because ``rst_n`` reaches the ``hclk``
+side through a two-flop synchronizer. The set's request then passes two
+``clk`` flip-flops, the core takes the set at the third ``clk`` edge after
+the launch, and ready rises at the fourth. The core's own reset allows a
+take from the fourth ``clk`` edge after ``rst_n`` rises and the third after
+``hresetn`` rises. Because ``hclk`` is the slower clock on both kits, that
+is always before the set arrives, so it does not lengthen the wait. The
+same wait follows ``rst_n`` alone.
+
+Counted from the later of the two releases, ready rises at a ``clk`` edge
+within these bounds. The shortest is never reached, since ready rises at
+an edge strictly later than it.
+
+============================================  ========================  ========================
+Releases                                      Shortest, exclusive       Longest
+============================================  ========================  ========================
+Both at once, or ``rst_n`` last               2 ``hclk`` + 3 ``clk``    3 ``hclk`` + 4 ``clk``
+``hresetn`` 2 ``hclk`` cycles or more after   3 ``clk``                 1 ``hclk`` + 4 ``clk``
+``rst_n``
+============================================  ========================  ========================
+
+Over every order of release, ready therefore rises more than 3 ``clk``
+cycles and at most 3 ``hclk`` plus 4 ``clk`` cycles after the later release.
+With both resets released together, as at power-up, ready is first high
+after one of the ``clk`` edges below, counted from the release, and a beat
+offered from the release is taken at the edge after it.
+
+=================  ==========================  ===============
+Level              ``clk`` and ``hclk``        ``clk`` edge
+=================  ==========================  ===============
+``falaise_ihp``    5.714 ns and 20 ns          11th to 15th
+``falaise_asap7``  0.833 ns and 2.5 ns         10th to 14th
+``falaise_asap7``  0.943 ns and 2.5 ns (2.0)   9th to 12th
+=================  ==========================  ===============
+
+These bounds take each synchronizer to pass a change in exactly two edges of
+its clock. A first flip-flop that goes metastable can add one edge on each
+of the two crossings, so in silicon the longest wait can grow by one
+``hclk`` and one ``clk`` cycle.
+
 Where requests meet
 -------------------
 

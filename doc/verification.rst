@@ -109,7 +109,9 @@ Case file          What it covers
                    at each setting windows whose longest chain stops the
                    sweeps after each count up to it, and windows with
                    L = ``MAX_SWEEPS`` and L = ``MAX_SWEEPS`` + 1, each group
-                   followed by a counter check
+                   followed by a counter check, and after each limited
+                   window ``WINDOWS`` and ``SWEEP_LIMITED`` read in turn
+                   across the snapshot handshake
 ``ties``           tie rules, both cuts at the limit, the position window at
                    both ends of the field, close scores in every tree,
                    differences beyond the score field, records left in empty
@@ -135,6 +137,15 @@ that answer cases which are easy to get wrong are these:
   than that of the read before it.
 * ``SWEEP_LIMITED`` never exceeds a ``WINDOWS`` value read after it in the
   same sequence, in every read of the counters.
+* After each limited window of ``sweeps``, sixteen reads alternate
+  ``WINDOWS`` and ``SWEEP_LIMITED``, starting 0 to 2 ``hclk`` periods after
+  the last result in steps of one ``clk`` cycle from window to window. A
+  ``WINDOWS`` register that takes a snapshot ahead of the others fails here
+  at every seed (see Counter snapshots).
+* After both resets, at the start of every case file, ``s_axis_tready``
+  rises within the specification's bounds, more than 2 ``hclk`` plus 3
+  ``clk`` periods and at most 3 ``hclk`` plus 4 ``clk`` periods after the
+  release (see Ready after both resets).
 * ``STATUS`` reads 1 right after a configuration write, and the next window
   runs with the configuration that the specification puts in force.
 * The first result of every window that a reset does not drop appears
@@ -218,9 +229,10 @@ outside the repository and run in Verilator on IHP.
 Bad input                                            First failure
 ===================================================  ==============================
 the core taking a set only while ``s_axis_tvalid``   ``clusters`` with
-is low (``config_allowed`` masked with it)           ``+valid_at_reset``: watchdog,
-                                                     20001 cycles without progress;
-                                                     ``clusters`` without it passes
+is low (``config_allowed`` masked with it)           ``+valid_at_reset``: ready still
+                                                     low at the 14th ``clk`` edge,
+                                                     the last within the bound (the
+                                                     watchdog before release 2.2)
 ``s_axis_tready`` without its reset, and             ``s_axis_tready`` high while
 ``ready_rise`` without ``config_ok``                 the core is in reset, from the
                                                      sixth cycle
@@ -232,12 +244,61 @@ writes ``MAX_SWEEPS`` 1                              on the reset configuration
                                                      file is missing
 ===================================================  ==============================
 
-Note that the ports do not show when the configuration reaches the core. A
-copy whose ready no longer waits for the configuration (``config_ok``
-dropped from ``ready_rise``) passed the power-up run. Its window 0 was taken
-5 cycles after release instead of 14, and the set had reached the core by
-then, so the window still ran on the reset configuration. The specification
-gives no shortest wait that would tell the two apart.
+Ready after both resets
+-----------------------
+
+The interface specification bounds the first rise of ``s_axis_tready``
+after the resets (section Resets, Ready after both resets). Every case file
+starts with both resets released together at an ``hclk`` drive point, and
+the testbench then holds the ready edge to more than 2 ``hclk`` plus 3
+``clk`` periods and at most 3 ``hclk`` plus 4 ``clk`` periods after the
+release, with or without ``+valid_at_reset``. A ready that is still low at
+the last ``clk`` edge within the bound fails the run at once, before the
+watchdog. The edges seen on the RTL, over the 13 power-ups of the twelve
+runs, are these.
+
+=================  ===================  ===================
+Level              Bound, ``clk`` edge  Seen
+=================  ===================  ===================
+``falaise_ihp``    11th to 15th         13th (12 times),
+                                        14th (once)
+``falaise_asap7``  10th to 14th         12th
+``falaise_asap7``  9th to 12th          11th (once), 12th
+at 0.943 ns
+=================  ===================  ===================
+
+The bench releases both resets at the same instant, a quarter ``hclk``
+period after an ``hclk`` edge, so the launch always comes 2.75 ``hclk``
+periods after the release and the seen edges sit in the upper part of the
+bound. The bound itself is the specification's, for any release phase.
+Release orders other than both at once, and the wait after ``rst_n`` alone,
+are not checked against it.
+
+Each bound was seen to fail on a copy of the RTL made outside the
+repository, in Verilator on both levels with the twelve runs of each design
+file.
+
+==========================================  =======================================
+Copy                                        First failure, in all twelve runs
+==========================================  =======================================
+``config_ok`` dropped from ``ready_rise``   ready rose 3.86 ``clk`` cycles after
+                                            the release, against more than 10.00
+``config_take`` tied to 0, so the core      ready still low at the 14th ``clk``
+never takes a configuration                 edge, the last within 14.50 cycles
+==========================================  =======================================
+
+The lines on IHP were::
+
+    BENCH FAIL workload, cycle 28 at 158563: s_axis_tready rose 3.86 clk cycles after both resets ended, before the shortest wait of 2 hclk and 3 clk (10.00)
+    BENCH FAIL workload, cycle 38 at 215703: s_axis_tready still low at clk edge 14 after both resets ended, the last within the longest wait of 3 hclk and 4 clk (14.50 clk cycles)
+
+ASAP7 at 0.833 ns failed in the same way, at 3.56 cycles against 9.00 and
+at the 13th edge against 13.00 cycles.
+
+Until release 2.2 the first copy passed the power-up run, its window 0
+taken 5 cycles after release instead of 14, and a core that never took its
+configuration failed only at the watchdog, after 20,000 cycles, as the copy
+masked with ``s_axis_tvalid`` in the table of the section before did.
 
 Running
 -------
@@ -290,19 +351,22 @@ Command                                What it does
                                        Liberty, which must be reported or fail
 =====================================  =======================================
 
-The twelve runs of one level took 2.0 s together in the sign-off command's
-Verilator build on each kit (``rtl_simulation_s`` 2.0 on IHP and 1.96 on
-ASAP7, ``config_race`` the longest at 0.59 s and 0.47 s), well inside the
-40 s that the command allows. Its bench check took 48 s on IHP and 65 s on
-ASAP7, the build included. All twelve pass on
+The twelve runs of one level took 1.73 s together on IHP and 1.81 s on
+ASAP7 in the sign-off command's Verilator build (``rtl_simulation_s``,
+release 2.2's bench), well inside the 40 s that the command allows. Its
+bench check took 37 s on IHP and 53 s on ASAP7, the build included. In
+``make bench-verilator`` the runs took 2.2 s together on each level
+(``config_race`` the longest), and in ``make bench`` and ``make
+bench-asap7`` 4.0 s and 3.9 s. With their builds the four targets took
+35 s, 30 s, 5 s and 5 s. All twelve pass on
 both levels in both simulators (``make bench-verilator``, ``make
-bench-verilator-asap7``, ``make bench`` and ``make bench-asap7``). The two
-runs that changed, ``+test=config,config_starve`` and ``+test=clusters
-+valid_at_reset``, also pass in Verilator at the testbench seeds 2 to 9 on
-both levels. The other runs are unchanged and were not run again at other
-seeds. The sign-off command's gate-level check passed all 24 items of each level
-with the present testbench on release 2.0's netlists, in the sign-off runs
-with ``--record`` (runs/release_2.0.rst).
+bench-verilator-asap7``, ``make bench`` and ``make bench-asap7``). With
+release 2.2's bench all twelve also pass in Verilator at the testbench
+seeds 2 to 9, on IHP and on ASAP7 at 0.833 ns and 0.943 ns. The sign-off
+command's gate-level check passed all 24 items of each level with release
+2.0's bench on release 2.0's netlists, in the sign-off runs with
+``--record`` (runs/release_2.0.rst). It was not run with release 2.2's
+bench.
 
 Figures
 -------
@@ -387,12 +451,21 @@ Round  Testbench                         All         Control     Level
        with TVALID high
 8      release 2.1: round 7's bench,     30 of 30    18 of 20    ASAP7
        locked, with ``clk`` at 0.833 ns
+9      release 2.2: snapshot reads       30 of 30    19 of 20    both
+       after limited windows, ready
+       bounds after both resets
 =====  ================================  ==========  ==========  ============
 
 Round 8's second survivor, ``snapshot_arrive`` inverted as the load
-condition of ``u_cdc.windows_register``, was caught at 0.943 ns; the bench is
-locked for release 2.1 and no test was added (runs/mutants.rst, Release
-2.1).
+condition of ``u_cdc.windows_register``, was caught at 0.943 ns, and the
+bench was locked for release 2.1. Its catch had rested on the random reads
+meeting it by chance, which at 0.833 ns they did at the bench seeds 2 to
+9 but not at seed 1, the sign-off command's. Round 9 catches it on both levels, on ASAP7 through
+the snapshot reads of ``sweeps`` (runs/mutants.rst, Release 2.2, testbench
+rounds). The one survivor of round 9 is ``u_link.up_count[113]``, whose bit
+no input can set. The sign-off command's own proof does not decide it in
+its time, and a k-induction proof of the project does (see Upward count
+bound).
 
 The survivors of round 1 and the tests that answered them:
 
@@ -472,6 +545,30 @@ The one item that no run reaches is the default branch of the phase state
 machine in ``window_ctrl``, with its two lines. The phase register is written
 only with the five codes of its type, so no input reaches that branch, and
 the sign-off configuration of each level excludes it with that reason.
+
+Upward count bound
+------------------
+
+Bit 2 of the upward count of row 5, slot 2 (``u_link.up_count[113]``) is
+never set, so its mutant changes no output. Run the proof with::
+
+    python3 tests/formal/up_count_bound.py --out build/formal/up_count
+
+The script writes copies of ``window_ctrl`` and ``link_array`` into the
+work folder, with the clock gates written as enables and the count and
+phase brought out, and proves with sby, by k-induction at depth 24, that
+the bit stays 0 once a core reset and a clear of the counts have happened.
+All other inputs of the two units are free, and ``MAX_SWEEPS`` is assumed
+to lie between 1 and 8 and to change only after a cycle in which a set may
+be taken. The invariants that make the proof inductive follow the argument:
+row 6 grows only in the first sweep, so row 5 grows in the first sweep and
+the one after it, and every sweep phase starts after a clear. Covers show
+the count reaching 2. The script ends with ``UP_COUNT BOUND PASS`` and fails
+if a rewritten line of the RTL is not found, if sby is missing, or if a
+step does not pass. With ``--bad`` it runs a copy whose growth flags never
+fall, and passes only when the bound then fails, which it does at step 18.
+The equivalence checker did not decide the same question (runs/mutants.rst,
+Release 2.2, testbench rounds).
 
 Scan shift
 ----------
@@ -554,9 +651,14 @@ What is not covered
 * A copy of ``csr_cdc`` that loads one counter register in every ``hclk``
   cycle except the one in which a snapshot arrives fails at every testbench
   seed from 1 to 9, on both levels, for ``WINDOWS``, ``RECORDS`` and
-  ``SWEEP_LIMITED``. For ``DROPPED`` and ``CLONES`` it fails at three to five
-  of the nine seeds, because in no run does another counter rise shortly
-  before them while the counters are read.
+  ``SWEEP_LIMITED`` (release 1.1's bench, at 0.943 ns on ASAP7). For
+  ``DROPPED`` and ``CLONES`` it fails at three to five of the nine seeds,
+  because in no run does another counter rise shortly before them while the
+  counters are read. Only the ``WINDOWS`` copy has a directed test, the
+  snapshot reads of ``sweeps``, which fail it at every seed from 1 to 20 on
+  IHP and on ASAP7 at 0.833 ns and 0.943 ns. The random reads alone missed
+  it at seed 1 at 0.833 ns. The other four copies were not run again with
+  the present testbench.
 * The scan check covers shift alone, without capture, in zero-delay
   simulation. Shift timing is the sign-off command's timing check in the
   shift mode.
@@ -567,11 +669,12 @@ What is not covered
   signed off without its metal fill. ``make fill-timing`` times it with the
   fill as ground, an upper bound, and fails on negative slack; floating fill
   is not modelled.
-* The power-up run with ``s_axis_tvalid`` high passes a copy whose ready
-  rises before the configuration is taken (window 0 taken 5 cycles after
-  release instead of 14), because the specification gives no shortest wait.
-  A core that never takes its configuration fails only at the run's
-  watchdog, after 20,000 cycles.
+* The ready bounds after reset are checked only with both resets released
+  at the same instant, a quarter ``hclk`` period after an ``hclk`` edge, so
+  the launch of the reset set always falls 2.75 ``hclk`` periods after the
+  release. The other release orders and ``rst_n`` alone rest on the
+  derivation in the specification. After a reset of one domain alone a core
+  that never takes its configuration still fails only at the watchdog.
 * The floorplan check found no fault of the keep-out's metal fill until it
   was given the item ``keepout_fill``: the IHP layouts before commit 1b7c6a6
   held 48,475 fill shapes there. It now fails on such a layout.

@@ -391,6 +391,217 @@ reads keep one phase against the snapshot handshake, which is the likely
 cause. The bench is locked for release 2.1, so no test was added, and the
 survivor is listed in the README.
 
+Release 2.2, testbench rounds
+-----------------------------
+
+Release 2.2 changes the testbench alone. The RTL, the case files and the two
+rule checkers are release 2.1's, and ``signoff lock`` prints ``LOCK PASS``.
+The scratch copies named below were made in ``build/tb22`` and run in
+Verilator with ``+verilator+seed+1``, as the sign-off command runs the bench.
+
+Why 0.833 ns missed ``snapshot_arrive``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of ``csr_cdc`` whose ``windows_register`` loads on
+``!snapshot_arrive``, with the other four registers unchanged, was run with
+release 2.1's bench (commit 42b1e0e) at both ratios. At ``+period_ns=0.833
++hclk_ns=2.5`` all twelve runs passed. At ``+period_ns=0.943`` the ``ahb``
+run failed with the line that release 2.0's round had reported::
+
+    BENCH FAIL ahb, cycle 3021 at 2847860: SWEEP_LIMITED reads 10 in traffic, read 3 of 1 3 0 4 2 twice: no recent count at or after the snapshot of the read before (now 11)
+
+A probe in a scratch copy of the bench printed the snapshot handshake's
+launch edges, the counter edges and every counter read. At 0.833 ns the
+handshake repeats every 9 ``clk`` cycles (3 ``hclk``) in 576 of 579 periods,
+so it is locked to ``hclk``; at 0.943 ns it takes 8 cycles 582 times and
+10 cycles 44 times. The lock is not the cause, though. The same copy fails
+the ``ahb`` run at bench seeds 2 to 9 at 0.833 ns and passes only at seed
+1, the one the sign-off command uses.
+
+The mutant shows only when a read of ``WINDOWS`` falls in one of the two
+``hclk`` edges at which the register runs ahead, and the next read, one edge
+later, is of a counter that moved no later than ``WINDOWS`` in the same
+snapshot period (``SWEEP_LIMITED`` after a limited window, or ``CLONES``
+just before the window's end). The random reads give a run a few such
+pairs at most.
+
+=========  ======  =======================  =============  ============
+``clk``    Seed    ``WINDOWS`` reads ahead  Such pairs     Failures
+=========  ======  =======================  =============  ============
+0.833 ns   1       16                       0              0
+0.943 ns   1       19                       3              3
+0.833 ns   2       19                       4              4
+0.943 ns   2       20                       2              2
+=========  ======  =======================  =============  ============
+
+The catch was therefore a matter of chance at the sign-off seed, not a
+property of the ratio, and the README's guess of a locked phase is wrong.
+
+Snapshot reads after limited windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``sweeps`` run now waits for the last result of each limited window
+(34 in the file), waits 0 to 2 ``hclk`` periods more in ``clk`` steps that
+advance by one from window to window, and reads ``WINDOWS`` and
+``SWEEP_LIMITED`` in turn, sixteen reads back to back, held to the same rule
+as the reads during traffic. Both counters move at the same edge, so the
+read after an early ``WINDOWS`` is always older (Falaise-TCR testbench,
+section Counter snapshots). With the copy above:
+
+==========================  ====================================  =================
+Ratio                       Runs that fail                        Failing reads in
+                                                                  ``sweeps``, seeds
+                                                                  1 to 20
+==========================  ====================================  =================
+IHP, 5.714 ns and 20 ns     ``backpressure``, ``bus_reset``,      12 to 18
+                            ``ahb``, ``sweeps``
+ASAP7, 0.833 ns and 2.5 ns  ``sweeps``                            15 to 17
+ASAP7, 0.943 ns and 2.5 ns  ``ahb``, ``sweeps``                   11 to 20
+(release 2.0)
+==========================  ====================================  =================
+
+The first failure at 0.833 ns, and the line that the sign-off round below
+reports for mutant 109 on ASAP7, is::
+
+    BENCH FAIL sweeps, cycle 295 at 245360: SWEEP_LIMITED reads 1 after a limited window, read 1 of WINDOWS and SWEEP_LIMITED in turn: no recent count at or after the snapshot of the read before (now 2)
+
+and at 0.943 ns::
+
+    BENCH FAIL sweeps, cycle 833 at 785360: SWEEP_LIMITED reads 4 after a limited window, read 1 of WINDOWS and SWEEP_LIMITED in turn: no recent count at or after the snapshot of the read before (now 6)
+
+Ready after both resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every case file now times the first rise of ``s_axis_tready`` after both
+resets against the interface specification's bounds (section Resets,
+Ready after both resets). Three copies of the RTL were run with all twelve
+runs of each design file.
+
+==========================================  ===========================  ========
+Copy                                        Runs that fail on the bound  Bound
+==========================================  ===========================  ========
+``config_ok`` dropped from ``ready_rise``   all twelve, both levels      shortest
+``config_take`` tied to 0, a core that      all twelve, both levels      longest
+never takes a configuration
+``config_allowed`` masked with              ``clusters`` with            longest
+``s_axis_tvalid``, IHP                      ``+valid_at_reset``
+==========================================  ===========================  ========
+
+The first failures on IHP were::
+
+    BENCH FAIL workload, cycle 28 at 158563: s_axis_tready rose 3.86 clk cycles after both resets ended, before the shortest wait of 2 hclk and 3 clk (10.00)
+    BENCH FAIL workload, cycle 38 at 215703: s_axis_tready still low at clk edge 14 after both resets ended, the last within the longest wait of 3 hclk and 4 clk (14.50 clk cycles)
+    BENCH FAIL clusters, cycle 38 at 215703: s_axis_tready still low at clk edge 14 after both resets ended, the last within the longest wait of 3 hclk and 4 clk (14.50 clk cycles)
+
+On ASAP7 the first two read 3.56 clk cycles against 9.00, and clk edge 13
+against 13.00. Release 2.1's bench had let the first copy pass the
+power-up run and stopped the third at its watchdog after 20,001 cycles.
+
+The third copy also fails six other runs on their
+older checks. On the unchanged RTL ready rose at the 13th ``clk`` edge
+after the release on IHP (once the 14th), at the 12th on ASAP7 at 0.833 ns,
+and at the 11th or 12th at 0.943 ns, within the bounds of 11 to 15, 10 to
+14 and 9 to 12.
+
+A first form of the check took the time as ``$realtime * 1000.0``, which
+Verilator 5.046 evaluates in whole ns, so on ASAP7 the bounds were off by
+up to one ``clk`` cycle. It now reads ``$realtime`` into a variable first,
+and the figures above come from that form. The bench's other uses of
+``$realtime`` add or subtract and are exact.
+
+``u_link.up_count[113]``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence checker was asked first. The reference was the RTL with
+bit 2 of ``up_count`` of row 5, slot 2 held at 0, and the other side the
+release RTL synthesized on IHP with its registers kept, with both clocks
+and both resets, ``scan_en`` and ``test_mode`` held at 0. Two jobs, one
+that lets each power-up of the netlist stand for one of the reference and
+one that compares both after the reset, ended without an answer after 745 s
+and 526 s of search. The checker found no relation between the registers
+and no run in which the two differ, and it named that register as the only
+point at which they part.
+
+The bound was then proved with sby by k-induction, on copies of
+``window_ctrl`` and ``link_array`` with every other input free, which
+allows more behaviour than the block has. The clock gates of
+``link_array`` are written as enables, since a latch gate passes exactly
+the edges whose enable was high before them, with ``scan_en`` as the test
+enable. Two assumptions stand in for the rest of the block: ``MAX_SWEEPS``
+lies between 1 and 8, and it changes only after a cycle with
+``config_allowed`` high. The argument:
+
+* A count of row p rises in a sweep only in the first sweep, or when the
+  same slot's partner in row p + 1 rose in the sweep before. Row 6 has no
+  row above its pair, so its growth flags are set only by the first sweep
+  and fall at the next tick of the count clock.
+* The count of row 5, slot 2 can therefore rise at the first-sweep tick and
+  at the tick after it, and at no other tick until the next clear. It is
+  at most 2, so bit 2 stays 0.
+* Every sweep phase is entered from the compare phase, whose first cycle
+  clears the counts, and lasts at most ``MAX_SWEEPS`` cycles, so no second
+  first sweep comes without a clear in between.
+
+The property alone (bit 2 is 0 once a core reset and a clear have
+happened) is not k-inductive at depth 24. With the invariants of the
+argument added as assertions it is proved. A copy whose growth flags never
+fall fails the property alone at step 18 of a bounded run, and covers show
+the count reaching 2, also at the end of eight sweeps::
+
+    $ python3 tests/formal/up_count_bound.py --out build/tb22/formal_run
+    up_count bound:  successful proof by k-induction.
+    up_count bound:  reached cover statement ... step 16
+    up_count bound:  reached cover statement ... step 21
+    UP_COUNT BOUND PASS
+    $ python3 tests/formal/up_count_bound.py --out build/tb22/formal_bad --bad
+    up_count bound:  failed assertion ... up_count_bound.sv:97.7-97.33 step 18
+    up_count bound: the bad copy failed as it must
+    UP_COUNT BOUND PASS
+
+Before the first clear after power-up the bit holds its start value, and no
+output reads the counts until a window, which clears them first. The
+sign-off command still reports the mutant as a survivor, because its own
+proof does not decide it within its time, so it stays listed with this
+proof beside it.
+
+Rounds
+~~~~~~
+
+The figures come from ``signoff run signoff/falaise_ihp.toml --only
+lock,design,bench,coverage,mutants --out build/tb22_signoff_ihp -j 3`` and
+then the same for ``falaise_asap7`` with ``--out build/tb22_signoff_asap7``.
+The ASAP7 lines were::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 16 s
+    PASS  bench        16 of 16 items passed, 53 s
+    PASS  coverage     4 of 4 items passed, 56 s
+    PASS  mutants      2 of 2 items passed, 180 s
+            note: survivor 95 (control): rtl/link_array.sv:123: u_link.up_count[113] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 3)
+
+IHP gave the same verdicts, with the bench check at 37 s, coverage at 41 s
+and the mutants at 158 s.
+
+=============  ======================  ==========  ==========  =========  ==========  =====================
+Level          Testbench               All         Control     Lines      Branches    Twelve runs together
+=============  ======================  ==========  ==========  =========  ==========  =====================
+falaise_ihp    release 2.1 (round 7)   30 of 30    19 of 20    100 %      100 %       2.0 s
+falaise_ihp    release 2.2             30 of 30    19 of 20    100 %      100 %       1.73 s
+falaise_asap7  release 2.1 (round 8)   30 of 30    18 of 20    100 %      100 %
+falaise_asap7  release 2.2             30 of 30    19 of 20    100 %      100 %       1.81 s
+=============  ======================  ==========  ==========  =========  ==========  =====================
+
+The last column is ``rtl_simulation_s``, against the command's 40 s. The
+only survivor on both levels is mutant 95. Mutant 109 is caught on ASAP7 by
+``sweeps`` and on IHP by ``backpressure``, as before, and on IHP the copy
+above also fails ``sweeps``. Three mutants now fail first on the ready
+bound on both levels: ``config_take``'s comparison stuck at 0, the core
+reset synchronizer's output inverted, and ``s_axis_tready`` stuck at 0.
+
+Not run: the gate-level check, the second draw (``--seed 2``), and the
+copies in the four-state simulator. The ready bound is checked only for
+both resets released at the same instant.
+
 Coverage
 --------
 
