@@ -808,3 +808,109 @@ it. Row SG-6 was found by the view comparison of the first full layout at
        on those rails. The straps and supply pins stay release 2.0's.
      - Sign-off's drop check on the final layout (0.81% VSS, 0.83% VDD) and
        ``make compare-views`` (no supply pin moved).
+
+Release 2.2
+-----------
+
+Release 2.2 adds decap cells to both blocks, fixes ASAP7's port cells by
+rule and closes the testbench's listed gaps, on release 2.1's RTL, outlines,
+pins and clocks (doc/plan.rst, Decoupling cells and port cells). Rows DC-1
+to DC-6 are the design review notes of that plan, each with the run or
+check that covers it. No RTL changed, so no change review of the RTL was
+needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DC-1
+     - A decap share chosen for decoupling alone (ten times the 96.5 pF
+       switched a cycle takes under 1 nF, some 30% of the free rows) leaves
+       the IHP block's Activ near 31%, under the kit's 35% (AFil.g), and the
+       north-east windows near 25% (AFil.g2).
+     - serious
+     - The Activ rule sets the share: ``sg13g2_decap_8`` holds 42.1% Activ
+       against about 21% in the narrow fill cells, so 35% takes about 64% of
+       the free rows. The plan sets 75% in every region, which leaves 25% of
+       each region's free row area as plain fill, over the 10% that
+       placement changes need, and the plain fill takes the wider
+       ``sg13g2_fill_8`` and ``_4`` first.
+     - ``make density`` on the final GDS (Activ 35.98%, every rule and
+       window passing, 0 markers) and the sign-off runs with ``[decks]
+       density = true``.
+   * - DC-2
+     - The bench's twelve runs catch a mutant only where their reads happen
+       to meet its effect. The ``snapshot_arrive`` mutant showed only when
+       a random ``ahb`` read of ``WINDOWS`` met one of two ``hclk`` edges,
+       which at 0.833 ns against 2.5 ns and the sign-off seed never
+       happened; the 3:1 clock ratio was not the cause.
+     - serious
+     - Directed ``WINDOWS`` and ``SWEEP_LIMITED`` reads after each limited
+       window of the existing ``sweeps`` run, their start moved by one
+       ``clk`` cycle a window over two ``hclk`` periods. Still twelve runs,
+       1.7 to 1.8 s together, and the same window and latency figures.
+     - The mutant caught on both kits in the sign-off rounds, and the
+       mutated copy failing ``sweeps`` at seeds 1 to 20 at IHP 5.714/20 ns,
+       ASAP7 0.833/2.5 ns and 0.943/2.5 ns (runs/mutants.rst, Release 2.2).
+   * - DC-3
+     - Decap cells placed after detailed routing, as fill, put their
+       Metal1 beside routed Metal1 that did not allow for it, which breaks
+       M1.b spacing on IHP. Their Metal1 lies 0.24 um inside the cells'
+       side edges, so abutment alone is not the risk.
+     - serious
+     - The routing stage places them after the repair on the global routes
+       and before detailed routing, FIRM, in the middle of each free
+       stretch. The ECO stage takes out any decap cell under a new or
+       resized cell before it legalizes.
+     - Sign-off DRC on both final layouts (0 violations, the IHP deck with
+       the density rules), the kit's extra IHP rules (``make extra-drc``,
+       862 rules, 0 markers), the router's 0 violations, and the ECO rule
+       seen to act on a cell moved onto a decap cell
+       (runs/release_2.2.rst, Decap cells).
+   * - DC-4
+     - No ASAP7 Liberty of the kit has a decap cell, so sign-off's power
+       counts ASAP7's decap cells as nothing, and a record that gave their
+       leakage or capacitance as 0 would mislead.
+     - minor
+     - Their leakage and capacitance are written down as not modelled in
+       sign-off, with estimates from the kit's device models
+       (``scripts/decap_capacitance.py``). The flavor is RVT, which leaks
+       least (23.9 pA a ``DECAPx10`` against 32.7 in LVT and 43.9 in SLVT)
+       at nearly the same capacitance (3.95 fF against 4.01 and 4.06).
+     - ``scripts/decap_capacitance.py``; the power figures of
+       doc/integration.rst (Release 2.2 against release 2.1).
+   * - DC-5
+     - ``u_link.up_count[113]``, bit 2 of the upward count of row 5, slot
+       2, survives every mutant round because no run sets it, and a
+       survivor left without an argument could hide a missing test.
+     - minor
+     - Row 6 grows only in the first sweep, so a row-5 cell can rise only
+       in the first sweep and the one after it before the next clear: its
+       count reaches 2 at most and bit 2 is never set. The equivalence
+       checker gave no answer (745 s and 526 s); a k-induction proof at
+       depth 24 on copies of ``window_ctrl`` and ``link_array`` decides it.
+       The mutant stays listed, since the sign-off command's own proof does
+       not finish.
+     - ``python3 tests/formal/up_count_bound.py`` (``UP_COUNT BOUND
+       PASS``), whose ``--bad`` copy fails at step 18.
+   * - DC-6
+     - A repair that sizes the port cells to the constraints' 3 fF load
+       moves the block's promise to the top level: release 2.1's outputs
+       were up to 377 ps slower than release 2.0's at the models' largest
+       load.
+     - serious
+     - A rule in the ASAP7 settings fixes each port's cell (``BUFx4`` SLVT
+       on outputs, ``BUFx2`` RVT on inputs, ``BUFx6f`` SLVT on
+       ``scan_en``) at its pin, dont_touch with the net to the pin, and the
+       finishing stage stops on any other. At release 2.0's largest load no
+       output transition may be slower than 2.0's by more than the view
+       check's 2.1 ps.
+     - ``make output-transitions`` against release 2.0's views (every
+       transition 30 to 54 ps faster; 2.1's views fail it by 376.9 ps) and
+       the finishing stage's port check (fails on release 2.1's layout,
+       184 of 184).
