@@ -830,9 +830,9 @@ needed.
      - Covered by
    * - DC-1
      - A decap share chosen for decoupling alone (ten times the 96.5 pF
-       switched a cycle takes under 1 nF, some 30% of the free rows) leaves
-       the IHP block's Activ near 31%, under the kit's 35% (AFil.g), and the
-       north-east windows near 25% (AFil.g2).
+       switched a cycle is 0.97 nF, some 27,000 ``sg13g2_decap_8`` in 39%
+       of the free rows) leaves the IHP block's Activ near 32.6%, under the
+       kit's 35% (AFil.g).
      - serious
      - The Activ rule sets the share: ``sg13g2_decap_8`` holds 42.1% Activ
        against about 21% in the narrow fill cells, so 35% takes about 64% of
