@@ -87,6 +87,12 @@ extra DRC rules        dc9f289     IHP      drc only     n/a         n/a        
 2.1 run N2, record     5d4877b     ASAP7    signoff      +0.042      0          +0.007      0         0             5,826
 2.1 run M, record      2e3f963     ASAP7    signoff      +0.015      0          +0.004      0         0             5,861
 2.1 run O, record      42b1e0e     ASAP7    signoff      +0.022      0          +0.005      1 (M4)    0             5,827
+2.2 run A, record      f49596f     IHP      signoff      +0.390      0          +0.067      0         0 (density)   912,010
+2.2 run A              f49596f     ASAP7    eco          +0.033      0          +0.006      0         n/a           5,925
+2.2 run B              f49596f+    ASAP7    eco          +0.023      0          +0.006      0         n/a           5,781
+2.2 run C              f49596f+    ASAP7    eco          +0.041      0          +0.007      0         n/a           5,898
+2.2 run D              f49596f+    ASAP7    eco          +0.017      0          +0.005      0         n/a           5,861
+2.2 run E, record      1cfb155     ASAP7    signoff      +0.017      0          +0.004      0         0             5,831
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the
@@ -128,6 +134,12 @@ Records
 * ``density.rst``: the kit's density rules on the IHP GDS of every release,
   which fail on the block alone before release 2.0, and on Activ alone in
   release 2.0, and what that asks of the top level.
+* ``release_2.2.rst``: decap cells on both kits and ASAP7's port cells: the
+  layout runs and what each decided, the decap cells by region, the IHP
+  density before and after, the port cells' transitions against releases
+  2.0 and 2.1, the worst paths of both final layouts, the figures of 2.2
+  against 2.1 and 2.0 (``figures_2.2_LEVEL.inc``, ``cells_2.2_LEVEL.inc``),
+  the sign-off runs and the own checks.
 * ``release_2.1.rst``: the ASAP7 speed grade at 0.833 ns: release 2.0's
   layout timed at the new period by path class, the layout runs A to O and
   what each decided, the worst paths of the final layout, the figures of 2.1
@@ -170,3 +182,10 @@ O's, which ``signoff.csv`` holds. On O the flow's global route left 1 track
 over on 1 gcell of M4 in the network region, which detailed routing cleared;
 ``make network-overflow``, the open global router on the routed DEF, gives 0
 on every layer there.
+
+The 2.2 rows of ASAP7 runs A to D are the ECO stage's timing on the extracted
+wires; ``f49596f+`` is a variant of that commit with the change that
+release_2.2.rst gives. The records of IHP run A and ASAP7 run E are the
+final layouts, which a clean clone rebuilt with the same final DEF hashes;
+their figures are in ``signoff.csv``. The IHP sign-off DRC runs the kit's
+density rules from release 2.2 on.

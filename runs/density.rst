@@ -138,3 +138,18 @@ gives each wire the most that the fill could add (floating fill couples
 less). On release 2.0 it left 0.105 ns of setup slack at the slow corner,
 against 0.390 ns in sign-off, and 0.053 ns of hold at the fast corner,
 against 0.067 ns.
+
+Release 2.2
+-----------
+
+Release 2.2 puts decap cells in 75% of each region's free rows, before
+detailed routing, and fills the rest from ``sg13g2_fill_8`` down. Within
+its outline a ``sg13g2_decap_8`` holds 42.1% Activ against 21.5% in a
+``sg13g2_fill_2``, so the decap cells raise the block's Activ where the
+rows' well edges leave no room for Activ fill. ``make density`` on release
+2.2's GDS passes every rule with 0 markers: Activ 35.98% (35% to 55%, every
+800 um window at 25% or more), GatPoly 23.32%, Metal1 40.04%, Metal2 to
+Metal5 and both top metals as in release 2.0. Metal1 fell from 50.32%
+because the metal fill keeps its spacing from the decap cells' Metal1.
+The sign-off configuration of IHP runs the density rules from this release
+on (runs/release_2.2.rst, Density).

@@ -6,20 +6,20 @@ falaise_asap7,bench_latency_cycles,24
 falaise_asap7,bench_reset_ready_cycles,13
 falaise_asap7,bench_slots,7
 falaise_asap7,bench_window_cycles,137
-falaise_asap7,cell_area_um2,5826.59
+falaise_asap7,cell_area_um2,5831.26
 falaise_asap7,core_area_um2,11997.2
 falaise_asap7,die_area_um2,12481.9
 falaise_asap7,excepted_endpoints,824
 falaise_asap7,exceptions,12
-falaise_asap7,hold_slack_ns,0.005322
+falaise_asap7,hold_slack_ns,0.003915
 falaise_asap7,max_delays_ns,13.333
 falaise_asap7,period_ns,0.833
-falaise_asap7,power_mw,5.2313
-falaise_asap7,setup_slack_ns,0.021807
+falaise_asap7,power_mw,5.15705
+falaise_asap7,setup_slack_ns,0.017115
 falaise_asap7,synth_cells,29898
 falaise_asap7,timed_endpoints,31573
 falaise_asap7,window_cycles_per_budget,0.951389
-falaise_asap7,wire_length_um,292867
+falaise_asap7,wire_length_um,292304
 falaise_asap7_1.2,bench_config_clear_clk,275.7
 falaise_asap7_1.2,bench_config_clear_hclk,104
 falaise_asap7_1.2,bench_config_clear_window_cycles,137
@@ -77,7 +77,7 @@ falaise_ihp,exceptions,12
 falaise_ihp,hold_slack_ns,0.066692
 falaise_ihp,max_delays_ns,25.714
 falaise_ihp,period_ns,5.714
-falaise_ihp,power_mw,24.3219
+falaise_ihp,power_mw,24.3641
 falaise_ihp,setup_slack_ns,0.390146
 falaise_ihp,synth_cells,39717
 falaise_ihp,timed_endpoints,31573
