@@ -302,7 +302,9 @@ cells, and an Activ fill square of 3.4 um, 1.0 um from the n-well edges and
 block's Activ stays near 29% against 35%. That share is left to the chip,
 whose fill reaches it over the whole die. The kit's rules allow squares down
 to 1.0 um, and squares of up to about 1.7 um might fit in the p-well strips
-over plain fill cells. Release 2.0 does not try them.
+over plain fill cells. Release 2.0 does not try them. From release 2.2 on,
+decap cells in the free rows bring the block's Activ inside the kit's
+bounds (Decoupling cells and port cells).
 
 Sizes and margins
 -----------------
