@@ -93,6 +93,8 @@ extra DRC rules        dc9f289     IHP      drc only     n/a         n/a        
 2.2 run C              f49596f+    ASAP7    eco          +0.041      0          +0.007      0         n/a           5,898
 2.2 run D              f49596f+    ASAP7    eco          +0.017      0          +0.005      0         n/a           5,861
 2.2 run E, record      1cfb155     ASAP7    signoff      +0.017      0          +0.004      0         0             5,831
+release 2.2            e2cfa6d     IHP      signoff      +0.390      0          +0.067      0         0 (density)   912,010
+release 2.2            e2cfa6d     ASAP7    signoff      +0.017      0          +0.004      0         0             5,831
 =====================  ==========  =======  ===========  ==========  =========  ==========  ========  ============  =================
 
 The 1.1 extra DRC row ran on a working copy whose final IHP DEF has the

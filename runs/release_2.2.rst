@@ -315,3 +315,22 @@ Not run or not met
 * The ECO stage's decap rule acted in a session of its own on earlier
   layouts, not in a run of the flow, since no ECO round of a final layout
   needed it.
+
+Release run
+-----------
+
+Release 2.2 is commit e2cfa6d. On a fresh clone of it under /work, with an
+empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` at 4 threads
+ended with exit 0 after 39.2 minutes (6.6 GB at most):
+
+.. code-block:: text
+
+   signoff: falaise_ihp final DEF matches, f18a3db0686b
+   SIGNOFF PASS falaise_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   signoff: falaise_asap7 final DEF matches, 131c7d7e4e7b
+   SIGNOFF PASS falaise_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff: every step passed on falaise_ihp falaise_asap7
+
+Goals passed 4 of 4 (IHP) and 13 of 13 (ASAP7), the record 23 of 23 on
+each, and every own check passed, each bad case failing as it must. The
+commits after e2cfa6d change the README, runs/ and doc/ only.

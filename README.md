@@ -18,8 +18,9 @@ Release 2.2 is release 2.1's block on both kits, cycle for cycle, on the
 same outlines, pins and clocks, with decap cells in both layouts, the IHP
 block meeting the kit's density rules alone, ASAP7's port cells fixed by
 rule, and the testbench's listed gaps closed. Its figures come from the
-sign-off runs with `--record` on the final layouts, which a clean clone
-rebuilt with the same final DEF hashes (runs/release_2.2.rst). Release 2.1's ASAP7 figures come from its sign-off
+sign-off runs with `--record` on the final layouts of commit e2cfa6d, which
+its release run rebuilt from a clean checkout with both final DEFs matching
+`flow/release-2.2.sha256` (runs/release_2.2.rst). Release 2.1's ASAP7 figures come from its sign-off
 run with `--record` on the layout of commit 42b1e0e, and release 2.0's from
 its sign-off runs with `--record` on the layouts of commit c546c16 (IHP 2.0
 and 2.1 share one final DEF).
@@ -47,7 +48,7 @@ and 2.1 share one final DEF).
 | Density, kit's deck (Activ, GatPoly, metals, windows) | every rule | pass, Activ 35.98% | fail on Activ, 28.83% | no rules | | | |
 | Coverage, mutants | 90%, 85% and 70% | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20 | same | 100%, 30 of 30, 19 of 20 | 100%, 30 of 30, 18 of 20 | 100%, 30 of 30, 19 of 20 |
 | Power at the sustained workload, typical corner | | 24.364 mW | 24.322 mW | measured | 5.157 mW, 588.5 pJ a window | 5.231 mW, 597.0 pJ a window | 4.633 mW, 598.5 pJ a window |
-| Sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS without `--release` (record run); release run pending | **PASS** (c546c16, 42b1e0e) | SIGNOFF PASS | SIGNOFF PASS without `--release` (record run); release run pending | **PASS** (42b1e0e) | **PASS** (c546c16) |
+| Sign-off with `--release` | SIGNOFF PASS | **PASS** (e2cfa6d) | **PASS** (c546c16, 42b1e0e) | SIGNOFF PASS | **PASS** (e2cfa6d) | **PASS** (42b1e0e) | **PASS** (c546c16) |
 
 ![ASAP7 layout of release 2.2](doc/images/falaise_asap7_2.2.png)
 
@@ -77,7 +78,7 @@ and signs off that release with:
 | 1.3 | not released | Power and area recovery on release 1.2's layouts. Its stage is in commit 1929fbb and its record in runs/recovery_1.3.rst; at commit a45cdaf, `make signoff` rebuilds releases 1.0 to 1.2 and runs it. It missed its utilization and power targets after eight attempts with its guard holding, and the sign-off command's cap of twelve bench runs stood against its thirteen, so it was never released. |
 | 2.0 | c546c16 | Release 1.2's function, with the patches merged into the main sources (RTL frozen at 0df8352), laid out anew on new outlines with shared ties, spares at placement, a new clock tree and the IHP block's own metal fill (runs/release_2.0.rst). A new hard block for the top level: new outline, pins and views (doc/integration.rst, Release 2.0 against release 1.2). |
 | 2.1 | 42b1e0e | Release 2.0's ASAP7 block as a 1.2 GHz speed grade (`clk` 0.833 ns), the same RTL, bench and cycle timing on release 2.0's outline, signal and supply pins; IHP is release 2.0's layout, with the same final DEF. New ASAP7 GDS, netlist, parasitics and timing models (doc/integration.rst, Release 2.1 against release 2.0; runs/release_2.1.rst). |
-| 2.2 | release run pending | Release 2.1's RTL, outlines, pins and clocks with decap cells in both blocks (IHP placement and clock tree as 2.0's), the IHP block inside the kit's density rules, ASAP7's port cells fixed by rule, and a testbench that checks the ready wait after reset and the counter snapshots. New GDS, netlists, parasitics and timing models on both kits; no pin moved (doc/integration.rst, Release 2.2 against release 2.1; runs/release_2.2.rst). |
+| 2.2 | e2cfa6d | Release 2.1's RTL, outlines, pins and clocks with decap cells in both blocks (IHP placement and clock tree as 2.0's), the IHP block inside the kit's density rules, ASAP7's port cells fixed by rule, and a testbench that checks the ready wait after reset and the counter snapshots. New GDS, netlists, parasitics and timing models on both kits; no pin moved (doc/integration.rst, Release 2.2 against release 2.1; runs/release_2.2.rst). |
 
 On release 2.2's commit the command builds both levels from the RTL to GDS
 and views, checks each final DEF against `flow/release-2.2.sha256` (on
