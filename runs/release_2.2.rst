@@ -334,3 +334,10 @@ ended with exit 0 after 39.2 minutes (6.6 GB at most):
 Goals passed 4 of 4 (IHP) and 13 of 13 (ASAP7), the record 23 of 23 on
 each, and every own check passed, each bad case failing as it must. The
 commits after e2cfa6d change the README, runs/ and doc/ only.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty home folder on a fresh clone of 153d044, which
+calls ``make ci``, the README's test command: ``ci: 20 steps ran, 20
+passed, 0 failed``, in 4.6 minutes.
