@@ -163,7 +163,7 @@ Apart from their periods and budgets, the modes differ only in case analysis.
 ``scan_en`` switches between shift and capture, and neither sign-off mode
 times that edge, because each holds it constant. Its timing is set by the
 flow instead. ``flow.sdc`` times ``scan_en`` as an input at its ``clk``
-budget (2.29 ns on IHP, 377 ps on ASAP7), so placement, the clock tree stage
+budget (2.29 ns on IHP, 333 ps on ASAP7), so placement, the clock tree stage
 and the ECO build and repair its tree until every scan flop sees the edge
 within the functional period after the budget. The finishing stage reports
 the tree's delay (the line ``scan_en reaches ... pins``), and the runs of

@@ -388,8 +388,8 @@ the patched copy's testbench (``make bench-1.2``), on both kits. Since release
        that cycle had two outcomes, and the period 136 or 137 cycles.
      - serious
      - Ready is low in the boundary cycle and rises at the edge that ends it,
-       which is the take edge. The next first beat is accepted one edge
-       later at the earliest.
+       which is the take edge, while the core holds a configuration. The
+       next first beat is accepted one edge later at the earliest.
      - Every run checks that a window offered by the boundary starts two
        edges after the last result before it, and measures 137 cycles a
        window.
@@ -411,8 +411,8 @@ the patched copy's testbench (``make bench-1.2``), on both kits. Since release
      - serious
      - The period is B + K + 25 cycles at most for B beats with K kept. Full
        windows (all kept) take 16 * S + 25. The ``CFG_PENDING`` bound is
-       given from the periods of the two windows concerned, with its figure
-       for full windows.
+       given from the periods of the windows concerned, with its figure for
+       full windows.
      - Config-race run, twelve 64-beat windows: 145 cycles each
        (``FIGURE config_clear_window_cycles``), ``CFG_PENDING`` within the
        bound. Model test of the period with drops.
@@ -433,7 +433,7 @@ the patched copy's testbench (``make bench-1.2``), on both kits. Since release
        window.
      - minor
      - The round trip is at most 3 ``hclk`` plus 2 ``clk`` cycles (12.5
-       ``clk`` on IHP, 10 on ASAP7), shorter than the shortest window of 21
+       ``clk`` on IHP, 10 on ASAP7), shorter than the shortest window of 20
        cycles.
      - Config-race run, six one-record windows after a write; workload and
        config-race runs time ``CFG_PENDING`` (worst 280.0 ``clk`` on IHP,

@@ -49,7 +49,9 @@ Port               Dir    Width   Description
 =================  =====  ======  ===========================================
 
 Every output is driven by a flip-flop. In functional mode ``scan_en`` and
-``test_mode`` are 0.
+``test_mode`` are 0. The bounds in this document hold with ``hclk`` slower
+than ``clk`` and its period at most five ``clk`` periods (3.5 on IHP, 3.0 on
+ASAP7 at 0.833 ns).
 
 Segment record
 --------------
@@ -167,13 +169,13 @@ Stream timing
 -------------
 
 ``s_axis_tready`` is high while the core is collecting a window. It falls at
-the clock edge that accepts the beat with ``s_axis_tlast``, so no beat
-follows TLAST within the same handshake: the next window starts only when
-ready rises again. Ready is low in the window's boundary cycle, the cycle
-after the edge that accepts its last result on ``m_axis``, and rises at the
-edge that ends it, once the core holds a configuration (see Resets). The
-next window's first beat can be accepted at the edge after that at the
-earliest. Beats presented while ready is low are not taken.
+the clock edge that accepts the beat with ``s_axis_tlast``, so no beat follows
+TLAST within the same handshake: the next window starts only when ready rises
+again. Ready is low in the window's boundary cycle, the cycle after the edge
+that accepts its last result on ``m_axis``, and rises at the edge that ends it
+if the core holds a configuration, or at the edge after it has taken one (see
+Resets). The next window's first beat can be accepted at the edge after that
+at the earliest. Beats presented while ready is low are not taken.
 
 The latency from the edge that accepts the last beat of a window to the edge
 after which ``m_axis_tvalid`` first shows that window's first result is at
@@ -194,19 +196,20 @@ The latency therefore lies between 17 and 24 cycles. It does not depend on
 ``m_axis_tready``, because every result of the previous window has been
 accepted before the window's first beat is taken.
 
-With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, a window
-of B beats of which K are kept takes at most B + K + 25 cycles, counted
-between the first beats of successive windows (B + K + 1 plus the
-window's latency). Full windows (8 x S beats, all kept) therefore follow each other
-every 16 * S + 25 cycles or less, within the 16 * S + 32 of the
-requirements. Each dropped record adds one cycle, so a window of 8 beats in
-every row at S = 7 takes up to 145 cycles. Each cycle without a beat during
-intake adds one more.
+With ``s_axis_tvalid`` held high and ``m_axis_tready`` held high, a window of
+B beats of which K are kept takes exactly B + K + 1 cycles plus the window's
+latency, at most B + K + 25, counted between the first beats of successive
+windows. Full windows (8 x S beats, all kept) therefore follow each other
+every 16 * S + 25 cycles or less, within the 16 * S + 32 of the requirements.
+Each dropped record adds one cycle, so a window of 8 beats in every row at
+S = 7 takes up to 145 cycles. Each cycle without a beat during intake adds
+one more.
 
 ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold steady while
-``m_axis_tready`` is low. ``m_axis_tready`` may change in any cycle. While
-``m_axis_tvalid`` is low, ``m_axis_tdata`` and ``m_axis_tlast`` keep the last
-result that was sent (0 after ``rst_n``).
+``m_axis_tready`` is low. ``m_axis_tvalid`` stays high from a window's first
+result to its last, whatever ``m_axis_tready`` does. ``m_axis_tready`` may
+change in any cycle. While ``m_axis_tvalid`` is low, ``m_axis_tdata`` and
+``m_axis_tlast`` keep the last result that was sent (0 after ``rst_n``).
 
 AHB-Lite
 --------
@@ -217,16 +220,16 @@ edge of ``hclk`` (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait
 OKAY. A read returns the whole word whatever ``hsize`` says.
 
 A transfer gets a two-cycle ERROR response (``hreadyout`` low with ``hresp``
-high, then both high) when its address is not in the map below, or when it
-is a write with ``hsize`` other than 3'b010. Release 1.1 added
-``SWEEP_LIMITED`` at ``0x030``, which got the ERROR response in release 1.0.
-It is now decoded like the other read-only registers: a read, or a write
-with ``hsize`` 3'b010, completes with OKAY and the write changes nothing,
-while a write of another size gets the ERROR response. Software can tell
-release 1.1 from release 1.0 by a read of ``0x030`` that completes with
-OKAY. Such a write changes nothing.
-Every other transfer completes with zero wait states and OKAY; writes to
-read-only registers are ignored.
+high, then both high) when its address is not in the map below, or when it is
+a write with ``hsize`` other than 3'b010. A transfer that gets the ERROR
+response changes no register. ``hreadyout`` is low only in the first cycle of
+an ERROR response. Release 1.1 added ``SWEEP_LIMITED`` at ``0x030``, which got
+the ERROR response in release 1.0. It is now decoded like the other read-only
+registers: a read, or a write with ``hsize`` 3'b010, completes with OKAY and
+the write changes nothing, while a write of another size gets the ERROR
+response. Software can tell release 1.1 from release 1.0 by a read of
+``0x030`` that completes with OKAY. Every other transfer completes with zero
+wait states and OKAY; writes to read-only registers are ignored.
 
 Write data is taken in the data phase. ``hrdata`` is 0 except in the data
 phase of an OKAY read, and ``hresp`` is 0 except in an ERROR response. A read whose address phase follows a
@@ -256,24 +259,25 @@ Unused bits read 0 and ignore writes. A write to ``MAX_SWEEPS`` of 0 stores
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The four RW registers form the configuration. A write updates the register
-at once, and the register reads back the new value. The configuration then
-moves to the core in a handshake that carries all four registers as one set.
+The four RW registers form the configuration. A write updates the register at
+once, and the register reads back the new value. The configuration then moves
+to the core in a handshake that carries all four registers as one set.
 ``CFG_PENDING`` is 1 from a configuration write (or from either reset) until
-the core has acknowledged a set that contains it. A write while a set is in
-flight is carried by the next set. The order of a write and an acknowledge in
-the same cycle is free: ``CFG_PENDING`` then stays 1 and another set follows.
+the core has acknowledged a set that contains it. The order of a write and an
+acknowledge in the same cycle is free: ``CFG_PENDING`` then stays 1 and
+another set follows.
 
 A set is launched at the first ``hclk`` edge after the write's data phase at
-which no set is in flight, so writes in successive cycles can share one set,
-and a value overwritten before its set is launched is never used. The set
-reaches the core at most 2 ``clk`` edges after its launch, and the
-acknowledge of a take reaches the ``hclk`` side at most 2 ``hclk`` edges
-after the take. A set that carries a later write is launched one ``hclk``
-edge after that, so the round trip between two takes is at most
-3 ``hclk`` plus 2 ``clk`` cycles (12.5 ``clk`` cycles on IHP, 10 on ASAP7 at
-0.943 ns and 11 at 0.833 ns),
-less than the shortest window (21 cycles for one beat).
+which no set is in flight, and a value overwritten before its set is launched
+is never used. A set launched at the edge that ends a write's data phase does
+not carry that write. Writes made while a set is in flight share the next set.
+The set reaches the core at most 2 ``clk`` edges after its launch, and the
+acknowledge of a take reaches the ``hclk`` side at most 2 ``hclk`` edges after
+the take. A set that carries a later write is launched one ``hclk`` edge after
+that, so the round trip between two takes is at most 3 ``hclk`` plus 2 ``clk``
+cycles (12.5 ``clk`` cycles on IHP, 10 on ASAP7 at 0.943 ns and 11 at
+0.833 ns), less than the shortest window (20 cycles for one beat at
+``MAX_SWEEPS`` = 1).
 
 In release 1.2 the core copies a received set into its working configuration
 at the end of the first window boundary or idle cycle at or after its
@@ -291,18 +295,22 @@ presented later uses the new set. A window whose first beat is accepted
 after a write and before ``CFG_PENDING`` reads 0 may use the earlier set or
 the new one.
 
-The take costs the stream no cycle, since ready rises at the same edge as
-the take. With ``m_axis_tready`` held high, a read of ``STATUS`` returns
-``CFG_PENDING`` = 0 if its address phase ends at least P1 + P2 + 4 ``clk``
-cycles plus 6 ``hclk`` cycles after the ``hclk`` edge that ends the write's
-data phase, unless another configuration write came in between. P1 and P2
-are the periods (see Stream timing) of the window in flight at the write
-and of the next one. The two periods arise when the write comes just after
-an earlier set has been launched: that set is taken at the next boundary,
-and the set carrying the write at the boundary after it. With
-``s_axis_tvalid`` held high and full windows at S = 7 the bound is 292
-``clk`` plus 6 ``hclk`` cycles (1.79 us on IHP, 0.29 us on ASAP7 at 0.943 ns and
-0.26 us at 0.833 ns).
+A take costs the stream no cycle while the core holds a configuration, since
+ready rises at the same edge. When it holds none, after either reset, ready
+rises at the edge after the take.
+
+With ``m_axis_tready`` held high, a read of ``STATUS`` returns
+``CFG_PENDING`` = 0 if its address phase ends at least P2 plus the longer of
+P1 and P3, plus 4 ``clk`` cycles and 6 ``hclk`` cycles, after the ``hclk``
+edge that ends the write's data phase, unless another configuration write came
+in between. P1, P2 and P3 are the periods (see Stream timing) of the window in
+flight at the write and of the two windows after it. The worst case is a write
+whose data phase ends at the edge that launches a set for an earlier write,
+when that set reaches the core after the boundary cycle of the window in
+flight has begun, so the write's own set is taken one boundary later. With
+``s_axis_tvalid`` held high and full windows at S = 7, ``CFG_PENDING`` reads 0
+within 292 ``clk`` plus 6 ``hclk`` cycles (1.79 us on IHP, 0.29 us on ASAP7 at
+0.943 ns and 0.26 us at 0.833 ns).
 
 Releases 1.0 and 1.1 take a set only in an idle cycle. Under back-to-back
 windows with ``s_axis_tvalid`` held high a set then waits, ``CFG_PENDING``
@@ -310,8 +318,9 @@ stays 1, and the windows keep the earlier configuration. Release 1.2 takes
 it at the boundary as above. A set that arrives while the core is idle, and
 ``rst_n``, behave the same in all three releases. After ``hresetn`` alone,
 release 1.2 can take the reset configuration at the boundary of the window
-in flight, where releases 1.0 and 1.1 take it in the idle cycle that
-follows, so ready can rise one cycle earlier.
+in flight, and ready then rises at the edge after the one that ends the
+boundary cycle. Releases 1.0 and 1.1 take it in the idle cycle that
+follows, so in release 1.2 ready can rise one cycle earlier.
 
 Counters
 ~~~~~~~~
@@ -341,17 +350,19 @@ The registers hold a snapshot that the core refreshes continuously: all five
 values of one snapshot are taken at the same ``clk`` edge, and a new one is
 taken as soon as the previous one has been acknowledged. Since both counters
 start together and ``SWEEP_LIMITED`` counts only with ``WINDOWS``, every
-snapshot has ``SWEEP_LIMITED`` <= ``WINDOWS`` until ``WINDOWS`` first wraps.
-A snapshot is written into the registers at most 4 ``hclk`` cycles after
-the ``clk`` edge where it is taken, so a count is in the registers at most
-8 ``hclk`` plus 4 ``clk`` cycles after the edge where it is counted. A read
+snapshot has ``SWEEP_LIMITED`` <= ``WINDOWS`` until ``WINDOWS`` first wraps. A
+snapshot is written into the registers at most 4 ``hclk`` cycles after the
+``clk`` edge where it is taken, so a count is in the registers at most 8
+``hclk`` plus 4 ``clk`` cycles after the edge where it is counted. After
+either reset, the next snapshot reaches the registers at most 8 ``hclk`` plus
+4 ``clk`` cycles after the release, the later one after both resets. A read
 whose address phase ends at the edge where a snapshot is written returns the
-earlier snapshot. Each read returns the snapshot held at its address phase,
-so two reads, the beats of a burst included, can return different
-snapshots. Read ``SWEEP_LIMITED`` before ``WINDOWS`` to see
-``SWEEP_LIMITED`` <= ``WINDOWS``, unless ``rst_n`` falls between the two
-reads. ``SWEEP_LIMITED`` behaves as the other four
-counters under each reset alone and under both together (see Resets).
+earlier snapshot. Each read returns the snapshot held at its address phase, so
+two reads, the beats of a burst included, can return different snapshots. Read
+``SWEEP_LIMITED`` before ``WINDOWS`` to see ``SWEEP_LIMITED`` <= ``WINDOWS``,
+unless ``rst_n`` falls between the two reads. ``SWEEP_LIMITED`` behaves as the
+other four counters under each reset alone and under both together (see
+Resets).
 
 Resets
 ------
@@ -366,10 +377,13 @@ inside the block. A reset pulsed while ``test_mode`` is 1 has no effect if
 ``test_mode`` stays 1 until both resets have been high for at least two rising
 edges of ``clk`` and of ``hclk``.
 
-``rst_n`` is synchronized to ``clk`` on both edges. ``s_axis_tready`` falls one
-cycle before the core's synchronous reset acts, so a beat accepted at that edge
-is taken by logic that is not in reset, and is then dropped with its window.
-No beat is accepted while the core is in reset, and ``m_axis_tvalid`` is low.
+``rst_n`` is synchronized to ``clk`` on both edges. ``s_axis_tready`` falls
+at the third ``clk`` edge after ``rst_n`` falls, and ``m_axis_tvalid`` at the
+fourth, where the core's reset acts, so a beat can still be accepted at the
+third edge and a result at the fourth. A synchronizer that goes metastable
+adds one edge to each. A beat accepted at the third edge is dropped with its
+window. No beat is accepted while the core is in reset, and
+``m_axis_tvalid`` is low.
 
 ``rst_n`` alone drops the window in flight and any result not yet accepted,
 clears the core's counters, and clears the counter registers and the
@@ -386,15 +400,17 @@ AHB-Lite accesses complete normally throughout.
 
 ``hresetn`` alone returns the registers to their reset values, clears the
 counter registers until the next snapshot arrives, and, brought into the
-``clk`` domain, clears the core's half of both handshakes. It reaches the
-core at the second or third ``clk`` edge after it falls. A set taken before
-that edge is kept, and the window that it starts runs with it. From that
-edge on, a set that has not been taken is discarded. The core finishes the
-window in flight with its working configuration, then takes no record of
-the next window until it has received the reset configuration. The first
-AHB-Lite transfer after ``hresetn`` rises is served. A transfer presented
-while ``hresetn`` is low completes with OKAY and no wait state, a read
-returns 0 and a write is ignored.
+``clk`` domain, clears the core's half of both handshakes. It reaches the core
+at the second ``clk`` edge after it falls, or the third when its synchronizer
+goes metastable. A set taken before that edge is kept, and the window that it
+starts runs with it. From that edge on, a set that has not been taken is
+discarded. A window whose first beat is accepted at the ``clk`` edge after
+``hresetn`` reaches the core, or earlier, runs with the earlier configuration,
+and the core finishes it. From the edge after that one, the core takes no
+record of the next window until it has received the reset configuration. The
+first AHB-Lite transfer after ``hresetn`` rises is served. A transfer
+presented while ``hresetn`` is low completes with OKAY and no wait state, a
+read returns 0 and a write is ignored.
 
 Both resets together give the state after power-up: registers at reset values,
 counters 0, no window in flight, ready low until the configuration has
@@ -430,6 +446,11 @@ Both at once, or ``rst_n`` last               2 ``hclk`` + 3 ``clk``    3 ``hclk
 
 Over every order of release, ready therefore rises more than 3 ``clk``
 cycles and at most 3 ``hclk`` plus 4 ``clk`` cycles after the later release.
+After ``hresetn`` alone with no window in flight, ready rises within the
+second row's bounds, counted from the release of ``hresetn``. With a window
+in flight, it rises at the later of that bound and the edge after the one
+that ends the window's boundary cycle.
+
 With both resets released together, as at power-up, ready is first high
 after one of the ``clk`` edges below, counted from the release, and a beat
 offered from the release is taken at the edge after it.

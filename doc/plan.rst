@@ -367,7 +367,7 @@ Speed grade: ASAP7 at 0.833 ns (release 2.1)
 
 Release 2.1 is release 2.0's block, cycle for cycle, with ASAP7's ``clk``
 at 0.833 ns (1.2 GHz) in the functional mode. The RTL, the ports, the
-window period (137 cycles at seven slots), the latencies (19 to 24 cycles),
+window period (137 cycles at seven slots), the latencies (17 to 24 cycles),
 the outline and the pins stay as in release 2.0, and so does the IHP level,
 whose final DEF must keep release 2.0's hash. Every other ASAP7 target is
 release 2.0's: setup uncertainty 28 ps and hold 8 ps, 5% derates, the
