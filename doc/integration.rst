@@ -801,15 +801,14 @@ Release 1.2 changes what your software sees under continuous traffic. With
 ``s_axis_tvalid`` held high, releases 1.0 and 1.1 never take a new
 configuration, so a cut or ``MAX_SWEEPS`` written during the stream never
 reaches a window and ``CFG_PENDING`` stays 1. Release 1.2 takes the set at a
-window boundary. The window after the one in flight uses it, or the one
-after that when the set reaches the core during the boundary cycle, and
-``CFG_PENDING`` reads 0 within three window periods of the write (at most 292
-``clk`` plus 6 ``hclk`` cycles with full windows, 1.79 us on IHP and 0.29 us
-on ASAP7; interface specification, Configuration transfer). Write, poll
-``STATUS`` until ``CFG_PENDING`` is 0, and count every window whose first beat
-you present after that as running on the new set. A window started between the
-write and that read may run on either set. The stream loses no cycle, and
-nothing else at the ports or registers changes.
+window boundary. One of the three windows after the one in flight is the
+first to use it, and ``CFG_PENDING`` reads 0 within three window periods of
+the write (at most 292 ``clk`` plus 6 ``hclk`` cycles with full windows,
+1.79 us on IHP and 0.29 us on ASAP7; interface specification, Configuration
+transfer). Write, poll ``STATUS`` until ``CFG_PENDING`` is 0, and count every
+window whose first beat you present after that as running on the new set. A
+window started between the write and that read may run on either set. The
+stream loses no cycle, and nothing else at the ports or registers changes.
 
 Release 1.2 is a metal-only change: its base layers, cells, pins, outline and
 clock tree are those of release 1.1, which the sign-off command's frozen
